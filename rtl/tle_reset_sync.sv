@@ -1,0 +1,27 @@
+module tle_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] release_q;
+  logic [1:0] align_q;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      release_q <= 2'b00;
+    end else begin
+      release_q <= {release_q[0], 1'b1};
+    end
+  end
+
+  // two plain flops so that assertion reaches the synchronous resets on a clock edge too
+  always_ff @(posedge clk) begin
+    align_q <= {align_q[0], release_q[1]};
+  end
+
+  // scan takes the reset straight from the pin
+  assign rst_n_out = test_mode ? rst_n_in : align_q[1];
+
+endmodule

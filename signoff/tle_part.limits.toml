@@ -1,0 +1,41 @@
+# Carline-TLE partition: the specification's limits and goals
+
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_128x64 = 2.0
+macro_mw.fakeram_256x64 = 3.0
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# tree-load ring clock
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# six 128x64 and two 256x64 macros
+[[goal]]
+figure = "macro_area_um2"
+min = 3571.0

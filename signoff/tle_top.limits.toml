@@ -1,0 +1,88 @@
+# Carline-TLE top level: the specification's limits and goals
+
+kind = "block"
+kit = "asap7"
+cells = 34000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# tree-load ring clock
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# request port, router adjacent
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+# response port, router one tile away
+[[timing.port]]
+name = ["rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# ring ports
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# remaining ports in each mode
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# sustained rates and latency from the testbench
+[[goal]]
+figure = "bench_uniform_per_cycle"
+min = 6.0
+
+[[goal]]
+figure = "bench_repeat_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 24
