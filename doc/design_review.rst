@@ -1,0 +1,206 @@
+=========================
+Carline-TLE design review
+=========================
+
+The architecture was reviewed against the Carline-TLE requirements alone, by
+working concrete cases through it and recomputing its budgets. Each fault below
+is listed with its failing case, its severity, the fix now in the Carline-TLE
+specification and the run that must show the fix. The reset, pause and ring
+rules were reviewed again after they changed, and those cases follow in a
+second table.
+
+Bench runs are named by their test (``test=workload``, ``test=repeat``,
+``test=latency``, ``test=backpressure``, ``test=load_busy``,
+``test=core_reset``, ``test=ring_reset``, ``test=misses``, ``test=drain``).
+Flow runs are named by their stage. None of these runs has been made yet, so
+the last column names the run that must show each fix, not a result.
+
+Architecture
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credit checked for a whole beat. A beat of one repeated key needs 8 of
+       the 16 credits at once, the queue runs dry one cycle in nine, and the
+       rate is 1.78 per cycle against 2 (6.33 for uniform keys).
+     - high
+     - Credit is checked and spent each cycle for the keys delivered in that
+       cycle only.
+     - ``test=repeat`` on full beats of one key must print 2.00. The cycle
+       model's self-test runs both rules.
+   * - R2
+     - The key-credit loop has no margin. One more register gives 5.9 per
+       cycle for uniform keys, depth 12 gives 5.0 and depth 8 gives 3.1.
+     - medium
+     - The loop is fixed at 6 cycles (edges 4 to 10) and takes no spare
+       latency cycle. ``QUEUE_DEPTH`` is set within 16 to 32 after the first
+       synthesis.
+     - ``test=workload`` at the chosen depth must print at least 6.
+       ``test=latency`` checks the loop length.
+   * - R3
+     - With lane 0 out of egress credit and lane 1 in credit, the second
+       entry went to lane 1 while the head stayed. The head was lost, the
+       second entry looked up twice and a credit returned for an entry never
+       freed, in about 6% of cycles at 85% ``rsp_ready``.
+     - medium
+     - Dispatch in queue order to lanes holding credit. The second entry goes
+       to lane 1 only when lane 0 took the head. ``key_credit`` returns the
+       number dispatched.
+     - ``test=backpressure``: uniform keys, ``rsp_ready`` random at 80%, a
+       scoreboard that every tag returns once, an assertion on dispatch order.
+   * - R4
+     - A result written into an empty FIFO added a slot to a beat already
+       presented, and ``rsp_keep`` and ``rsp_data`` changed while
+       ``rsp_valid`` waited.
+     - medium
+     - An output register holds the presented beat until ``rsp_ready``.
+       Later results join a later beat.
+     - ``test=backpressure``: assertion that the beat is stable while
+       ``rsp_valid`` is high and ``rsp_ready`` low, with sparse traffic.
+   * - R5
+     - A miss returned only the level-10 node, and the host had to read it
+       from DRAM and repeat the compare.
+     - low
+     - On a miss, value bit 0 carries the level-10 direction and the other
+       value bits are zero.
+     - ``test=misses``: keys just below and just above level-10 nodes in
+       every partition, checked against the reference model.
+   * - R6
+     - Partitions could not tell that a pause had drained the engine. A write
+       right behind a pause met lookups in the single-port SRAMs.
+       ``req_ready`` fell only after the pause crossed, and the idle test
+       missed the ingress buffer and edges 0 to 4.
+     - high
+     - The pause is a ``clk``-side state behind a handshake with a drained
+       acknowledge. Pause done and write allowed are given only while it is
+       high. Partitions apply only allowed writes. Drained covers the buffer,
+       edges 0 to 4 and every outstanding count.
+     - ``test=load_busy``: pause and write back to back under repeated-key
+       traffic, from a busy and from an idle engine with ``req_valid`` held
+       high, every result checked against the old tree.
+   * - R7
+     - A core reset alone during a load reset the pause. ``req_ready`` rose
+       for about 3 cycles and keys were searched on cleared roots while ring
+       writes went on.
+     - high
+     - A core reset leaves the engine paused until a resume frame.
+     - ``test=core_reset``: ``rst_n`` pulsed mid-load, ``req_valid`` driven
+       from the first cycle after release, ``req_ready`` low until resume.
+   * - R8
+     - A ring reset alone during a load cleared the pause, and lookups ran on
+       a half-written tree.
+     - medium
+     - The pause lives on the ``clk`` side and only a resume clears it.
+     - ``test=ring_reset``: ring reset mid-load with traffic waiting.
+   * - R9
+     - With both macro columns on the outer side, every net from lane 0 to
+       the flop levels crossed lane 1's column on M6, 1,240 to 2,230 nets
+       against about 1,000 free tracks.
+     - medium
+     - Both lanes' levels 2 to 6 sit beside the flop storage near the port
+       corner, and about 250 nets cross a column.
+     - Partition floorplan and global route, reporting M6 overflow over the
+       columns.
+   * - R10
+     - The outline was too small. About 3,400 um2 of cells and 3,571 um2 of
+       macros fill 110 x 111 um to 57%, and growing it in height alone breaks
+       the 1.2 aspect limit.
+     - medium
+     - Partition about 116 x 116 um, arm 48 um, die about 242 x 280 um.
+       Utilization is defined as placed cells after scan, taps and macros
+       over the core.
+     - Trial synthesis with scan, then the floorplan at 52% and the arm
+       density, both in the project's floorplan check.
+   * - R11
+     - Port registers balanced to the partitions (about 0.28 to 0.35 ns at
+       SS) used up the 0.47 ns egress budget over the 115 um M7 run.
+     - medium
+     - The ``req_`` and ``rsp_`` port registers hang on an earlier branch
+       with at most 0.25 ns of insertion at SS.
+     - Top clock tree run reporting that insertion at SS, and top timing of
+       ``rsp_*`` and ``req_ready`` with propagated clocks.
+   * - R12
+     - 162 ring pins did not fit at the north end of the 10 um channel on M7.
+     - low
+     - ``ring_in`` and ``ring_out`` are spread along the north edge above
+       ``u_part2`` and ``u_part3``.
+     - Top pin placement and the pin-side check.
+   * - R13
+     - One wide M6 reservation band (about 37 um) left the cells under it fed
+       through M5 alone, about 34 mV, far over the partition's 1%.
+     - medium
+     - The free third of M6 is split into narrow bands between the M6 power
+       straps.
+     - Partition static IR drop in the sign-off run, and the band check in
+       the floorplan check.
+
+Resets and the load protocol
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset cleared the root nodes. After a load whose root writes
+       had returned done, a core reset alone left nodes 0 to 2 at zero while
+       the partitions kept their subtrees, and after resume every nonzero key
+       was steered to ``u_part3`` and answered wrongly.
+     - high
+     - A core reset keeps all tree storage, root nodes included.
+     - ``test=core_reset``: ``rst_n`` pulsed after the root writes returned
+       done, then resume and a lookup of every node.
+   * - S2
+     - A stale drained acknowledge let writes through. After a resume the
+       ring side still saw the acknowledge high for a few cycles, so a write
+       right behind the resume was allowed while lookups restarted.
+     - high
+     - The grant is ``pause_req`` and ``ack_s`` together, and a resume clears
+       ``pause_req`` at once. A pause is not taken while a resume handshake
+       is open.
+     - ``test=load_busy``: a write right behind a resume returns refused and
+       leaves the node unchanged.
+   * - S3
+     - Reset assertion was asynchronous into synchronous-reset flops. The
+       synchronizer's cleared flops drove the reset net at an arbitrary time
+       in the cycle. Registers far apart could take the reset at different
+       edges, or go metastable.
+     - medium
+     - The reset synchronizer is followed by two plain flops, so both reset
+       edges reach the synchronous resets on a clock edge and are timed.
+     - The timed reset path from the last plain flop in the sign-off timing
+       of both modes. RTL simulation cannot show this fault, so no bench run
+       covers it. ``test=core_reset`` covers the function only.
+   * - S4
+     - The drain check omitted the ingress port register. A beat accepted at
+       the edge where the pause took effect sat in the port register while
+       the buffer and edges 0 to 4 were empty. Drained rose, and a write met
+       that beat's lookup.
+     - high
+     - Drained also requires ``req_ready`` already low and the port register
+       empty.
+     - ``test=drain``: pause from an idle engine with ``req_valid`` held
+       high.
+   * - S5
+     - A frame was lost after a ring reset. A frame sent in the first ring
+       cycle after the reset entered while a stage's own synchronizer still
+       held it in reset, and it never returned.
+     - medium
+     - ``ring_ready`` is added. It is low during a ring reset and for 8 ring
+       cycles after release, and frames are accepted only while it is high.
+     - ``test=ring_reset``: a frame in the first ring cycle after the reset
+       is not accepted, and the first frame after ``ring_ready`` rises
+       returns.

@@ -1,0 +1,515 @@
+=====================
+Carline-TLE interface
+=====================
+
+The engine is seen through three ports of ``tle_top``. Lookups enter as beats
+of eight keys on the request port and leave as beats of up to eight results on
+the response port, both on ``clk``. The tree is loaded through frames on the
+ring port, on ``ring_clk``. The engine has no other software-visible registers.
+The partition ``tle_part`` is also listed, because it is delivered as a
+hardened block with a separate timing view.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 8 20 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Ring reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - A beat is offered
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - The engine takes a beat at the next edge (register output)
+   * - ``req_keep``
+     - in
+     - 8
+     - ``clk``
+     - Bit i marks request slot i as a key to look up
+   * - ``req_data``
+     - in
+     - 384
+     - ``clk``
+     - Eight request slots
+   * - ``rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - A beat of results is presented (register output)
+   * - ``rsp_ready``
+     - in
+     - 1
+     - ``clk``
+     - The receiver takes the beat at the next edge
+   * - ``rsp_keep``
+     - out
+     - 8
+     - ``clk``
+     - Bit i marks response slot i as holding a result
+   * - ``rsp_data``
+     - out
+     - 480
+     - ``clk``
+     - Eight response slots
+   * - ``ring_in``
+     - in
+     - 80
+     - ``ring_clk``
+     - Frame into the ring
+   * - ``ring_out``
+     - out
+     - 80
+     - ``ring_clk``
+     - Frame returning from the ring (register output)
+   * - ``ring_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - The ring accepts a frame at the next edge (register output)
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, also the test enable of the clock gates
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Scan test mode, internal resets follow the reset pins
+   * - ``scan_in``
+     - in
+     - 9
+     - chains 0 to 7 ``clk``, 8 ``ring_clk``
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - chains 0 to 7 ``clk``, 8 ``ring_clk``
+     - Scan chain outputs
+
+Partition ports
+===============
+
+Each partition input is registered beside its pin, and each output comes
+straight from a register. The top ties the ``part_id`` of ``u_part0`` to
+``u_part3`` to 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 8 8 20 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1
+     -
+     - Core and ring clocks
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Core and ring resets, active low
+   * - ``part_id``
+     - in
+     - 2
+     - static
+     - Partition index strap
+   * - ``key_valid``
+     - in
+     - 4
+     - ``clk``
+     - Bit r marks key slot r. Valid slots are contiguous from slot 0
+   * - ``key_found``
+     - in
+     - 4
+     - ``clk``
+     - Slot r is a root hit, and its key field holds the node's value
+   * - ``key_level``
+     - in
+     - 4
+     - ``clk``
+     - Level of the root hit in slot r (0 for node 0, 1 for nodes 1 and 2)
+   * - ``key_data``
+     - in
+     - 192
+     - ``clk``
+     - Slot r at bits 48r+47 to 48r, laid out as a request slot
+   * - ``key_credit``
+     - out
+     - 2
+     - ``clk``
+     - Number of queue entries dispatched in the cycle, 0 to 2
+   * - ``res_valid``
+     - out
+     - 2
+     - ``clk``
+     - Bit l marks a result from lane l
+   * - ``res_data``
+     - out
+     - 120
+     - ``clk``
+     - Lane l at bits 60l+59 to 60l, laid out as a response slot
+   * - ``res_credit``
+     - in
+     - 2
+     - ``clk``
+     - Bit l marks one entry of lane l leaving its egress FIFO
+   * - ``ring_in``
+     - in
+     - 80
+     - ``ring_clk``
+     - Frame from the previous ring stage
+   * - ``ring_out``
+     - out
+     - 80
+     - ``ring_clk``
+     - Frame to the next ring stage
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9
+     - chains 0 to 7 ``clk``, 8 ``ring_clk``
+     - Scan chains, tied low at ``scan_out`` until scan insertion
+
+Slot layouts
+============
+
+Request slot i occupies ``req_data[48i+47:48i]`` and response slot i occupies
+``rsp_data[60i+59:60i]``.
+
+.. list-table:: Request slot
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits within the slot
+     - Field
+     - Meaning
+   * - 47 to 32
+     - tag
+     - Opaque, returned with the result
+   * - 31 to 0
+     - key
+     - Search key, compared unsigned
+
+.. list-table:: Response slot
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits within the slot
+     - Field
+     - Meaning
+   * - 59 to 44
+     - tag
+     - Tag of the request
+   * - 43
+     - hit
+     - 1 when a node's key equals the search key
+   * - 42 to 11
+     - value
+     - See the result table
+   * - 10 to 0
+     - node
+     - Node index, 0 to 2046
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 30 10 35 25
+
+   * - Outcome
+     - hit
+     - value
+     - node
+   * - Key equals the key of node n (levels 0 to 10)
+     - 1
+     - Value of node n
+     - n
+   * - No equal key down to level-10 node m
+     - 0
+     - Bit 0 is 1 if the key is above the key of m, other bits 0
+     - m
+
+Lookups
+=======
+
+A beat transfers at a rising ``clk`` edge where ``req_valid`` and
+``req_ready`` are both high. Each slot whose ``req_keep`` bit is set gives one
+result. The engine places no rule on ``req_valid`` or the data while
+``req_ready`` is low.
+
+``req_ready`` is a register. It is low in each of these cases and high
+otherwise:
+
+* the core is in reset,
+* the engine is paused, which it is from a core reset until a resume frame has
+  crossed into ``clk``, and from the cycle a pause takes effect until the next
+  resume,
+* the ingress buffer lacks room for the beat in the port register and one more.
+
+``rsp_valid`` is a register and is low during a core reset. When it is high,
+``rsp_keep`` has at least one bit set, and slot i holds a result of partition
+i/2, lane i mod 2. A beat holds at most one result per slot. Slots whose
+``rsp_keep`` bit is low carry undefined data. While ``rsp_valid`` is high and
+``rsp_ready`` low, ``rsp_valid``, ``rsp_keep`` and ``rsp_data`` hold their
+values. A beat transfers at a rising ``clk`` edge where ``rsp_valid`` and
+``rsp_ready`` are both high.
+
+Results of one lane leave in the order in which that lane took its keys. Order
+between lanes and between partitions is free, and the tag identifies a result.
+A lookup issued on a tree that has never been loaded returns undefined data.
+
+Latency
+-------
+
+In an idle engine with ``rsp_ready`` high, a beat accepted at edge P presents
+its results with ``rsp_valid`` from edge P+24 at the earliest, for each
+partition. The bench reports ``latency_max_cycles`` as that port-to-port count
+less 4, which is the 20 cycles from the ingress buffer read to the egress FIFO
+write and is held to at most 24 by the specification. Queueing adds to both
+figures. The edges are listed in the Carline-TLE specification, section Lookup
+pipeline.
+
+Tree loading
+============
+
+Frames
+------
+
+.. list-table:: Ring frame
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 79
+     - valid
+     - The frame carries an operation
+   * - 78 to 77
+     - op
+     - Operation code
+   * - 76
+     - done
+     - Status, set by the engine
+   * - 75
+     - allowed
+     - Status, set by the engine
+   * - 74 to 64
+     - node
+     - Node index of a write, 0 to 2046
+   * - 63 to 32
+     - key
+     - Key of a write
+   * - 31 to 0
+     - value
+     - Value of a write
+
+.. list-table:: Operation codes
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - op
+     - Name
+     - Action
+   * - 00
+     - none
+     - Nothing
+   * - 01
+     - pause
+     - Stop accepting beats and drain the engine
+   * - 10
+     - write
+     - Write key and value to the node
+   * - 11
+     - resume
+     - Accept beats again
+
+The host sends the status bits as 0, and the engine overwrites them in each
+frame that it accepts. A frame with valid low is an idle slot and returns with
+valid low. Node, key and value are ignored for pause and resume.
+
+.. list-table:: Returned status
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - op
+     - allowed
+     - done
+     - Meaning
+   * - none
+     - 0
+     - 0
+     - No operation
+   * - pause
+     - 0
+     - 1
+     - The engine is paused and drained, and writes are allowed
+   * - pause
+     - 0
+     - 0
+     - Not drained yet, or not taken. Send the pause again
+   * - write
+     - 1
+     - 1
+     - Taken by the stage that owns the node, and written
+   * - write
+     - 1
+     - 0
+     - The owning stage was busy, or the node field is 2047. Not written
+   * - write
+     - 0
+     - 0
+     - Refused because no pause was granted. Not written
+   * - resume
+     - 0
+     - 1
+     - Taken
+
+The top owns nodes 0 to 2. A node n of a lower level belongs to the partition
+p for which n+1, written in binary, is a one followed by the two bits of p and
+the node's row within its level. A node field of 2047 names no node.
+
+Ring timing and ``ring_ready``
+------------------------------
+
+A frame is accepted at a rising ``ring_clk`` edge where ``ring_in[79]`` and
+``ring_ready`` are both high. A frame accepted at edge R is on ``ring_out``
+after edge R+10, and frames leave in the order they were accepted. Frames may
+be sent back to back, one per ring cycle. A frame offered while ``ring_ready``
+is low is discarded and never returns.
+
+``ring_ready`` is a register. It is low during a ring reset and for 8
+``ring_clk`` cycles after the top's internal ring reset releases, which is at
+the fourth ring edge after ``ring_rst_n`` rises. It is high at all other times
+and does not depend on the state of a load.
+
+Host protocol
+-------------
+
+A tree load runs as follows:
+
+1. Wait for ``ring_ready``.
+2. Send pause frames until one returns with done. ``req_ready`` is then low
+   and every beat accepted earlier has been looked up on the old tree, though
+   its results may still wait in the egress buffer.
+3. Send each write frame. Send again any write that returns without done.
+4. When every write has returned done, send a resume frame. It returns with
+   done, and ``req_ready`` rises a few ``clk`` cycles after the resume crosses
+   into ``clk``.
+
+A write that returns with done has been applied before any lookup that the
+following resume releases. The host must not send resume while any write is
+still in the ring, because a write marked allowed and still travelling could
+then be applied while lookups run, and the results would be undefined.
+
+Resets
+======
+
+Each reset pin must be held low for at least four cycles of its clock. The
+internal reset asserts at the second or third clock edge after the pin falls
+and releases at the fourth edge after it rises. A transfer made before the
+internal reset asserts is lost with the rest of the domain's state.
+
+A core reset alone ends all lookups in flight without a result. ``req_ready``
+and ``rsp_valid`` are low during the reset. Afterwards the engine is paused,
+so ``req_ready`` stays low until a resume frame has crossed, and the tree,
+root nodes included, keeps its contents. Once the reset has reached the ring
+side, writes are refused (allowed and done low) and no pause is granted until
+the reset ends and the engine reports drained again. A write that a stage had
+already taken is applied after the reset.
+
+A ring reset alone discards all frames in the ring, and ``ring_out`` shows
+valid low. ``ring_ready`` stays low as given above. Lookups go on or stay
+paused as they were. After a ring reset the host restarts the load at step 1
+and sends again each frame whose return it has not seen.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Several keys of one beat for one partition
+     - They enter its queue in slot order and are dispatched in queue order.
+       Their results keep that order only within one lane. A beat with more
+       than four keys for one partition takes a second cycle in the crossbar.
+   * - Results of different partitions or lanes
+     - Order is free. The tag identifies each result, and one lane keeps its
+       order.
+   * - A result reaches the egress buffer while a beat waits for
+       ``rsp_ready``
+     - The presented beat does not change. The result joins a later beat.
+   * - Two results of one lane ready for the same beat
+     - The first goes in the beat and the second in a later one.
+   * - A write frame while lookups run
+     - Refused (allowed and done low) and not written. Lookups see the old
+       tree.
+   * - A pause while the ingress buffer is full
+     - ``req_ready`` falls. The buffered beats and all keys in flight complete
+       on the old tree, and the pause returns done only after that. A receiver
+       that holds ``rsp_ready`` low delays it.
+   * - A pause while the engine is already paused and drained
+     - Returns done.
+   * - A pause while a resume is still crossing into ``clk``
+     - Not taken, returns without done. Send it again.
+   * - A write right behind a resume
+     - Refused (allowed and done low) and not written.
+   * - A resume while the engine runs
+     - Returns done and has no effect on lookups.
+   * - A frame in the first ring cycle after a ring reset
+     - Not accepted while ``ring_ready`` is low. It is discarded and does not
+       return.
+   * - A beat in the first cycle after a core reset
+     - Not accepted, because ``req_ready`` stays low until a resume.
+   * - A write frame whose owning stage is busy
+     - Returns allowed without done and is not written. Send it again.
+   * - Two writes to one node
+     - They are applied in the order in which they return done, so the later
+       one holds.
+   * - Repeated tags
+     - Allowed. Results carry their tags unchanged.
+   * - A beat with ``req_keep`` = 0
+     - Accepted, gives no result.
+   * - A key equal to node 0, 1 or 2
+     - A hit through ``u_part0`` (nodes 0 and 1) or ``u_part2`` (node 2), in
+       that partition's queue like any other key.

@@ -1,0 +1,854 @@
+=========================
+Carline-TLE specification
+=========================
+
+Design
+======
+
+Carline-TLE is a pipelined lookup engine for a sorted index held as a binary
+search tree. It resolves the upper eleven levels (0 to 10) of a 2,047-node tree
+on chip and returns either the node whose key equals the search key or the
+level-10 node at which the search leaves the chip. The host continues the
+search in DRAM from that node. Up to eight lookups start in each cycle of the
+1.06 GHz core clock.
+
+The approach follows "A Novel FPGA-Based High Throughput Accelerator For Binary
+Search Trees". The root levels are held in registers (Section II.C.1), the tree
+below them is split into subtrees with a queue in front of each (Sections
+II.C.2 and II.C.3, queue mapping), and each lower level is held in a separate
+memory (Section II.A). Each subtree keeps two copies of its memory levels, one for each
+of its two lookup lanes, which is the duplication of Section II.B applied
+inside a subtree.
+
+Tree and lookup rule
+--------------------
+
+The tree is stored in heap order. Node 0 is the root, and the children of node
+n are 2n+1 (left) and 2n+2 (right). Level L holds nodes 2^L-1 to
+2^(L+1)-2. Each node holds a 32-bit key and a 32-bit value, and keys compare
+unsigned.
+
+A lookup starts at node 0. When the search key equals the node's key the lookup
+ends as a hit and returns that node's value and index. When the search key is
+below the node's key the lookup moves to the left child, and when it is above,
+to the right child. A lookup that has compared with a level-10 node m without
+finding an equal key ends as a miss. It returns node m, and the value field
+carries the direction taken at m in bit 0 (1 for right, 0 for left) with the
+other bits zero, so that the host does not repeat that compare.
+
+Hierarchy and partitions
+------------------------
+
+The design has two levels. The top, ``tle_top``, contains the ingress buffer,
+the root levels 0 and 1 (nodes 0 to 2), the crossbar, the egress buffer, the
+ends of the tree-load ring and the pause control. The partition, ``tle_part``,
+is hardened once and placed four times as ``u_part0`` to ``u_part3``.
+
+Partition p holds the subtree under level-2 node 3+p, which is levels 2 to 10
+and 511 nodes. ``u_part0`` therefore holds the lowest quarter of the key range
+and ``u_part3`` the highest. Because the four copies share one layout, a
+two-bit strap input ``part_id`` gives each its index. A node n of level L of 2
+or more belongs to partition p when n+1, written in binary, is a one followed
+by the two bits of p and then the L-2 bits of the node's row within its level.
+
+.. list-table:: Units and storage
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Level
+     - Contents
+   * - Ingress buffer
+     - top
+     - Port register, six ``fakeregfile_64x64`` holding one 384-bit beat per
+       row (``INGRESS_DEPTH`` = 64 beats), slot-valid bits in flops
+   * - Root
+     - top
+     - Nodes 0 to 2 in flops, eight compare lanes per level
+   * - Crossbar
+     - top
+     - Four partitions by four queue writes, one key credit counter per
+       partition
+   * - Egress buffer
+     - top
+     - Eight FIFOs, one per partition lane, each in one ``fakeregfile_64x64``
+       (``EGRESS_DEPTH`` = 64 rows), and the output register
+   * - Ring ends and pause control
+     - top
+     - Entry and exit stages of the ring, the root node writes, the
+       ``clk``-side pause state and drain check
+   * - Queue
+     - partition
+     - ``QUEUE_DEPTH`` entries of {key, tag, found, level}, four writes and
+       two reads per cycle
+   * - Dispatch
+     - partition
+     - Queue head to lanes 0 and 1, egress credit counter per lane
+   * - Flop levels
+     - partition
+     - Levels 2 to 6 (31 nodes) in flops, written only by the ring and read by
+       both lanes
+   * - Lanes 0 and 1
+     - partition
+     - Per lane, one ``fakeram7_128x64`` for each of levels 7 to 9 and one
+       ``fakeram_256x64`` for level 10
+   * - Ring stage
+     - partition
+     - Input and output registers, write holding register
+
+The top has 14 macros and each partition 8, 46 in all. ``QUEUE_DEPTH`` is 16
+and may be set within 16 to 32 after trial synthesis (see `Sustained rate`_).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 0.943 ns
+     - 10 ns
+     - Lookups, buffers, queues, tree storage, SRAMs, pause control
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Tree-load ring, asynchronous to ``clk``
+
+The design assumes that the ``ring_clk`` period is no shorter than the
+``clk`` period.
+
+The two sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are held at 1 and ``clk`` runs at 100 MHz. In ``func`` both are
+held at 0.
+
+Resets
+------
+
+Each domain has an active-low reset pin, ``rst_n`` for ``clk`` and
+``ring_rst_n`` for ``ring_clk``, asserted asynchronously. Each level (the top
+and each partition) has one reset synchronizer per domain. Its first two flops
+are cleared by the pin asynchronously and two plain flops follow them. The last
+plain flop drives the synchronous reset of the domain's registers, because the
+ASAP7 scan flop has no reset pin. The plain flops are there so that
+both edges of the reset reach the synchronous resets on a clock edge, where the
+path is timed. The internal reset therefore asserts at the second or third
+clock edge after the pin falls and releases at the fourth edge after it rises.
+A reset pulse must last at least four cycles of its domain's clock. With
+``test_mode`` at 1 the internal reset follows the pin, which gives the tester
+control of resets in scan.
+
+Data registers qualified by a valid bit, tree storage, the write holding
+registers and the synchronizers' flops have no reset. After power-up the tree
+is undefined until it has been loaded.
+
+Core reset alone
+----------------
+
+A core reset clears all lookup state: the port register, both buffers, the
+root and crossbar stages, queues, lanes, key and egress credits and the
+outstanding counts. Every lookup in flight is lost and returns no result. The
+reset sets the engine paused and clears the ``clk`` side of the ring
+handshakes. It keeps all tree storage, including the root nodes 0 to 2, so that
+a load that had already written the roots does not need them again. The ring
+goes on running.
+
+In the first cycle after the core reset ends, ``req_ready`` and ``rsp_valid``
+are low. ``req_ready`` stays low until a resume frame has crossed into
+``clk``. A pause that was in progress is acknowledged again as soon as the
+engine reports drained, and a ring write whose handshake request is still high
+is applied again.
+
+Ring reset alone
+----------------
+
+A ring reset clears the ring registers, the frames in flight and the ring side
+of each handshake, and all ring requests fall. It leaves the ``clk``-side pause
+state as it was. A load cut short by a ring reset therefore never releases
+lookups on a half-written tree, and a running engine goes on with its lookups.
+A write holding register keeps its data through the reset, so that a write
+already seen by the ``clk`` side completes with stable data.
+
+``ring_ready`` is low during the ring reset and for 8 ``ring_clk`` cycles after
+the top's internal ring reset releases. The delay covers the partitions'
+synchronizers and lets the acknowledges that were high before the reset fall
+on the ring side. No frame is accepted while ``ring_ready`` is low, and in
+particular none in the first ring cycle after the reset.
+
+Lookup pipeline
+===============
+
+A beat on the ingress port carries eight slots of {key, tag}. Each slot is
+steered by the root levels, delivered by the crossbar to its partition, queued,
+and looked up in one of the partition's two lanes. The table gives the edge at
+which each register is written for a beat in an idle engine. A beat accepted at
+edge P is read from the ingress buffer at edge 0, which is P+2 at the
+earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Register written
+     - Level
+   * - P
+     - Ingress port register (beat accepted)
+     - top
+   * - P+1
+     - Ingress buffer write and slot-valid flops
+     - top
+   * - 0
+     - Ingress buffer read, macro samples the read address
+     - top
+   * - 1
+     - Beat register after the buffer
+     - top
+   * - 2
+     - Level-0 compare
+     - top
+   * - 3
+     - Level-1 compare, partition number and rank of each slot
+     - top
+   * - 4
+     - Crossbar output register, key credit check and spend
+     - top
+   * - 5
+     - Partition input register
+     - partition
+   * - 6
+     - Queue write
+     - partition
+   * - 7
+     - Dispatch registers of lanes 0 and 1, ``key_credit`` register
+     - partition
+   * - 8 to 12
+     - Levels 2 to 6 from flops, one stage register after each compare
+     - partition
+   * - 13
+     - Level-7 SRAM samples its address (the level-6 stage register)
+     - partition
+   * - 14
+     - Level-8 SRAM samples its address from the level-7 compare
+     - partition
+   * - 15
+     - Level-9 SRAM samples its address from the level-8 compare
+     - partition
+   * - 16
+     - Level-10 SRAM samples its address from the level-9 compare
+     - partition
+   * - 17
+     - Level-10 compare, lane result register
+     - partition
+   * - 18
+     - Result output register (``res_valid``, ``res_data``)
+     - partition
+   * - 19
+     - Result input register
+     - top
+   * - 20
+     - Egress FIFO write
+     - top
+   * - 21
+     - Egress FIFO read, macro samples the read address
+     - top
+   * - 22
+     - Egress output register (``rsp_valid`` rises)
+     - top
+
+A lookup takes 20 cycles from the ingress buffer read to the egress FIFO write
+for every partition, against the specification's limit of 24. In an idle engine
+with ``rsp_ready`` high, a beat accepted at edge P presents its results from
+edge P+24 at the earliest. The bench reports ``latency_max_cycles`` as the
+port-to-port count less 4, for the port register, the buffer write, the FIFO
+read and the output register.
+
+Each level does its 32-bit compare and child select in one cycle. A macro
+samples its address at a clock edge and presents the data after it. Each of
+the four SRAM levels therefore takes one address edge (13 to 16) and the level-10
+data needs one more edge for its compare (17). The level-6 compare is
+registered at edge 12 beside the flop storage, and the level-7 macro samples
+that register at edge 13. Driving the level-7 address straight from the
+level-6 compare would put the level-6 node select, the compare and the wire
+across the lane's macro column into the same cycle as the macro's address
+setup. This costs one cycle of the margin under the limit, and four remain.
+Any of them may be spent only outside the key-credit loop, and each one spent
+is recorded in this table.
+
+In the SRAM levels the path runs from the macro's clock-to-output through the
+compare and one address bit into the next macro's address setup. The next
+address is the current one shifted left with the compare result as its low
+bit. Each lane's four macros therefore stand in one column in level order, with
+the compare logic at their pin edge.
+
+Root hits
+---------
+
+A slot whose key equals node 0, 1 or 2 is still sent to a partition, so that
+every accepted key produces one result from one partition and the credit
+accounting is the same for all keys. The top chooses the partition as if the
+key were below the node (node 0 or node 1 gives ``u_part0``, node 2 gives
+``u_part2``), puts the node's value into the key field and raises the slot's
+``key_found`` with ``key_level`` 0 for node 0 and 1 for nodes 1 and 2. The lane
+carries the slot through unchanged and returns a hit with that value and node
+0, or node 1+``part_id[1]`` for level 1.
+
+Flow control
+============
+
+Key credits
+-----------
+
+The top keeps one key credit counter per partition. It starts at
+``QUEUE_DEPTH`` on a core reset and counts the free queue entries that the top
+may still fill. The partition returns credits on ``key_credit`` as it
+dispatches, 0 to 2 per cycle. The loop has six cycles and no spare cycle.
+
+====  ==========================================================
+Edge  Step
+====  ==========================================================
+4     Credit spent as the key leaves the crossbar
+5     Partition input register
+6     Queue write
+7     Dispatch and ``key_credit`` register
+8     Top input register of ``key_credit``
+9     Counter updated
+10    Credit usable again
+====  ==========================================================
+
+No register may be added to this loop, because a seventh cycle lowers the
+uniform rate below the specification's six lookups per cycle (see
+`Sustained rate`_).
+
+Crossbar
+--------
+
+In the level-1 stage each slot gets its partition number and, among the slots
+of the same partition in slot order, a rank from 0. In one cycle the crossbar
+delivers ranks 0 to 3 of each partition to that partition's queue writes 0 to
+3. A partition with more than four keys in the beat takes a second cycle for
+ranks 4 to 7, delivered on queue writes 0 to 3, and the level-1 stage holds for
+that cycle.
+
+Credit is checked and spent each cycle for the keys delivered in that cycle
+only. The delivery of a cycle goes ahead only when each partition it serves
+has at least as many credits as keys in it. Otherwise nothing is delivered in
+that cycle, and the stall holds edges 0 to 3 and the buffer read. Each key fans
+out to 16 possible queue slots.
+
+Dispatch
+--------
+
+The queue is written at its write pointer plus the rank. Queue order is
+therefore slot order within a beat and beat order between beats. Dispatch reads the
+queue in order into the lanes that hold egress credit:
+
+* The head goes to lane 0 if lane 0 has credit, otherwise to lane 1 if lane 1
+  has credit.
+* The second entry goes to lane 1 only when lane 0 took the head and lane 1
+  has credit.
+* ``key_credit`` returns the number dispatched in the cycle.
+
+Egress credits
+--------------
+
+Each lane has 64 egress credits at a core reset, one for each row of its
+egress FIFO. Dispatch into a lane spends one. The top returns it on
+``res_credit`` from a register after the entry has left the lane's FIFO for the
+output register, and the partition registers ``res_credit`` at its pin before
+the counter takes it. A lane therefore cannot hold more results between dispatch
+and the FIFO than the FIFO has rows. In an idle engine the credit is back in
+under 20 cycles, well inside the 64, so egress credit holds a lane back only
+when ``rsp_ready`` holds the output register.
+
+Egress output register
+----------------------
+
+The output register loads at an edge when it is empty or its beat is taken at
+that edge. It takes the head of each non-empty FIFO, and ``rsp_keep[i]`` marks
+slot i, which carries FIFO i (partition i/2, lane i mod 2). While ``rsp_valid``
+is high and ``rsp_ready`` low, ``rsp_valid``, ``rsp_keep`` and ``rsp_data``
+hold. Results that reach a FIFO meanwhile wait for a later beat.
+
+Tree loading
+============
+
+The tree is loaded over a register ring on ``ring_clk``, through which 80-bit
+frames move one register per cycle. A frame accepted from ``ring_in`` at ring
+edge R passes the entry stage register, the input and output registers of
+``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in that order, the exit
+stage register and the output register, and is on ``ring_out`` after edge
+R+10. The operations are pause, write and resume. The frame layout and the
+host protocol are given in the Carline-TLE interface, section Tree loading.
+
+Lookups read the single-port SRAMs, so the ring writes tree storage only while
+the engine is paused and drained. The pause is held on the ``clk`` side, and
+the ring side learns of it through a drained acknowledge.
+
+Entry stage
+-----------
+
+The entry stage holds two requests into ``clk``, ``pause_req`` and
+``resume_req``, each a four-phase handshake, and sees the synchronized
+acknowledges ``ack_s`` (drained) and ``resume_ack_s``. The grant is
+``pause_req`` and ``ack_s`` together. The stage overwrites both status bits of
+each frame it accepts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Op
+     - allowed
+     - done
+     - Effect on the entry stage
+   * - none
+     - 0
+     - 0
+     - None
+   * - pause
+     - 0
+     - grant
+     - ``pause_req`` is set if ``pause_req``, ``resume_req``,
+       ``resume_ack_s`` and ``ack_s`` are all low
+   * - write
+     - grant
+     - 0
+     - None (done is set later by the owning stage)
+   * - resume
+     - 0
+     - 1
+     - ``pause_req`` is cleared, and ``resume_req`` is set if
+       ``resume_req`` and ``resume_ack_s`` are low
+
+``resume_req`` falls when ``resume_ack_s`` is seen high. A resume clears
+``pause_req`` at once, so the grant falls with it and a drained acknowledge
+that is still high on the ring side cannot allow a write behind the resume. A
+pause is not taken while a resume handshake is open or an earlier acknowledge
+is still high, so that a grant always rests on an acknowledge raised for the
+current pause. Such a pause returns without done and is sent again.
+
+Pause control
+-------------
+
+The ``clk`` side synchronizes the two requests as ``pause_req_s`` and
+``resume_req_s``. All of its registers are set by the core reset as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Register
+     - Reset
+     - Next value
+   * - ``paused``
+     - 1
+     - 0 if ``resume_req_s`` and not ``pause_req_s``, else 1 if
+       ``pause_req_s``, else unchanged
+   * - ``drained_ack``
+     - 0
+     - ``pause_req_s`` and ``paused`` and drained
+   * - ``resume_ack``
+     - 0
+     - ``resume_req_s`` and not ``paused``
+   * - ``req_ready``
+     - 0
+     - Not ``paused``, and the ingress buffer has room for the beat in the
+       port register and one more
+
+The engine counts as drained when all of the following hold:
+
+* ``req_ready`` is already low,
+* the port register is empty,
+* the ingress buffer is empty,
+* edges 0 to 4 hold no slot,
+* every partition's outstanding count is zero. The count is the number of keys
+  delivered at edge 4 less the results taken into the result input register at
+  edge 19.
+
+The first two conditions cover a beat accepted at the edge where the pause
+takes effect, which sits in the port register while the buffer and edges 0 to
+4 are still empty. Beats already in the engine when a pause is taken complete
+against the old tree, and the drain waits for them, including any wait on
+``rsp_ready``.
+
+Writes
+------
+
+A write frame marked allowed is taken by the stage that owns its node. Nodes 0
+to 2 belong to the top exit stage, and any other node to the partition given
+in `Hierarchy and partitions`_. A node field of 2047 names no node and is taken
+by no stage. A stage takes a write only if its write holding register is free.
+It then sets done in the frame and raises a four-phase request into ``clk``. A
+stage whose holding register is busy passes the frame without done.
+
+The ``clk`` side acts once on each rising synchronized request and then raises
+its acknowledge. In a partition, levels 2 to 6 go to the flop storage, which is
+clock-gated by the write, and levels 7 to 10 go to both lanes' SRAM copies
+with ``ce`` and ``we`` high. The top writes nodes 0 to 2 into the root flops.
+Because the holding register has no reset, its data stays stable through a
+ring reset while the request falls. Because the core reset clears the ``clk``
+side, a request still high after a core reset is seen as rising and written
+again. Writing the same data twice is harmless.
+
+The host must not send resume until every write has returned done. A write
+marked allowed but still in the ring when lookups restart would otherwise meet
+them in the SRAMs. A write that has returned done is applied before a resume
+sent after it can take effect, because the resume request rises at least one
+ring cycle after the write request and crosses into ``clk`` the same way.
+
+Floorplan
+=========
+
+The die is about 242 by 280 um (aspect 1.16, against the specification's 1.2).
+The four partitions, about 116 by 116 um each, sit at its corners around a
+cross-shaped top region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 18 44
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Port corner of the instance
+   * - ``u_part0``
+     - south-west
+     - R0
+     - north-east
+   * - ``u_part1``
+     - south-east
+     - MY
+     - north-west
+   * - ``u_part2``
+     - north-west
+     - MX
+     - south-east
+   * - ``u_part3``
+     - north-east
+     - R180
+     - south-west
+
+The horizontal arm of the cross is about 48 um high and runs the full width
+between the north and south pairs. It holds all top logic and the 14 buffer
+macros at about 52% utilization. The crossbar sits at its centre, the ingress
+buffer and the root levels fill its west half, and the egress buffer its east
+half, with macro pins facing the logic. The vertical arm is a plain channel
+10 um wide between the west and east pairs (the specification allows 12 um). It
+carries the ring, clock, reset and scan wiring and no cells.
+
+Every partition has its ports at the inner corner that touches the cross
+centre, on its north and east edges in R0, so all four mirrored copies face the
+centre and no key or result bus is longer than about 40 um. All four
+partitions are at the same distance from the crossbar, and no key or result bus
+has to cross a neighbouring partition.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Ports
+     - Place
+   * - ``req_*``
+     - South edge below ``u_part0``, on M7
+   * - ``rsp_*``
+     - South edge below ``u_part1``, on M7
+   * - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``
+     - South end of the channel
+   * - ``ring_clk``, ``ring_rst_n``
+     - North end of the channel
+   * - ``ring_in``, ``ring_out``, ``ring_ready``
+     - North edge above ``u_part2`` and ``u_part3``, on M7
+
+The request and response wires cross ``u_part0`` and ``u_part1`` on M7, about
+115 um, inside the ingress and egress port budgets. The 161 pins of
+``ring_in``, ``ring_out`` and ``ring_ready`` do not fit at the north end of the
+10 um channel, and they are spread along the north edge instead.
+
+Inside a partition, the two lane columns of macros stand toward the outer side
+(west in R0) with pins facing east, and each lane's SRAM-level logic sits at
+its column's pin edge. A column holds the level-7, 8 and 9 macros and the
+level-10 macro in that order. The queue, dispatch, the flop storage and both
+lanes' levels 2 to 6 sit near the port corner. Only the level-6 results, the
+lane results and the ring write data, about 250 nets, cross a macro column,
+on M5 and M6 above the macro blockages.
+
+Layers
+------
+
+The partition routes signals on M1 to M6 and leaves one third of its M6 tracks
+free for the accelerator's buses that cross the engine. The free tracks form
+narrow horizontal bands, one between each pair of the partition's M6 power
+straps, each one third of the strap pitch high. The bands are placed
+symmetrically about the partition's horizontal centre line, so all four
+placements present the same bands. Narrow bands keep the M6 straps at their
+regular pitch over the whole partition. A single wide band would hold no strap
+and leave the cells under it fed through M5 alone. The top keeps the same bands free on M6 across the
+channel. The top routes signals up to M7 and carries power on M8 and M9, with
+M7 stubs and vias onto the partitions' M6 power pins.
+
+Clocking, scan and power
+========================
+
+Clocks
+------
+
+The ``clk`` root enters at the south end of the channel and runs up it to the
+cross centre, where the four partition clock pins meet, and the partitions'
+insertion delays are balanced from that point. The top's registers that face the
+partitions are balanced against the partition's clock latency from its timing
+view. The port registers of ``req_`` and ``rsp_`` hang on an earlier branch
+with at most 0.25 ns of insertion delay at SS, because a later clock would use
+up the egress budget over the 115 um M7 run. The paths between the buffers and
+the port registers absorb the skew between the two branches. ``ring_clk``
+enters at the north end of the channel and has a separate small tree.
+
+Clock gates are the kit's integrated clock gate behind the ``tle_clock_gate``
+wrapper, with their test enable tied to ``scan_en``. They gate register groups
+whose enable is idle most of the time: tree storage written by the ring, queue
+entries, root nodes, stage data qualified by valid, and buffer stage data held
+on a stall.
+
+Scan
+----
+
+Scan flops replace the flops after synthesis, and the chains are stitched by
+location after a first global placement. Chains never mix clock domains. Each
+level has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. The top
+connects each chain through ``u_part0``, ``u_part1``, ``u_part2`` and
+``u_part3`` in series with segments of the top. The top ports carry nine
+chains. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Power
+-----
+
+The cell library is LVT, with SLVT on critical paths for at most 28% of cells.
+The top grid is fed from a flip-chip bump array with VDD and VSS bumps each on
+a 50 um pitch. The static IR-drop limit of 3% per rail is shared because the
+drops of the two levels add. The top takes 2% and the partition 1%.
+
+Sizes and budgets
+=================
+
+Partition outline
+-----------------
+
+Starting utilization is the area of the placed standard cells after scan
+insertion, taps included, plus the macros, over the core area. The partition
+size follows from the expected netlist at 52%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 0.36 um2
+     - 4,600
+     - 1,656
+   * - Other cells at 0.08 um2
+     - 21,000
+     - 1,680
+   * - ``fakeram7_128x64`` (16.72 by 21.60 um)
+     - 6
+     - 2,167
+   * - ``fakeram_256x64`` (16.72 by 42.00 um)
+     - 2
+     - 1,404
+   * - Total
+     -
+     - 6,907
+
+At 52% the core needs 6,907 / 0.52 = 13,280 um2, a square of 115.3 um, and a
+partition of 116 by 116 um gives 51.3%. A lane column is 3 x 21.6 + 42.0 =
+106.8 um high, which leaves about 9 um of the partition height for halos. The
+outline is set from the trial netlist's figures at RTL freeze, and any
+growth keeps the partition near square.
+
+Die
+---
+
+The die width is two partitions and the channel, 2 x 116 + 10 = 242 um, and its
+height two partitions and the arm, 2 x 116 + 48 = 280 um. The aspect ratio is
+280 / 242 = 1.16. The arm is 242 x 48 = 11,616 um2 and holds 14
+``fakeregfile_64x64`` of 8.36 by 28.0 um, 3,277 um2 in all. At 52% that leaves
+about 2,760 um2 for the top's standard cells, which the trial netlist must
+confirm for its 17,000 cells.
+
+SRAM-level timing
+-----------------
+
+The SRAM-level path of `Lookup pipeline`_ has the following budget at SS. The
+macro's view is typical only, so its clock-to-output carries a 10% derate, and
+the result is an estimate.
+
+====================================================  ========
+Item                                                  ns
+====================================================  ========
+Period                                                0.943
+Setup uncertainty                                     -0.028
+Macro clock-to-output, 0.218 with 10% derate          -0.240
+Next macro's address setup                            -0.050
+Left for the compare, the address bit and the wire    0.625
+====================================================  ========
+
+Top port budgets
+----------------
+
+The external delays are the specification's. What remains inside the top is
+the period less the setup uncertainty and the external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Period (ns)
+     - External (ns)
+     - Inside (ns)
+   * - ``req_*`` in and ``req_ready`` out
+     - 0.943
+     - 0.38
+     - 0.535
+   * - ``rsp_*`` out and ``rsp_ready`` in
+     - 0.943
+     - 0.47
+     - 0.445
+   * - ``ring_*``
+     - 10
+     - 4
+     - 5.97
+
+For an ``rsp_`` output, the 0.445 ns must cover the port register's clock
+insertion, its clock-to-output and the 115 um M7 run. With the insertion held
+to 0.25 ns, 0.195 ns is left for the register and the wire. A port register
+balanced to the partitions at 0.28 to 0.35 ns would leave only 0.095 to
+0.165 ns, which is why those registers hang on the earlier branch.
+
+Partition port budgets
+----------------------
+
+The partition signs off with one set of port budgets that holds in all four
+placements, because the four orientations present the same pins to the same
+centre. The top keeps at least half the period for its side of each
+``key_`` and ``res_`` path (the launching register, up to about 40 um of wire
+and the clock skew). Those ports therefore carry an external delay of 0.52 ns.
+The 0.943 - 0.028 - 0.52 = 0.395 ns left inside the partition covers only a
+short wire, because each partition input is registered beside its pin and each
+output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Ports
+     - Mode
+     - Input and output delay
+   * - ``key_*``, ``res_*``, scan chains 0 to 7
+     - ``func``
+     - 0.52 ns
+   * - Scan chain 8
+     - ``func``
+     - 5 ns
+   * - ``ring_in``, ``ring_out``
+     - both
+     - 5 ns
+   * - ``key_*``, ``res_*``, scan chains 0 to 8
+     - ``shift``
+     - 4 ns
+
+Power estimates
+---------------
+
+The power analysis counts the macros at full rate as follows. These figures
+are estimates from the abstract SRAM models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Macro
+     - mW each
+     - Top
+     - Per partition
+     - Die
+   * - ``fakeregfile_64x64``
+     - 2
+     - 14 (28 mW)
+     -
+     - 28 mW
+   * - ``fakeram7_128x64``
+     - 2
+     -
+     - 6 (12 mW)
+     - 48 mW
+   * - ``fakeram_256x64``
+     - 3
+     -
+     - 2 (6 mW)
+     - 24 mW
+   * - Total
+     -
+     - 28 mW
+     - 18 mW
+     - 100 mW
+
+Sustained rate
+--------------
+
+Peak rate is eight lookups per cycle. A cycle-level model of the lookup flow,
+with credit spent per cycle, gives the sustained rates below. These figures
+come from the cycle model, not from the RTL. They will be restated from the
+bench's measured runs (``test=workload`` for uniform keys, ``test=repeat`` for
+one repeated key), which print ``FIGURE uniform_per_cycle`` and
+``FIGURE repeat_per_cycle``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``QUEUE_DEPTH``
+     - Key credit loop
+     - Uniform keys
+     - One repeated key
+   * - 16
+     - 6 cycles
+     - about 6.4
+     - 2.0
+   * - 16
+     - 7 cycles
+     - about 5.9
+     -
+   * - 8
+     - 6 cycles
+     - about 3.1
+     -
+   * - 12
+     - 6 cycles
+     - about 5.0
+     -
+   * - 20
+     - 6 cycles
+     - about 6.9
+     -
+
+The specification accepts a queue depth of 8 to 32. Below 16 the uniform rate
+falls under six per cycle, so the depth is chosen within 16 to 32 after the
+first synthesis, nearest the expected partition size. If it changes, the
+sustained figure is restated here from the bench.
+
+Status
+======
+
+The RTL is not frozen yet. The partition outline, ``QUEUE_DEPTH`` and the
+figures above that come from the cycle model or the abstract SRAM models are
+therefore provisional. No bench or flow result has been recorded in this
+document yet.
