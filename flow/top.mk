@@ -1,1 +1,75 @@
-# placeholder
+TOP_BUILD := $(BUILD)/top
+TOP_FLOW := $(ROOT)/flow/top
+FLOW_COMMON ?= $(ROOT)/flow/common
+STAMP ?= $(FLOW_COMMON)/stamp.sh
+
+# the partition is a black box here: its RTL gives the ports and its views give the rest
+TOP_RTL := $(ROOT)/rtl/tle_pkg.sv $(sort $(wildcard $(ROOT)/rtl/tle_top*.sv)) $(ROOT)/rtl/tle_part.sv \
+  $(ROOT)/rtl/tle_regfile_64x64.sv $(ROOT)/rtl/tle_clock_gate.sv $(ROOT)/rtl/tle_sync.sv \
+  $(ROOT)/rtl/tle_reset_sync.sv
+TOP_SDC := $(ROOT)/constraints/tle_top.sdc
+PART_LEF ?= $(BUILD)/part/tle_part.lef
+PART_LIB ?= $(BUILD)/part/tle_part_ss.lib
+TOP_NETLIST ?= $(TOP_BUILD)/synth.v
+TOP_SOURCES := $(TOP_FLOW)/power_sources.toml
+TOP_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
+
+TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
+TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl
+
+.PHONY: top-synth top-floorplan top-grid top-place top-sources FORCE
+
+top-synth: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-grid: $(TOP_BUILD)/grid.odb
+top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/logs:
+	mkdir -p $@
+
+# A stage reruns when the stamp of its inputs' contents changes, and a stage
+# that fails leaves none of its outputs behind.
+define top_stage
+	$(TOP_ENV) $(2) > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { rm -f $(3); tail -n 20 $(TOP_BUILD)/logs/$(1).log; echo "$(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; }
+endef
+
+$(TOP_BUILD)/synth.stamp: FORCE | $(TOP_BUILD)/logs
+	@$(STAMP) $@ "$(SYNTH) $(TOOL_VERSIONS)" $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(TOP_RTL) $(TOP_SDC) \
+	  $(wildcard $(PART_LIB))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
+	$(call top_stage,synth,SYNTH_TOP=tle_top SYNTH_RTL="$(TOP_RTL)" SYNTH_BLACKBOX=tle_part \
+	  SYNTH_LIBERTY="$(wildcard $(PART_LIB))" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ $(SYNTH),$@)
+
+$(TOP_BUILD)/floorplan.stamp: $(TOP_NETLIST) FORCE | $(TOP_BUILD)/logs
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(PART_LEF) \
+	  $(wildcard $(PART_LIB)) $<
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
+	$(call top_stage,floorplan,$(PNR) $(TOP_FLOW)/floorplan.tcl,$@ $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.rpt)
+
+$(TOP_BUILD)/grid.stamp: $(TOP_BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/grid.tcl $(TOP_COMMON) $<
+
+$(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.stamp
+	$(call top_stage,grid,$(PNR) $(TOP_FLOW)/grid.tcl,$@ $(TOP_BUILD)/grid.def)
+
+# The constraints leave scan_en and test_mode free here, so that repair also
+# sees the shift paths.
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/grid.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(FLOW_COMMON)/scan.tcl \
+	  $(TOP_SDC) $(wildcard $(PART_LIB)) $<
+
+$(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
+	$(call top_stage,place,SDC_CASE_ANALYSIS=0 $(PNR) $(TOP_FLOW)/place.tcl,$@ $(TOP_BUILD)/placed.def $(TOP_BUILD)/place_timing.rpt $(TOP_BUILD)/place_area.rpt)
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
+	$(call top_stage,picture,PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_PNG=$@ $(TOP_PICTURE),$@)
+
+# feed points for the sign-off power analysis, kept in the repository with their generator
+top-sources: $(TOP_BUILD)/grid.odb
+	$(call top_stage,bumps,SOURCES=$(TOP_SOURCES) $(PNR) $(TOP_FLOW)/bumps.tcl,)
+
+FORCE:

@@ -1,0 +1,83 @@
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_128x64.lef \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set row_height 0.270
+set site_width 0.054
+
+# corners
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+set corner_tag(tt) TT
+
+# Logic is LVT. RVT is read only for the kit ICG that the clock-gate wrapper
+# instantiates and for the port driver that the constraints name.
+proc kit_liberty {corner} {
+  global platform_dir corner_tag
+  set lib $platform_dir/lib/NLDM
+  set tag $corner_tag($corner)
+  set files {}
+  foreach group {
+    AO_LVT_%s_nldm_211120.lib.gz
+    INVBUF_LVT_%s_nldm_220122.lib.gz
+    OA_LVT_%s_nldm_211120.lib.gz
+    SIMPLE_LVT_%s_nldm_211120.lib.gz
+    SEQ_LVT_%s_nldm_220123.lib
+    SEQ_RVT_%s_nldm_220123.lib
+    INVBUF_RVT_%s_nldm_220122.lib.gz
+  } {
+    lappend files $lib/asap7sc7p5t_[format $group $tag]
+  }
+  foreach macro {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64} {
+    lappend files $lib/$macro.lib
+  }
+  return $files
+}
+
+# Plain flops are limited to those with an SDFH twin, so that every one can
+# become a scan flop after synthesis. Tiny cells are left out for routability.
+set dont_use {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  SDF* ICG* DHL* DLL* DFFLQ* DFFHQx4*
+  *_ASAP7_75t_R
+}
+
+set port_buffer BUFx2_ASAP7_75t_L
+
+set scan_twin {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+proc read_kit {corner} {
+  global tech_lef cell_lefs macro_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [kit_liberty $corner] {
+    read_liberty $lib
+  }
+}
+
+# The platform's clock wire figure is far above M5's own, so clocks are
+# estimated on M5 where the tree is routed.
+proc set_kit_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+}

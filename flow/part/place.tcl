@@ -1,0 +1,142 @@
+set common [file dirname [file normalize [info script]]]/../common
+source $common/kit.tcl
+source $common/scan.tcl
+set_thread_count 4
+set results $env(RESULTS_DIR)
+set reports $env(REPORTS_DIR)
+
+read_kit ss
+read_db $results/grid.odb
+set block [ord::get_db_block]
+
+proc stop_on {faults} {
+  if {![llength $faults]} return
+  foreach fault [lrange $faults 0 49] {
+    puts "Error: $fault"
+  }
+  puts "Error: [llength $faults] faults in the placed design"
+  exit 1
+}
+
+# macro legality, before anything is placed around them
+set faults {}
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend faults "macro $name is not fixed"
+  }
+  if {[$macro getOrient] ne "MY"} {
+    lappend faults "macro $name is in [$macro getOrient], not MY"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend faults "macro $name is off the manufacturing grid"
+  }
+  if {[$box yMin] % 48} {
+    lappend faults "macro $name has its pins off the M4 tracks"
+  }
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] && [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+      lappend faults "macro $name overlaps [$other getName]"
+    }
+  }
+}
+stop_on $faults
+
+# Constraints are read with their messages kept, so that a name that
+# matches nothing stops the stage.
+set sdc_log ""
+foreach sdc $env(SDC_FILE) {
+  with_output_to_variable text "read_sdc $sdc"
+  append sdc_log $text
+}
+puts -nonewline $sdc_log
+set unmatched [regexp -all -line -inline {^.*(?:not found|does nothing|matches no).*$} $sdc_log]
+set_kit_rc
+set_dont_use $dont_use
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# scan flops
+set swapped [scan_swap scan_en]
+global_connect
+puts "scan: $swapped flops swapped for scan flops"
+
+global_placement -timing_driven -routability_driven -density 0.62
+
+# scan chains
+set clk_chains [scan_stitch clk {0 1 2 3 4 5 6 7} 5.0]
+set ring_chains [scan_stitch ring_clk {8} 5.0]
+global_connect
+puts "scan: clk chains [join $clk_chains {, }] flops, ring_clk chain $ring_chains flops"
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+write_db $results/placed.odb
+write_def $results/placed.def
+
+# reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/place_wns.rpt
+report_tns >> $reports/place_wns.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area > $reports/place_area.rpt
+with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
+set report [open $reports/place_checks.rpt w]
+puts $report $setup_log
+close $report
+
+# Congestion is judged from a global route on the placed cells, which is
+# not kept.
+set_global_routing_layer_adjustment M2-M6 0.25
+with_output_to_variable route_log {global_route -allow_congestion -verbose}
+puts -nonewline $route_log
+set report [open $reports/place_congestion.rpt w]
+puts -nonewline $report $route_log
+close $report
+
+# constraints and supplies
+set faults {}
+foreach line $unmatched {
+  lappend faults "constraint matches nothing: $line"
+}
+if {[regexp {unconstrained endpoints|unclocked} $setup_log]} {
+  lappend faults "unconstrained endpoints or unclocked registers, see place_checks.rpt"
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend faults "power grid of $net: $message"
+  }
+}
+stop_on $faults

@@ -1,0 +1,67 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/scan.tcl
+source $flow_dir/procs.tcl
+set_thread_count 3
+set build $env(TOP_BUILD)
+
+read_db $build/grid.odb
+foreach lib [kit_liberty ss] {
+  read_liberty $lib
+}
+read_partition
+read_constraints $env(TOP_SDC)
+set_kit_rc
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+check_constrained
+
+# scan flops
+set swapped [scan_swap scan_en]
+global_connect
+puts "scan: $swapped flops swapped for scan flops"
+
+# slow corner, ideal clocks
+buffer_ports
+global_placement -timing_driven -density 0.6
+
+# the top's chain segments, ahead of the partitions
+set clk_segments [scan_stitch_ahead clk {0 1 2 3 4 5 6 7} 5.0 u_part0]
+set ring_segment [scan_stitch_ahead ring_clk {8} 5.0 u_part0]
+global_connect
+puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops"
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+# timing and area
+estimate_parasitics -placement
+with_output_to_variable text {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1
+  report_checks -path_delay max -path_group clk -group_path_count 3 -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -path_group clk -group_path_count 1 -digits 1
+}
+set report [open $build/place_timing.rpt w]
+puts $report "partition timing view: [expr {$part_timed ? $env(PART_LIB) : {none, paths through the partitions untimed}}]"
+puts $report $text
+close $report
+
+set report [open $build/place_area.rpt w]
+puts $report [arm_usage]
+close $report
+
+write_db $build/placed.odb
+write_def $build/placed.def

@@ -1,0 +1,360 @@
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc inst_box {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# the partition's abstract, and its timing view once the partition flow has written one
+proc read_partition {} {
+  global part_timed
+  if {[ord::get_db_block] eq "NULL"} {
+    read_lef $::env(PART_LEF)
+  }
+  set part_timed [expr {[info exists ::env(PART_LIB)] && [file exists $::env(PART_LIB)]}]
+  if {$part_timed} {
+    read_liberty $::env(PART_LIB)
+  } else {
+    puts "no timing view of the partition: paths into and out of it are not timed"
+  }
+}
+
+# any warning while the constraints are read means an object that they name is missing
+proc read_constraints {sdc} {
+  with_output_to_variable text [list read_sdc $sdc]
+  puts -nonewline $text
+  if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
+    error "constraints do not read cleanly: $line"
+  }
+}
+
+proc check_constrained {} {
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
+  if {[string trim $text] ne ""} {
+    puts $text
+    error "timing constraints leave gaps"
+  }
+}
+
+# the bands are the gaps in the partition's own M6 blockage, as its abstract states it
+proc m6_blocked_rows {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set transform [$inst getTransform]
+  set rows {}
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $transform apply $rect
+    lappend rows [list [$rect yMin] [$rect yMax]]
+  }
+  return [lsort -integer -index 0 $rows]
+}
+
+proc partition_bands {west east} {
+  set rows [m6_blocked_rows $west]
+  if {$rows ne [m6_blocked_rows $east]} {
+    error "M6 bands of $west and $east do not line up across the channel"
+  }
+  set box [[[ord::get_db_block] findInst $west] getBBox]
+  set x0 [microns [$box xMin]]
+  set x1 [microns [[[[ord::get_db_block] findInst $east] getBBox] xMax]]
+  set bands {}
+  set top [$box yMin]
+  foreach row $rows {
+    lassign $row low high
+    if {$low > $top} {
+      lappend bands [list $x0 [microns $top] $x1 [microns $low]]
+    }
+    set top [expr {max($top, $high)}]
+  }
+  if {[llength $bands] < 2} {
+    error "$west leaves [llength $bands] M6 bands open, expected narrow bands between its straps"
+  }
+  return $bands
+}
+
+# every port once, on the layer and edge stretch given for it
+proc check_pins_placed {regions layer_name} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set listed {}
+  foreach {names edge x0 x1} $regions {
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "no port $name"
+      }
+      lappend listed $name
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+          set on_edge [expr {$edge eq "bottom" ? [$box yMin] == [$die yMin] : [$box yMax] == [$die yMax]}]
+          if {[[$box getTechLayer] getName] ne $layer_name || !$on_edge || $x < $x0 || $x > $x1} {
+            error "port $name lies outside its place on the $edge edge"
+          }
+        }
+      }
+    }
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  if {[lsort $ports] ne [lsort $listed]} {
+    error "placed ports differ from the design's ports"
+  }
+}
+
+proc pin_summary {regions layer_name} {
+  set block [ord::get_db_block]
+  set pitch [microns [[[ord::get_db_tech] findLayer $layer_name] getPitch]]
+  set lines {}
+  foreach {names edge x0 x1} $regions {
+    set low 1e9
+    set high -1e9
+    foreach name $names {
+      foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+          set low [expr {min($low, [microns [$box xMin]])}]
+          set high [expr {max($high, [microns [$box xMax]])}]
+        }
+      }
+    }
+    lappend lines [format "%-14s to %-14s %3d ports, room for %4d, on %-6s %7.3f to %7.3f, pins %7.3f to %7.3f, pitch %.3f" \
+      [lindex $names 0] [lindex $names end] [llength $names] [expr {int(($x1 - $x0) / (2 * $pitch))}] \
+      $edge $x0 $x1 $low $high [expr {($x1 - $x0) / [llength $names]}]]
+  }
+  return [join $lines \n]
+}
+
+# the tracks of a layer across its preferred direction, as a set of positions
+proc track_positions {layer} {
+  global track_cache
+  set name [$layer getName]
+  if {![info exists track_cache($name)]} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set positions [expr {[$layer getDirection] eq "VERTICAL" ? [$grid getGridX] : [$grid getGridY]}]
+    set track_cache($name) [dict create]
+    foreach position $positions {
+      dict set track_cache($name) $position 1
+    }
+  }
+  return $track_cache($name)
+}
+
+# fixed, inside the die, apart from each other, and every signal pin on a track of its layer
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "macro $name lies outside the die"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach pin_box [$mpin getGeometry] {
+          set layer [$pin_box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          set rect [odb::Rect [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+          $transform apply $rect
+          if {[$layer getDirection] eq "VERTICAL"} {
+            set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+          } else {
+            set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+          }
+          if {![dict exists [track_positions $layer] $centre]} {
+            error "pin [$mterm getName] of macro $name is off the [$layer getName] tracks"
+          }
+        }
+      }
+    }
+  }
+}
+
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -dont_require_terminals
+  }
+}
+
+# top supply metal stays off the partitions below M7 and out of the M6 bands, and clear of signal pins
+proc check_grid_clear {} {
+  set block [ord::get_db_block]
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tle_part"} {
+      set box [$inst getBBox]
+      lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {M1 M2 M3 M4 M5 M6}]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        foreach area $keep_out {
+          lassign $area x0 y0 x1 y1 layers
+          if {$layer in $layers && [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            error "[$net getName] $layer strap at ([microns [$box xMin]] [microns [$box yMin]]) enters a keep-out"
+          }
+        }
+      }
+    }
+  }
+}
+
+proc arm_usage {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set arm_y0 [$die yMin]
+  set arm_y1 [$die yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tle_part"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] == [$die yMin]} {
+      set arm_y0 [expr {max($arm_y0, [$box yMax])}]
+    } else {
+      set arm_y1 [expr {min($arm_y1, [$box yMin])}]
+    }
+  }
+  set arm_area [expr {[microns [$die dx]] * [microns [expr {$arm_y1 - $arm_y0}]]}]
+  set cells 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  set outside 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "tle_part"} {
+      continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] < $arm_y0 || [$box yMax] > $arm_y1} {
+      incr outside
+    }
+  }
+  set used [expr {$cell_area + $tap_area + $macro_area}]
+  return [join [list \
+    [format "arm %.3f x %.3f um, %.0f um2" [microns [$die dx]] [microns [expr {$arm_y1 - $arm_y0}]] $arm_area] \
+    [format "cells %d, %.1f um2; taps and end caps %.1f um2; buffer macros %.1f um2" $cells $cell_area $tap_area $macro_area] \
+    [format "arm utilization %.1f%%, of the area beside the macros %.1f%%" \
+      [expr {100 * $used / $arm_area}] [expr {100 * ($cell_area + $tap_area) / ($arm_area - $macro_area)}]] \
+    "instances outside the arm: $outside"] \n]
+}
+
+# The top's flops of one clock go ahead of the first partition in each chain
+# named, from the scan_in port through a serpentine of the arm to the
+# partition's own scan_in. The segment never ends on a synchronizer's first
+# stage.
+proc scan_stitch_ahead {clock chains band partition} {
+  set block [ord::get_db_block]
+  set order [serpentine [scan_flops $clock] [expr {round($band * [$block getDbUnitsPerMicron])}]]
+  set total [llength $order]
+  set count [llength $chains]
+  if {$total < $count} {
+    error "$total flops on $clock for $count chains"
+  }
+  set target [$block findInst $partition]
+  set lengths {}
+  set index 0
+  foreach chain $chains {
+    set flops [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    incr index
+    set end [expr {[llength $flops] - 1}]
+    for {set at $end} {$at >= 0 && [lindex $flops $at 1]} {incr at -1} {}
+    if {$at < 0} {
+      error "chain $chain holds only synchronizer first stages"
+    }
+    set swap [lindex $flops $at]
+    lset flops $at [lindex $flops $end]
+    lset flops $end $swap
+
+    # the port, or its buffer once ports are buffered, drives the first flop instead of the partition
+    set entry [$target findITerm "scan_in\[$chain\]"]
+    if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
+      error "$partition/scan_in\[$chain\] is not connected"
+    }
+    set previous [$entry getNet]
+    $entry disconnect
+    foreach flop $flops {
+      set si [[lindex $flop 0] findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[[lindex $flop 0] findITerm QN] getNet]
+    }
+    $entry connect $previous
+    lappend lengths [llength $flops]
+  }
+  return $lengths
+}
