@@ -1,7 +1,7 @@
 package tle_pkg;
 
   // queue and buffer sizes
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 32;
   localparam int INGRESS_DEPTH = 64;
   localparam int EGRESS_DEPTH = 64;
 

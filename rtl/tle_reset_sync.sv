@@ -21,7 +21,7 @@ module tle_reset_sync (
     align_q <= {align_q[0], release_q[1]};
   end
 
-  // scan takes the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : align_q[1];
+  // test mode holds the synchronous resets released, so scan patterns alone set every register
+  assign rst_n_out = align_q[1] | test_mode;
 
 endmodule

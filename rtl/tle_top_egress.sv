@@ -1,0 +1,186 @@
+module tle_top_egress
+  import tle_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  input  logic [SLOTS-1:0]                    res_valid,
+  input  logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] res_data,
+  output logic [SLOTS-1:0]                    res_credit,
+
+  output logic [SLOTS-1:0]                    result_valid,
+  output logic [SLOTS-1:0]                    lane_room,
+
+  output logic                                rsp_valid,
+  input  logic                                rsp_ready,
+  output logic [SLOTS-1:0]                    rsp_keep,
+  output logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] rsp_data
+);
+
+  localparam int ROW_BITS = 6;
+  localparam int COUNT_BITS = ROW_BITS + 1;
+
+  logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] result_data;
+  logic [SLOTS-1:0]                    head_valid;
+  logic [SLOTS-1:0]                    taken;
+  logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] head_data;
+  logic                                load;
+
+  // result input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= '0;
+    end else begin
+      result_valid <= res_valid;
+    end
+  end
+
+  for (genvar fifo = 0; fifo < SLOTS; fifo++) begin : g_input
+    logic                     input_clk;
+    logic [RSP_SLOT_BITS-1:0] data_q;
+
+    tle_clock_gate u_gate (
+      .clk     (clk),
+      .en      (res_valid[fifo]),
+      .test_en (scan_en),
+      .gclk    (input_clk)
+    );
+
+    always_ff @(posedge input_clk) begin
+      data_q <= res_data[fifo];
+    end
+
+    assign result_data[fifo] = data_q;
+  end
+
+  // the output register loads when it is empty or its beat is taken
+  assign load = !rsp_valid || rsp_ready;
+
+  // one fifo per partition lane
+  // reads are chosen from registers alone, so that rsp_ready reaches no macro pin. A read
+  // result that is not taken at once moves to the held register. While both are full the
+  // pending row is read again, which keeps the macro output valid.
+  for (genvar fifo = 0; fifo < SLOTS; fifo++) begin : g_fifo
+    logic [ROW_BITS-1:0]       write_pointer;
+    logic [ROW_BITS-1:0]       read_pointer;
+    logic [ROW_BITS-1:0]       pending_address;
+    logic [COUNT_BITS-1:0]     unread;
+    logic [COUNT_BITS-1:0]     unread_more;
+    logic [COUNT_BITS-1:0]     unread_less;
+    logic                      pending;
+    logic                      held_valid;
+    logic [RSP_SLOT_BITS-1:0]  held_data;
+    logic                      refetch;
+    logic                      fetch;
+    logic                      load_held;
+    logic                      held_clk;
+    logic [63:0]               read_data;
+    logic [63-RSP_SLOT_BITS:0] unused_bits;
+
+    // the top bits of each row are written as zero and never read
+    assign unused_bits = read_data[63:RSP_SLOT_BITS];
+
+    assign unread_more = unread + {{ROW_BITS{1'b0}}, result_valid[fifo]};
+    assign unread_less = unread_more - 1'b1;
+    assign refetch = held_valid && pending;
+    assign fetch = !refetch && unread != '0;
+    assign head_valid[fifo] = held_valid || pending;
+    assign head_data[fifo] = held_valid ? held_data : read_data[RSP_SLOT_BITS-1:0];
+    assign taken[fifo] = load && head_valid[fifo];
+    assign load_held = pending && (held_valid == taken[fifo]);
+
+    tle_regfile_64x64 u_fifo (
+      .clk   (clk),
+      .wen   (result_valid[fifo]),
+      .waddr (write_pointer),
+      .wdata ({{(64-RSP_SLOT_BITS){1'b0}}, result_data[fifo]}),
+      .ren   (refetch || fetch),
+      .raddr (refetch ? pending_address : read_pointer),
+      .rdata (read_data)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer <= '0;
+        unread <= '0;
+        pending <= 1'b0;
+        held_valid <= 1'b0;
+      end else begin
+        write_pointer <= write_pointer + {{(ROW_BITS-1){1'b0}}, result_valid[fifo]};
+        read_pointer <= read_pointer + {{(ROW_BITS-1){1'b0}}, fetch};
+        unread <= fetch ? unread_less : unread_more;
+        pending <= fetch || (refetch && !taken[fifo]);
+        held_valid <= (held_valid && !taken[fifo]) || load_held;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fetch) begin
+        pending_address <= read_pointer;
+      end
+    end
+
+    tle_clock_gate u_held_gate (
+      .clk     (clk),
+      .en      (load_held),
+      .test_en (scan_en),
+      .gclk    (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_data <= read_data[RSP_SLOT_BITS-1:0];
+    end
+
+    assign lane_room[fifo] = unread <= COUNT_BITS'(EGRESS_DEPTH - 8);
+
+    always_ff @(posedge clk) begin
+      if (rst_n && result_valid[fifo]) begin
+        assert (unread < COUNT_BITS'(EGRESS_DEPTH) || fetch);
+      end
+    end
+  end
+
+  // egress credits go back one cycle after the take, from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_credit <= '0;
+    end else begin
+      res_credit <= taken;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_keep <= '0;
+    end else if (load) begin
+      rsp_valid <= head_valid != '0;
+      rsp_keep <= head_valid;
+    end
+  end
+
+  for (genvar fifo = 0; fifo < SLOTS; fifo++) begin : g_output
+    logic                     output_clk;
+    logic [RSP_SLOT_BITS-1:0] data_q;
+
+    tle_clock_gate u_gate (
+      .clk     (clk),
+      .en      (taken[fifo]),
+      .test_en (scan_en),
+      .gclk    (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      data_q <= head_data[fifo];
+    end
+
+    assign rsp_data[fifo] = data_q;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    rsp_valid && !rsp_ready |=> rsp_valid && $stable(rsp_keep) && $stable(rsp_data));
+
+endmodule
