@@ -1,0 +1,113 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "tle_top.sdc: no mode $mode"
+}
+
+# clocks
+if {$mode eq "func"} {
+    set clk_period 943
+} else {
+    set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# the register files and the partitions' SRAMs have a typical view only, so their delays carry twice the cells' derate at every corner
+set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram7_128x64 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_only
+set_timing_derate -late -cell_delay 1.10 $typical_only
+
+# scan control
+set case_analysis 1
+if {[info exists ::env(SDC_CASE_ANALYSIS)]} {
+    set case_analysis $::env(SDC_CASE_ANALYSIS)
+}
+if {$case_analysis} {
+    # func holds scan_en and test_mode at 0 and shift holds them at 1. The flow sets SDC_CASE_ANALYSIS to 0 and leaves them free, so that repair also sees the shift paths.
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+set ring_reference [at_mean_arrival ring_clk]
+if {$mode eq "func"} {
+    set request_budget 380
+    set response_budget 470
+    set scan_budget 380
+} else {
+    set request_budget 4000
+    set response_budget 4000
+    set scan_budget 4000
+}
+set ring_budget 4000
+
+# request port
+set request_inputs [get_ports {req_valid req_keep req_data}]
+set_input_delay {*}$clk_reference -max $request_budget $request_inputs
+set_input_delay {*}$clk_reference -min 0 $request_inputs
+set_output_delay {*}$clk_reference -max $request_budget [get_ports req_ready]
+set_output_delay {*}$clk_reference -min 0 [get_ports req_ready]
+
+# response port
+set response_outputs [get_ports {rsp_valid rsp_keep rsp_data}]
+set_input_delay {*}$clk_reference -max $response_budget [get_ports rsp_ready]
+set_input_delay {*}$clk_reference -min 0 [get_ports rsp_ready]
+set_output_delay {*}$clk_reference -max $response_budget $response_outputs
+set_output_delay {*}$clk_reference -min 0 $response_outputs
+
+# scan control and scan chains 0 to 7 on clk
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_reference -max $scan_budget $scan_inputs
+set_input_delay {*}$clk_reference -min 0 $scan_inputs
+set_output_delay {*}$clk_reference -max $scan_budget $scan_outputs
+set_output_delay {*}$clk_reference -min 0 $scan_outputs
+
+# ring and scan chain 8 on ring_clk
+set ring_inputs [get_ports {ring_in scan_in[8]}]
+set ring_outputs [get_ports {ring_out ring_ready scan_out[8]}]
+set_input_delay {*}$ring_reference -max $ring_budget $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max $ring_budget $ring_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# resets
+if {$mode eq "func"} {
+    set core_reset_bound $clk_period
+} else {
+    # in shift test_mode takes each reset pin straight to the synchronous resets, and half the shift period bounds that path
+    set core_reset_bound 5000
+}
+set ring_reset_bound 5000
+# bound rst_n instead of timing it against clk, because it is asserted asynchronously and released through each level's own synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_reset_bound
+# cut hold from rst_n, whose release is synchronized
+set_false_path -hold -from [get_ports rst_n]
+# bound ring_rst_n instead of timing it against ring_clk, because it is asserted asynchronously and released through each level's own synchronizer
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_reset_bound
+# cut hold from ring_rst_n, whose release is synchronized
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# clock-domain crossings
+# bound ring_clk to clk paths to one clk period instead of timing them, because pause, resume and root writes cross by four-phase handshakes through two-flop synchronizers and the write data is held until its request has been seen
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $clk_period
+# cut hold from ring_clk to clk, where only synchronizers and the held write data are sampled
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# bound clk to ring_clk paths to one clk period instead of timing them, because the drained, resume and write acknowledges return through two-flop synchronizers
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $clk_period
+# cut hold from clk to ring_clk, where only synchronizers are sampled
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,0 +1,68 @@
+include = ["signoff/tle_top.limits.toml", "flow/top/power_sources.toml"]
+design = "designs/tle_top.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tle_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tle_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "tle_part"
+lef = "build/part/tle_part.lef"
+gds = "build/part/final.gds"
+lib = { slow = "build/part/tle_part_ss.lib", typical = "build/part/tle_part_tt.lib", fast = "build/part/tle_part_ff.lib" }
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.pause_request", "u_ring.resume_request", "u_ring.write_request", "u_pause.drained_acknowledge", "u_pause.resume_acknowledge", "u_root.write_acknowledge"]
+reason = "four-phase pause, resume and root-write handshakes, each request into clk and each acknowledge back into ring_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_node", "u_ring.write_entry"]
+reason = "the exit stage's holding register is loaded before the root-write request rises and holds until the acknowledge returns, and clk uses it only in the write that follows the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*.rst_n", "u_part*.ring_rst_n"]
+reason = "each partition takes the raw resets into its own reset synchronizers, which the partition's own sign-off verifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin clears only the first two flops of the top's own reset synchronizer for its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 each reset pin bypasses its synchronizer and drives the synchronous resets directly, so that the tester controls the resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the netlists are compared with scan off"
