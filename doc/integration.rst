@@ -92,7 +92,8 @@ to ``scan_out[c]``. The chains are stitched by location after a first global
 placement, so their order within a level is set by the layout. In shift,
 ``scan_en`` and ``test_mode`` are held at 1 and the clocks run at 100 MHz.
 ``scan_en`` is also the test enable of the clock gates, and ``test_mode``
-makes the internal resets follow the reset pins.
+holds the synchronous resets released so that the chains alone set every
+register.
 
 Power
 =====

@@ -105,7 +105,7 @@ Top ports
      - in
      - 1
      - static
-     - Scan test mode, internal resets follow the reset pins
+     - Scan test mode, synchronous resets held released
    * - ``scan_in``
      - in
      - 9

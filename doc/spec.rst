@@ -142,8 +142,16 @@ both edges of the reset reach the synchronous resets on a clock edge, where the
 path is timed. The internal reset therefore asserts at the second or third
 clock edge after the pin falls and releases at the fourth edge after it rises.
 A reset pulse must last at least four cycles of its domain's clock. With
-``test_mode`` at 1 the internal reset follows the pin, which gives the tester
-control of resets in scan.
+``test_mode`` at 1 the synchronous resets are held released, and scan patterns
+alone set every register. The last plain flop is on a scan chain, so the
+tester still sets the reset state through it. Only the two flops with the
+asynchronous clear follow the pin in test mode. Behaviour with ``test_mode`` at
+1 outside scan test is not defined.
+
+The reset pin is not muxed into the synchronous reset for test. An earlier
+version did that, and synthesis merged the mux into a complex gate whose
+redundant term let the raw ring reset reach ``ring_clk`` registers in
+``func`` mode, where case analysis could not cut it.
 
 Data registers qualified by a valid bit, tree storage, the write holding
 registers and the synchronizers' flops have no reset. After power-up the tree
