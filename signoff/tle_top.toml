@@ -56,10 +56,10 @@ modes = ["func"]
 reason = "each reset pin clears only the first two flops of the top's own reset synchronizer for its domain"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-reason = "with test_mode at 1 each reset pin bypasses its synchronizer and drives the synchronous resets directly, so that the tester controls the resets"
+reason = "in shift each reset pin still clears only the first two flops of its reset synchronizer, and test_mode holds the synchronous resets released"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
