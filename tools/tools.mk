@@ -5,6 +5,12 @@ PNR := laypnr -threads 4 -no_splash -exit
 
 SIM_RUN := poppy sim
 SIM_VERILATE := poppy verilate
+SIM_THREADS := --threads 1 --build-threads 1
+SIM_TOP_OPTION := --top
+SIM_NETLIST_OPTIONS := -nospecify
+
+# the project's own checks run the layout tool on two threads beside the flow
+CHECK_PNR := laypnr -threads 2 -no_splash -exit
 
 EQUIV := eqcheck
 
