@@ -41,4 +41,4 @@ if {$bottom < [$die yMax]} {
   odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] [$die yMax]
 }
 
-write_abstract_lef $results/tle_part.lef
+write_abstract_lef $env(ABSTRACT_DIR)/tle_part.lef

@@ -7,9 +7,19 @@ set corner $env(VIEW_CORNER)
 # clock-to-output and hides hold at the top.
 read_kit $corner
 read_db $results/$env(VIEW_FROM).odb
+
+# A routed block is timed through its tree and its extracted wires, and an
+# earlier one with ideal clocks on estimated wires.
+set routed [info exists env(VIEW_SPEF)]
+set ::clock_tree_built $routed
 foreach sdc $env(SDC_FILE) {
   read_sdc $sdc
 }
 set_kit_rc
-estimate_parasitics -placement
-write_timing_model -library_name tle_part_$corner $results/tle_part_$corner.lib
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+write_timing_model -library_name tle_part_$corner $env(VIEW_DIR)/tle_part_$corner.lib

@@ -1,0 +1,122 @@
+source [file dirname [file normalize [info script]]]/../common/kit.tcl
+set_thread_count 8
+set results $env(RESULTS_DIR)
+set reports $env(REPORTS_DIR)
+
+# The typical corner is loaded beside the slow and fast ones for the tree's
+# report.
+set corners {ss ff tt}
+define_corners {*}$corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach corner $corners {
+  foreach lib [kit_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/placed.odb
+set block [ord::get_db_block]
+foreach sdc $env(SDC_FILE) {
+  read_sdc $sdc
+}
+set_kit_rc
+set_dont_use $dont_use
+
+# input buffers
+# Some inputs reach clock gates and logic straight from the pin. Each gets
+# one buffer of its own, so the top drives a single known load.
+buffer_ports -inputs
+detailed_placement
+
+# clock trees
+# Clock gates are not cloned, so each stays the one instance that the RTL
+# names.
+clock_tree_synthesis \
+  -buf_list BUFx12f_ASAP7_75t_L \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 30 \
+  -no_gate_clones
+report_cts -out_file $reports/cts_tree.rpt
+
+# Port budgets count from the mean clock arrival at the registers, so the
+# constraints are read again now that the tree exists.
+set ::clock_tree_built 1
+foreach sdc $env(SDC_FILE) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The SRAM clock pins stay on the register tree. Each must land within the
+# skew bound of the register mean at every corner, or the paths between the
+# SRAM levels and their flops lose that much.
+set sram_bound 30.0
+set head "(clk ^) r "
+set faults {}
+set report [open $reports/cts_clock.rpt w]
+foreach corner $corners {
+  set mean [mean_clock_arrival clk $corner]
+  puts $report [format "%s: register mean %.1f ps" $corner $mean]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      lappend faults "no clk arrival at [$inst getName] in $corner"
+      continue
+    }
+    set offset [expr {($early + $late) / 2 - $mean}]
+    puts $report [format "  %-48s %+6.1f ps" [$inst getName] $offset]
+    if {abs($offset) > $sram_bound} {
+      lappend faults [format "%s clock is %+.1f ps from the register mean in %s" [$inst getName] $offset $corner]
+    }
+  }
+}
+close $report
+foreach corner $corners {
+  report_clock_latency -scenes $corner >> $reports/cts_clock.rpt
+  report_clock_skew -scenes $corner >> $reports/cts_clock.rpt
+  report_clock_skew -hold -scenes $corner >> $reports/cts_clock.rpt
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "Error: $fault"
+  }
+  exit 1
+}
+
+# repair at the slow and fast corners
+# Hold is repaired to 10 ps on estimated wires, so that a margin survives
+# extraction and the few ps that flat timing with the top takes off.
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+write_db $results/cts.odb
+write_def $results/cts.def
+
+# reports
+estimate_parasitics -placement
+set report [open $reports/cts_wns.rpt w]
+foreach corner $corners {
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+    puts $report "$corner $side\n$text"
+  }
+}
+close $report
+report_tns >> $reports/cts_wns.rpt
+report_tns -min >> $reports/cts_wns.rpt
+report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/cts_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area > $reports/cts_area.rpt

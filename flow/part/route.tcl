@@ -1,0 +1,109 @@
+source [file dirname [file normalize [info script]]]/../common/kit.tcl
+set_thread_count 8
+set results $env(RESULTS_DIR)
+set reports $env(REPORTS_DIR)
+
+set corners {ss ff}
+define_corners {*}$corners
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach corner $corners {
+  foreach lib [kit_liberty $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/cts.odb
+set ::clock_tree_built 1
+foreach sdc $env(SDC_FILE) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_dont_use $dont_use
+
+# The block routes on M2 to M6 and leaves M7 to the top. The M6 bands are
+# blockages in the database, so the router keeps out of them. M6 already
+# loses a third of its tracks to the bands, so it keeps a smaller reserve
+# than the layers below.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.10
+
+proc stop_on {faults} {
+  if {![llength $faults]} return
+  foreach fault $faults {
+    puts "Error: $fault"
+  }
+  exit 1
+}
+
+# Routes globally and stops on any gcell edge over its adjusted capacity,
+# which the router itself lets pass while real tracks are free.
+proc route_report {name} {
+  global reports
+  with_output_to_variable log {global_route -verbose}
+  puts -nonewline $log
+  set report [open $reports/$name w]
+  puts -nonewline $report $log
+  close $report
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) / +(\d+) / +(\d+)\s*$} $log -> horizontal vertical total]} {
+    stop_on [list "no congestion table in the global route, see $name"]
+  }
+  if {$total} {
+    stop_on [list "global route overflow of $total tracks, see $name"]
+  }
+}
+
+# global route
+route_report route_global_first.rpt
+
+# repair on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+
+# the repaired design routed again
+route_report route_global.rpt
+estimate_parasitics -global_routing
+set report [open $reports/route_global_wns.rpt w]
+foreach corner $corners {
+  foreach side {max min} {
+    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
+    puts $report "$corner $side\n$text"
+  }
+}
+close $report
+report_tns >> $reports/route_global_wns.rpt
+report_tns -min >> $reports/route_global_wns.rpt
+
+# antennas
+# The kit's technology LEF holds no antenna rules, so nothing is repaired
+# and the check finds nothing.
+set antenna_faults [check_antennas -report_file $reports/route_antenna.rpt]
+if {$antenna_faults} {
+  stop_on [list "$antenna_faults antenna violations, see route_antenna.rpt"]
+}
+
+# detailed route
+detailed_route \
+  -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M6 \
+  -verbose 1
+detailed_route -check_only -output_drc $reports/route_drc_check.rpt
+set report [open $reports/route_drc_check.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "detailed route: $violations violations"
+if {$violations} {
+  stop_on [list "$violations routing violations, see route_drc_check.rpt"]
+}
+
+write_db $results/routed.odb
+write_def $results/routed.def

@@ -1,0 +1,90 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+def_file, gds_file, top_name = sys.argv[1:4]
+platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+
+tech_lef = f"{platform}/lef/asap7_tech_1x_201209.lef"
+lefs = [
+    f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/fakeram7_128x64.lef",
+    f"{platform}/lef/fakeram_256x64.lef",
+    f"{platform}/lef/fakeregfile_64x64.lef",
+]
+cell_gds = [
+    f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds",
+    f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds",
+]
+
+# The kit ships no layout for the SRAM models, so they stay empty cells and
+# are judged by their LEF pins.
+no_layout = re.compile(r"fakeram.*|fakeregfile.*")
+
+# The technology's own LEF path counts from the DEF's folder, so every LEF
+# is given by its full path or the vias come out empty.
+tech = db.Technology()
+tech.load(f"{platform}/KLayout/asap7.lyt")
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [tech_lef] + lefs
+
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.cell(top_name)
+if top is None:
+    sys.exit(f"stream: no cell {top_name} in {def_file}")
+
+masters = set()
+for lef in lefs:
+    with open(lef) as text:
+        masters.update(re.findall(r"^MACRO\s+(\S+)", text.read(), re.M))
+
+# cell layouts
+# Each master keeps only what the kit's GDS draws, in place of its LEF view.
+library = db.Layout()
+for path in cell_gds:
+    library.read(path)
+
+errors = []
+used = {layout.cell(index).name for index in top.each_child_cell()}
+for name in sorted(used & masters):
+    cell = layout.cell(name)
+    cell.clear()
+    source = library.cell(name)
+    if source is not None:
+        cell.copy_tree(source)
+    elif no_layout.fullmatch(name):
+        print(f"stream: {name} has no layout and stays empty")
+    else:
+        errors.append(f"{name} has no layout in the kit's GDS")
+
+# The block's pins are metal too, so each pin shape is also drawn on its
+# layer's drawing datatype, where the top's wires and the decks find it.
+pin_count = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawing = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        top.shapes(drawing).insert(shape)
+        pin_count += 1
+print(f"stream: {pin_count} pin shapes drawn")
+
+# Only the design and what it instantiates are written.
+output = db.Layout()
+output.dbu = layout.dbu
+output.create_cell(top_name).copy_tree(top)
+for cell in output.top_cells():
+    if cell.name != top_name:
+        errors.append(f"{cell.name} is not placed in {top_name}")
+
+if errors:
+    for error in errors:
+        print(f"stream: error: {error}")
+    sys.exit(1)
+output.write(gds_file)
+print(f"stream: wrote {gds_file}")
