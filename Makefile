@@ -16,6 +16,7 @@ include tb/bench.mk
 include flow/part.mk
 include flow/top.mk
 include scripts/checks.mk
+include scripts/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

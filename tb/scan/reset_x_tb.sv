@@ -46,10 +46,14 @@ module reset_x_tb;
     .scan_out   (scan_out)
   );
 
-  // control outputs, sampled between the edges that update them
+  // Control outputs are sampled between the edges that update them. Once the
+  // chains are stitched, scan_out follows the last flop of each chain, which
+  // has no reset, so +stitched leaves it out.
   bit checking;
+  bit stitched = $test$plusargs("stitched");
   string first_unknown [string];
   int unknown_samples;
+  int failures;
   int core_samples;
   int ring_samples;
 
@@ -68,7 +72,9 @@ module reset_x_tb;
       sample("req_ready", req_ready);
       sample("rsp_valid", rsp_valid);
       sample("rsp_keep", rsp_keep);
-      sample("scan_out[7:0]", scan_out[7:0]);
+      if (!stitched) begin
+        sample("scan_out[7:0]", scan_out[7:0]);
+      end
     end
   end
 
@@ -79,7 +85,9 @@ module reset_x_tb;
       sample("ring_out valid", ring_out[79]);
       sample("ring_out done", ring_out[76]);
       sample("ring_out allowed", ring_out[75]);
-      sample("scan_out[8]", scan_out[8]);
+      if (!stitched) begin
+        sample("scan_out[8]", scan_out[8]);
+      end
     end
   end
 
@@ -92,9 +100,8 @@ module reset_x_tb;
   endfunction
 
   initial begin
-    bit reset_ring_skipped;
-    reset_ring_skipped = $test$plusargs("skip_ring_reset");
-    if (reset_ring_skipped) begin
+    // +skip_ring_reset never asserts the ring reset, which the check must catch
+    if ($test$plusargs("skip_ring_reset")) begin
       ring_rst_n = 1'b1;
     end
 
@@ -105,6 +112,7 @@ module reset_x_tb;
     if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || ring_ready !== 1'b0) begin
       $error("in reset: req_ready %b, rsp_valid %b, ring_ready %b, all expected low", req_ready, rsp_valid,
              ring_ready);
+      failures++;
     end
 
     @(negedge clk);
@@ -118,12 +126,15 @@ module reset_x_tb;
     $display("samples: %0d on clk, %0d on ring_clk", core_samples, ring_samples);
     $display("data outputs after reset, unknown bits: rsp_data %0d of 480, ring_out[74:0] %0d of 75",
              unknown_bits(rsp_data, 480), unknown_bits(ring_out, 75));
-    $display("ring_out op bits %b", ring_out[78:77]);
+    $display("ring_out op bits %b, scan_out %b", ring_out[78:77], scan_out);
+    foreach (first_unknown[name]) begin
+      $display("unknown %s: first %s", name, first_unknown[name]);
+    end
     if (first_unknown.size()) begin
-      foreach (first_unknown[name]) begin
-        $display("unknown %s: first %s", name, first_unknown[name]);
-      end
       $error("%0d control outputs unknown in %0d samples", first_unknown.size(), unknown_samples);
+      failures++;
+    end
+    if (failures) begin
       $display("RESET FAIL");
     end else begin
       $display("RESET PASS");

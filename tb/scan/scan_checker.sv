@@ -85,8 +85,8 @@ module scan_checker #(
 
     for (int index = 0; index < CHAINS; index++) begin
       fork
-        automatic int own = index;
-        shift_chain(own);
+        automatic int chain_index = index;
+        shift_chain(chain_index);
       join_none
     end
     wait fork;

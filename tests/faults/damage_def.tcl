@@ -51,14 +51,31 @@ switch $env(FAULT) {
     puts "moved key_data\[0\] to the south edge at x [expr {$x / double([$block getDbUnitsPerMicron])}]"
   }
   chain_cut {
-    set net [[$block findBTerm {scan_in[3]}] getNet]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        $iterm disconnect
-        puts "cut SI of [[$iterm getInst] getName] from scan_in\[3\]"
-        break
+    # the first scan input behind scan_in[3], past the port buffers
+    set nets [list [[$block findBTerm {scan_in[3]}] getNet]]
+    set cut ""
+    while {$cut eq "" && [llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set cut $iterm
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
       }
     }
+    if {$cut eq ""} {
+      error "no scan input behind scan_in\[3\]"
+    }
+    $cut disconnect
+    puts "cut SI of [[$cut getInst] getName] from chain 3"
   }
   default {
     error "no fault $env(FAULT)"

@@ -1,0 +1,206 @@
+CHECKS_DIR := $(BUILD)/signoff_scripts
+CHECKS_LOGS := $(CHECKS_DIR)/logs
+CHECKS_SCRIPTS := $(ROOT)/scripts/signoff
+
+# Layouts under test. The top is judged on its placed layout until the top
+# flow writes a final one.
+CHECKS_PART_STAGE ?= final
+CHECKS_TOP_STAGE ?= placed
+CHECKS_PART_DEF ?= $(BUILD)/part/$(CHECKS_PART_STAGE).def
+CHECKS_TOP_DEF ?= $(BUILD)/top/$(CHECKS_TOP_STAGE).def
+CHECKS_PART_LEF ?= $(BUILD)/part/tle_part.lef
+
+# targets of the specification
+SLVT_LIMIT_PCT := 28
+UTILIZATION_PCT := 52
+# The starting utilization is a target rather than a bound, so a point either
+# way counts as met.
+UTILIZATION_TOLERANCE_PCT := 1
+ASPECT_LIMIT := 1.2
+CHANNEL_LIMIT_UM := 12
+M6_FREE_SHARE := 0.3333
+PORT_INSERTION_PS := 250
+
+CHECKS_SIM_MODELS := $(sort $(wildcard $(ROOT)/models/*.sv)) $(ROOT)/models/kit/ICGx1_ASAP7_75t_R.sv
+CHECKS_RTL := $(ROOT)/rtl/tle_pkg.sv $(filter-out $(ROOT)/rtl/tle_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
+CHECKS_CELLS := $(CHECKS_DIR)/cells.v
+SCAN_HARNESS := $(ROOT)/tb/scan
+
+.PHONY: signoff-scripts signoff-scripts-fail scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share \
+  utilization m6-reserve top-outline flat-timing flat-timing-placed top-placed-netlist scan-fail reset-x-fail \
+  slvt-fail utilization-fail m6-fail outline-fail flat-fail
+
+signoff-scripts: scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share utilization m6-reserve \
+  top-outline flat-timing
+
+signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail outline-fail flat-fail
+
+$(CHECKS_LOGS):
+	mkdir -p $@
+
+# A check passes only on exit status 0 together with its own verdict line.
+# The scripts write their results to a report beside the log. A short log,
+# such as a simulation's, is shown whole, and of a long one only the verdict.
+check_log = $(CHECKS_LOGS)/$(strip $(1)).log
+check_report = $(CHECKS_DIR)/$(strip $(1)).rpt
+show_result = if [ -s $(check_report) ]; then cat $(check_report); \
+  elif [ $$(wc -l < $(check_log)) -le 20 ]; then cat $(check_log); \
+  else grep -E '^$(strip $(2))$$' $(check_log) || tail -n 20 $(check_log); fi
+
+define run_check
+	@rm -f $(check_report); \
+	if CHECK_REPORT=$(check_report) $(2) > $(check_log) 2>&1 && grep -q -E '^$(strip $(3))$$' $(check_log); then \
+	  $(call show_result,$(1),$(3)); \
+	else \
+	  $(call show_result,$(1),$(3)); echo "$(strip $(1)) failed, see $(check_log)"; exit 1; \
+	fi
+endef
+
+# A seen-to-fail run passes only when the check fails with its own message.
+define expect_failure
+	@$(EXPECT_FAILURE) '$(strip $(3))' $(2) > $(call check_log,$(1)) 2>&1 && tail -n 1 $(call check_log,$(1)) \
+	  || { tail -n 20 $(call check_log,$(1)); echo "$(strip $(1)) did not fail as it must"; exit 1; }
+endef
+
+$(CHECKS_CELLS): $(CHECKS_SCRIPTS)/cell_models.tcl | $(CHECKS_LOGS)
+	CELL_MODELS=$@ yosys -q -c $< > $(CHECKS_LOGS)/cells.log 2>&1 || { tail $(CHECKS_LOGS)/cells.log; rm -f $@; exit 1; }
+
+# scan chains of the partition, then of the top through the partitions
+scan-part: $(CHECKS_CELLS) | $(CHECKS_LOGS)
+	$(call run_check,scan_part_chains,CHAIN_DEF=$(CHECKS_PART_DEF) CHAIN_TABLE=$(CHECKS_DIR)/part_chains.txt \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/scan_chains.tcl,CHAINS PASS)
+	$(call run_check,part_netlist,NETLIST_DEF=$(CHECKS_PART_DEF) NETLIST_OUT=$(CHECKS_DIR)/part.v \
+	  $(CHECK_PNR) $(ROOT)/scripts/netlist_from_def.tcl,left out: .*)
+	$(call run_check,scan_part,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) scan_part_tb \
+	  $(SCAN_HARNESS)/scan_checker.sv $(SCAN_HARNESS)/scan_part_tb.sv $(CHECKS_DIR)/part.v $(CHECKS_CELLS) \
+	  $(CHECKS_SIM_MODELS) +chains=$(CHECKS_DIR)/part_chains.txt,SCAN PASS)
+
+scan-top: scan-part
+	$(call run_check,scan_top_chains,CHAIN_DEF=$(CHECKS_TOP_DEF) CHAIN_ABSTRACTS=$(CHECKS_PART_LEF) \
+	  CHAIN_BLOCK_TABLE=$(CHECKS_DIR)/part_chains.txt CHAIN_TABLE=$(CHECKS_DIR)/top_chains.txt \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/scan_chains.tcl,CHAINS PASS)
+	$(call run_check,top_netlist,NETLIST_DEF=$(CHECKS_TOP_DEF) NETLIST_LEFS=$(CHECKS_PART_LEF) \
+	  NETLIST_OUT=$(CHECKS_DIR)/top.v $(CHECK_PNR) $(ROOT)/scripts/netlist_from_def.tcl,left out: .*)
+	$(call run_check,scan_top,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) scan_top_tb \
+	  $(SCAN_HARNESS)/scan_checker.sv $(SCAN_HARNESS)/scan_top_tb.sv $(CHECKS_DIR)/top.v $(CHECKS_DIR)/part.v \
+	  $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) +chains=$(CHECKS_DIR)/top_chains.txt,SCAN PASS)
+
+# control outputs known after both resets, from an unknown start
+reset-x-rtl: | $(CHECKS_LOGS)
+	$(call run_check,reset_x_rtl,$(SIM_RUN) $(SIM_THREADS) $(SIM_TOP_OPTION) reset_x_tb $(CHECKS_RTL) \
+	  $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv,RESET PASS)
+
+reset-x-netlist: $(CHECKS_CELLS) | $(CHECKS_LOGS)
+	$(call run_check,reset_x_netlist,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) reset_x_tb \
+	  $(BUILD)/top/synth.v $(BUILD)/part/synth.v $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv, \
+	  RESET PASS)
+
+# the stitched layout netlists, whose scan_out follows unreset chain ends
+reset-x-layout: scan-top
+	$(call run_check,reset_x_layout,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) reset_x_tb \
+	  $(CHECKS_DIR)/top.v $(CHECKS_DIR)/part.v $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv \
+	  +stitched,RESET PASS)
+
+# floorplan and library targets
+slvt-share: | $(CHECKS_LOGS)
+	$(call run_check,slvt_part,SLVT_DEF=$(CHECKS_PART_DEF) SLVT_LIMIT=$(SLVT_LIMIT_PCT) \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/slvt_share.tcl,SLVT PASS)
+	$(call run_check,slvt_top,SLVT_DEF=$(CHECKS_TOP_DEF) SLVT_ABSTRACTS=$(CHECKS_PART_LEF) \
+	  SLVT_LIMIT=$(SLVT_LIMIT_PCT) $(CHECK_PNR) $(CHECKS_SCRIPTS)/slvt_share.tcl,SLVT PASS)
+
+utilization: | $(CHECKS_LOGS)
+	$(call run_check,utilization,UTIL_DEF=$(BUILD)/part/floorplan.def UTIL_TARGET=$(UTILIZATION_PCT) \
+	  UTIL_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) $(CHECK_PNR) $(CHECKS_SCRIPTS)/utilization.tcl,UTILIZATION PASS)
+
+m6-reserve: | $(CHECKS_LOGS)
+	$(call run_check,m6_reserve,M6_DEF=$(CHECKS_PART_DEF) M6_ABSTRACT=$(CHECKS_PART_LEF) M6_SHARE=$(M6_FREE_SHARE) \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve.tcl,M6_RESERVE PASS)
+
+top-outline: | $(CHECKS_LOGS)
+	$(call run_check,top_outline,OUTLINE_DEF=$(CHECKS_TOP_DEF) OUTLINE_ABSTRACTS=$(CHECKS_PART_LEF) \
+	  OUTLINE_ASPECT=$(ASPECT_LIMIT) OUTLINE_CHANNEL=$(CHANNEL_LIMIT_UM) $(CHECK_PNR) \
+	  $(CHECKS_SCRIPTS)/top_outline.tcl,OUTLINE PASS)
+
+# flat timing across both levels, one session for each mode and corner
+FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/top/tle_top.spef
+FLAT_PART_NETLIST ?= $(BUILD)/part/final.v
+FLAT_PART_SPEF ?= $(BUILD)/part/tle_part.spef
+FLAT_CLOCKS ?= propagated
+FLAT_SESSIONS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+flat_env = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+  FLAT_TOP_SDC=$(ROOT)/constraints/tle_top.sdc FLAT_PART_SDC=$(ROOT)/constraints/tle_part.sdc \
+  FLAT_PORT_INSERTION_PS=$(PORT_INSERTION_PS) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF)
+
+# Every session runs, so that one miss still leaves the figures of the rest.
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -q '^FLAT TIMING PASS$$' $(CHECKS_LOGS)/flat_$$session.log || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "flat timing failed in $$failed of $(words $(FLAT_SESSIONS)) sessions"; exit 1; }
+
+flat-session-%: | $(CHECKS_LOGS)
+	-$(call run_check,flat_$*,$(call flat_env,$*) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PATHS=$(CHECKS_DIR)/flat_$*_paths.rpt $(CHECK_PNR) \
+	  $(CHECKS_SCRIPTS)/flat_timing.tcl,FLAT TIMING PASS)
+
+# A placed top has no clock tree and no parasitics, so these sessions give
+# figures with ideal clocks and always end incomplete.
+top-placed-netlist: | $(CHECKS_LOGS)
+	$(call run_check,top_placed_netlist,NETLIST_DEF=$(BUILD)/top/placed.def NETLIST_LEFS=$(CHECKS_PART_LEF) \
+	  NETLIST_OUT=$(CHECKS_DIR)/top_placed.v $(CHECK_PNR) $(ROOT)/scripts/netlist_from_def.tcl,left out: .*)
+
+flat-timing-placed: FLAT_CLOCKS = ideal
+flat-timing-placed: FLAT_TOP_NETLIST = $(CHECKS_DIR)/top_placed.v
+flat-timing-placed: FLAT_TOP_SPEF = $(BUILD)/top/placed.spef
+flat-timing-placed: top-placed-netlist flat-timing
+
+# seen to fail, each on a bad input
+scan-fail: scan-part
+	awk '$$1 == 3 { $$2 = $$2 + 1 } { print }' $(CHECKS_DIR)/part_chains.txt > $(CHECKS_DIR)/bad_chains.txt
+	$(call expect_failure,scan_fail_length,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) \
+	  scan_part_tb $(SCAN_HARNESS)/scan_checker.sv $(SCAN_HARNESS)/scan_part_tb.sv $(CHECKS_DIR)/part.v \
+	  $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) +chains=$(CHECKS_DIR)/bad_chains.txt,SCAN FAIL)
+	sed '0,/( [^ ]* SI )/s/( [^ ]* SI )//' $(CHECKS_PART_DEF) > $(CHECKS_DIR)/bad_chain.def
+	$(call expect_failure,scan_fail_open,env CHAIN_DEF=$(CHECKS_DIR)/bad_chain.def \
+	  CHAIN_TABLE=$(CHECKS_DIR)/bad_chain_table.txt $(CHECK_PNR) $(CHECKS_SCRIPTS)/scan_chains.tcl,CHAINS FAIL)
+
+reset-x-fail: | $(CHECKS_LOGS)
+	$(call expect_failure,reset_x_fail,$(SIM_RUN) $(SIM_THREADS) $(SIM_TOP_OPTION) reset_x_tb $(CHECKS_RTL) \
+	  $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv +skip_ring_reset,RESET FAIL)
+
+slvt-fail: | $(CHECKS_LOGS)
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/^( *- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)L /\1SL /' $(CHECKS_PART_DEF) \
+	  > $(CHECKS_DIR)/bad_slvt.def
+	$(call expect_failure,slvt_fail,env SLVT_DEF=$(CHECKS_DIR)/bad_slvt.def SLVT_LIMIT=$(SLVT_LIMIT_PCT) \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/slvt_share.tcl,SLVT FAIL)
+
+utilization-fail: | $(CHECKS_LOGS)
+	sed -E '/^ROW ROW_[2-9][0-9]{2}[_ ]/d' $(BUILD)/part/floorplan.def > $(CHECKS_DIR)/bad_utilization.def
+	$(call expect_failure,utilization_fail,env UTIL_DEF=$(CHECKS_DIR)/bad_utilization.def UTIL_TARGET=$(UTILIZATION_PCT) \
+	  UTIL_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) $(CHECK_PNR) $(CHECKS_SCRIPTS)/utilization.tcl,UTILIZATION FAIL)
+
+# an abstract that blocks the whole of M6
+m6-fail: | $(CHECKS_LOGS)
+	sed '/^  OBS/a\    LAYER M6 ;\n      RECT 0 0 10000 10000 ;' $(CHECKS_PART_LEF) > $(CHECKS_DIR)/bad_m6.lef
+	$(call expect_failure,m6_fail,env M6_DEF=$(CHECKS_PART_DEF) M6_ABSTRACT=$(CHECKS_DIR)/bad_m6.lef \
+	  M6_SHARE=$(M6_FREE_SHARE) $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve.tcl,M6_RESERVE FAIL)
+
+outline-fail: | $(CHECKS_LOGS)
+	awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(CHECKS_TOP_DEF) > $(CHECKS_DIR)/bad_outline.def
+	$(call expect_failure,outline_fail,env OUTLINE_DEF=$(CHECKS_DIR)/bad_outline.def OUTLINE_ABSTRACTS=$(CHECKS_PART_LEF) \
+	  OUTLINE_ASPECT=$(ASPECT_LIMIT) OUTLINE_CHANNEL=$(CHANNEL_LIMIT_UM) $(CHECK_PNR) \
+	  $(CHECKS_SCRIPTS)/top_outline.tcl,OUTLINE FAIL)
+
+# A missing netlist, then a period cut to 400 ps. The placed run always ends
+# incomplete, so the second must fail on its slack.
+flat-fail: top-placed-netlist
+	$(call expect_failure,flat_fail_missing,env $(call flat_env,func_ss) FLAT_CLOCKS=propagated \
+	  FLAT_TOP_NETLIST=$(CHECKS_DIR)/missing.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,ERROR: missing file)
+	sed 's/^    set clk_period 943$$/    set clk_period 400/' $(ROOT)/constraints/tle_top.sdc > $(CHECKS_DIR)/bad_period.sdc
+	! cmp -s $(ROOT)/constraints/tle_top.sdc $(CHECKS_DIR)/bad_period.sdc || { echo "the period was not cut"; exit 1; }
+	$(call expect_failure,flat_fail_period,env $(call flat_env,func_ss) FLAT_TOP_SDC=$(CHECKS_DIR)/bad_period.sdc \
+	  FLAT_CLOCKS=ideal FLAT_TOP_NETLIST=$(CHECKS_DIR)/top_placed.v FLAT_TOP_SPEF=$(BUILD)/top/placed.spef \
+	  FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,worst setup slack -)
