@@ -23,6 +23,8 @@ module tle_part (
 );
 
   logic          core_rst_n;
+
+  logic          core_check_enable;
   logic          ring_sync_rst_n;
   logic [1:0]    clk_part_id;
   logic [3:0]    slot_valid;
@@ -51,17 +53,19 @@ module tle_part (
   assign scan_out = '0;
 
   tle_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (core_rst_n),
+    .check_enable (core_check_enable)
   );
 
   tle_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_sync_rst_n)
+    .clk          (ring_clk),
+    .rst_n_in     (ring_rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (ring_sync_rst_n),
+    .check_enable ()
   );
 
   // input registers
@@ -100,6 +104,7 @@ module tle_part (
   tle_part_queue u_queue (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .check_enable  (core_check_enable),
     .scan_en       (scan_en),
     .write_valid   (slot_valid),
     .write_entries (slot_entries),
@@ -114,6 +119,7 @@ module tle_part (
   tle_part_dispatch u_dispatch (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .check_enable  (core_check_enable),
     .credit_return (credit_return),
     .head_valid    (head_valid),
     .second_valid  (second_valid),
@@ -159,6 +165,7 @@ module tle_part (
     tle_part_lane u_lane (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .check_enable (core_check_enable),
       .scan_en      (scan_en),
       .part_id      (clk_part_id),
       .start        (lane_start[lane]),

@@ -3,6 +3,7 @@ module tle_part_dispatch
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic [1:0]  credit_return,
   input  logic        head_valid,
   input  logic        second_valid,
@@ -71,7 +72,7 @@ module tle_part_dispatch
 
     // credit checks
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && check_enable) begin
         credit_in_range: assert (egress_credit[lane] <= CREDIT_BITS'(EGRESS_DEPTH));
         spend_only_held_credit: assert (!(lane_start[lane] && egress_credit[lane] == '0));
         return_only_spent_credit: assert (!(credit_return[lane] && egress_credit[lane] == CREDIT_BITS'(EGRESS_DEPTH)));
@@ -81,7 +82,7 @@ module tle_part_dispatch
 
   // order checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       lane1_never_alone: assert (!(lane_start[1] && !lane_start[0] && has_credit[0]));
       pair_in_queue_order: assert (!(lane_start[0] && lane_start[1]) || (read_second && lane0_entry == head_entry && lane1_entry == second_entry));
       head_before_second: assert (!lane_start[1] || lane_start[0] || (read_head && !read_second && lane1_entry == head_entry));

@@ -1,6 +1,7 @@
 module tle_part_last_level (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        check_enable,
   input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_row,
@@ -79,7 +80,7 @@ module tle_part_last_level (
 
   // port checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       write_meets_no_lookup: assert (!(write_pulse && read_enable));
     end
   end

@@ -3,6 +3,7 @@ module tle_part_queue
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_enable,
   input  logic         scan_en,
   input  logic [3:0]   write_valid,
   input  logic [199:0] write_entries,
@@ -121,7 +122,7 @@ module tle_part_queue
 
   // queue checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       slots_contiguous: assert (write_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
       no_write_into_full_queue: assert ((entry_write & occupied) == '0);
       head_read_when_valid: assert (!read_head || head_valid);

@@ -2,7 +2,8 @@ module tle_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic check_enable
 );
 
   logic [1:0] release_q;
@@ -23,5 +24,9 @@ module tle_reset_sync (
 
   // test mode holds the synchronous resets released, so scan patterns alone set every register
   assign rst_n_out = align_q[1] | test_mode;
+
+  // Simulation assertions use this and synthesis removes it. The plain flops start at random values,
+  // so the pin and the cleared flops hold the checks off until the reset has reached the registers.
+  assign check_enable = rst_n_in && release_q[1] && align_q[1];
 
 endmodule

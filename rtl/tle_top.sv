@@ -30,6 +30,7 @@ module tle_top
   localparam int RESULT_BUS_BITS = LANES * RSP_SLOT_BITS;
 
   logic                                                core_rst_n;
+  logic                                                core_check_enable;
   logic                                                ring_core_rst_n;
 
   logic                                                paused;
@@ -79,34 +80,37 @@ module tle_top
 
   // resets
   tle_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (core_rst_n),
+    .check_enable (core_check_enable)
   );
 
   tle_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_core_rst_n)
+    .clk          (ring_clk),
+    .rst_n_in     (ring_rst_n),
+    .test_mode    (test_mode),
+    .rst_n_out    (ring_core_rst_n),
+    .check_enable ()
   );
 
   // lookup path
   tle_top_ingress u_ingress (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .scan_en    (scan_en),
-    .req_valid  (req_valid),
-    .req_ready  (req_ready),
-    .req_keep   (req_keep),
-    .req_data   (req_data),
-    .paused     (paused),
-    .advance    (advance),
-    .beat_valid (beat_valid),
-    .beat_keep  (beat_keep),
-    .beat_data  (beat_data),
-    .idle       (ingress_idle)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .check_enable (core_check_enable),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
+    .req_ready    (req_ready),
+    .req_keep     (req_keep),
+    .req_data     (req_data),
+    .paused       (paused),
+    .advance      (advance),
+    .beat_valid   (beat_valid),
+    .beat_keep    (beat_keep),
+    .beat_data    (beat_data),
+    .idle         (ingress_idle)
   );
 
   tle_top_root u_root (
@@ -137,6 +141,7 @@ module tle_top
   tle_top_crossbar u_crossbar (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .check_enable (core_check_enable),
     .scan_en      (scan_en),
     .stage_valid  (stage_valid),
     .slot_valid   (slot_valid),
@@ -162,6 +167,7 @@ module tle_top
   tle_top_egress u_egress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .check_enable (core_check_enable),
     .scan_en      (scan_en),
     .res_valid    (res_valid),
     .res_data     (res_data),

@@ -3,6 +3,7 @@ module tle_top_crossbar
 (
   input  logic                                                clk,
   input  logic                                                rst_n,
+  input  logic                                                check_enable,
   input  logic                                                scan_en,
 
   input  logic                                                stage_valid,
@@ -182,7 +183,7 @@ module tle_top_crossbar
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_enable) begin
       for (int part = 0; part < PARTS; part++) begin
         assert (credit[part] <= CREDIT_BITS'(QUEUE_DEPTH));
         assert (outstanding[part] + OUTSTANDING_BITS'(spend[part]) >= OUTSTANDING_BITS'(result_count[part]));
@@ -197,11 +198,11 @@ module tle_top_crossbar
                       && outstanding[part] == '0 && lane_room[part] != '0;
 
     for (genvar delay = 1; delay < 5; delay++) begin : g_early
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
         $past(alone[part], delay) |-> credit_return[part] == 2'd0);
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
       $past(alone[part], 5) |-> credit_return[part] == 2'd1);
   end
 

@@ -3,6 +3,7 @@ module tle_top_egress
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_enable,
   input  logic                                scan_en,
 
   input  logic [SLOTS-1:0]                    res_valid,
@@ -136,7 +137,7 @@ module tle_top_egress
     assign lane_room[fifo] = unread <= COUNT_BITS'(EGRESS_DEPTH - 8);
 
     always_ff @(posedge clk) begin
-      if (rst_n && result_valid[fifo]) begin
+      if (rst_n && check_enable && result_valid[fifo]) begin
         assert (unread < COUNT_BITS'(EGRESS_DEPTH) || fetch);
       end
     end
@@ -180,7 +181,7 @@ module tle_top_egress
     assign rsp_data[fifo] = data_q;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !check_enable)
     rsp_valid && !rsp_ready |=> rsp_valid && $stable(rsp_keep) && $stable(rsp_data));
 
 endmodule

@@ -3,6 +3,7 @@ module tle_top_ingress
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                check_enable,
   input  logic                                scan_en,
 
   input  logic                                req_valid,
@@ -184,7 +185,7 @@ module tle_top_ingress
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n && port_valid) begin
+    if (rst_n && check_enable && port_valid) begin
       assert (occupancy < (ROW_BITS+1)'(INGRESS_DEPTH));
     end
   end

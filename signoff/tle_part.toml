@@ -100,3 +100,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the netlists are compared with scan off"
+
+# the workload with the ring at its signed-off 10 ns, over the window of steady traffic
+[power]
+workload = "+test=workload +ring_period_ns=10"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
