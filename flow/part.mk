@@ -23,7 +23,8 @@ PART_EARLY := $(PART_BUILD)/early
 PART_EARLY_ABSTRACT_RUN := ABSTRACT_FROM=grid ABSTRACT_DIR=$(PART_EARLY) $(PNR) $(PART_FLOW)/abstract.tcl
 PART_ABSTRACT_RUN := ABSTRACT_FROM=final ABSTRACT_DIR=$(PART_BUILD) $(PNR) $(PART_FLOW)/abstract.tcl
 # The constraints leave scan_en and test_mode free in the layout stages, so
-# that repair also sees the shift paths.
+# that hold repair also sees the shift paths. The stages hold both at 0 for
+# setup repair and setup reports, as func is signed off.
 PART_PLACE_RUN := SDC_CASE_ANALYSIS=0 $(PNR) $(PART_FLOW)/place.tcl
 PART_CTS_RUN := SDC_CASE_ANALYSIS=0 $(PNR) $(PART_FLOW)/cts.tcl
 PART_ROUTE_RUN := SDC_CASE_ANALYSIS=0 $(PNR) $(PART_FLOW)/route.tcl
@@ -105,7 +106,8 @@ $(PART_EARLY)/tle_part_%.lib: $(PART_EARLY)/views.stamp
 	$(call part_stage,early_views_$*,VIEW_CORNER=$* $(PART_EARLY_VIEWS_RUN),$@)
 
 $(PART_BUILD)/cts.stamp: $(PART_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ '$(PART_CTS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/cts.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
+	@$(STAMP) $@ '$(PART_CTS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/cts.tcl $(FLOW_COMMON)/kit.tcl \
+	  $(FLOW_COMMON)/scan.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
 	$(call part_stage,cts,$(PART_CTS_RUN),$@ $(PART_BUILD)/cts.def)

@@ -133,6 +133,44 @@ proc serpentine {flops band} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
+# Cuts an order of flops into equal chains, one for each name given. A
+# chain must not end on a synchronizer's first stage, so the nearest flop
+# that is none, before the cut or failing that after it, moves to the end.
+proc chain_cut {order chains} {
+  set total [llength $order]
+  set count [llength $chains]
+  if {$total < $count} {
+    error "$total flops for $count chains"
+  }
+  set cuts {}
+  set first 0
+  set index 0
+  foreach chain $chains {
+    incr index
+    set last [expr {$index * $total / $count - 1}]
+    set at $last
+    while {$at >= $first && [lindex $order $at 1]} {
+      incr at -1
+    }
+    if {$at < $first} {
+      set at $last
+      while {$at < $total && [lindex $order $at 1]} {
+        incr at
+      }
+      if {$at == $total} {
+        error "chain $chain can end only on a synchronizer's first stage"
+      }
+    }
+    if {$at != $last} {
+      set end [lindex $order $at]
+      set order [linsert [lreplace $order $at $at] $last $end]
+    }
+    lappend cuts [lrange $order $first $last]
+    set first [expr {$last + 1}]
+  }
+  return $cuts
+}
+
 # Stitches the flops of one clock into the chains named, each from its
 # scan_in bit to its scan_out bit, cut from one serpentine so that every
 # chain covers its own part of the block. SDFH has only QN, so each flop
@@ -142,31 +180,8 @@ proc scan_stitch {clock chains band} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set order [serpentine [scan_flops $clock] [expr {round($band * [$block getDbUnitsPerMicron])}]]
-  set total [llength $order]
-  set count [llength $chains]
-  if {$total < $count} {
-    error "$total flops on $clock for $count chains"
-  }
   set lengths {}
-  set index 0
-  foreach chain $chains {
-    set first [expr {$index * $total / $count}]
-    set last [expr {($index + 1) * $total / $count - 1}]
-    set flops [lrange $order $first $last]
-    incr index
-
-    # A chain must not end on a synchronizer's first stage.
-    set end [expr {[llength $flops] - 1}]
-    for {set at $end} {$at >= 0 && [lindex $flops $at 1]} {incr at -1} {}
-    if {$at < 0} {
-      error "chain $chain holds only synchronizer first stages"
-    }
-    if {$at != $end} {
-      set swap [lindex $flops $at]
-      lset flops $at [lindex $flops $end]
-      lset flops $end $swap
-    }
-
+  foreach chain $chains flops [chain_cut $order $chains] {
     set previous [$block findNet "scan_in\[$chain\]"]
     if {$previous eq "NULL"} {
       error "no port scan_in\[$chain\]"
@@ -228,4 +243,162 @@ proc scan_stitch {clock chains band} {
     lappend lengths [llength $flops]
   }
   return $lengths
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc pins_of {inst type} {
+  lmap iterm [$inst getITerms] {
+    expr {[$iterm getIoType] eq $type && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+  }
+}
+
+proc pins_of_net {net type} {
+  lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq $type ? $iterm : [continue]} }
+}
+
+# Walks the clock tree below a net depth first, through buffers and clock
+# gates. At each net the flops and the cells that drive further clock nets
+# are taken nearest first from where the walk stands, and a cell's whole
+# subtree comes before the walk moves on, so the flops of one leaf net come
+# out together.
+proc tree_walk {net members position order_name} {
+  upvar $order_name order
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "CLK" && [dict exists $members $inst]} {
+      lappend items [list flop $inst]
+    } elseif {$pin eq "A" || ($pin eq "CLK" && [$inst findITerm GCLK] ne "NULL")} {
+      lappend items [list node $inst]
+    }
+  }
+  while {[llength $items]} {
+    lassign $position x y
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach item $items {
+      lassign [inst_centre [lindex $item 1]] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind inst
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order [dict get $members $inst]
+      set position [inst_centre $inst]
+    } else {
+      foreach output [pins_of $inst OUTPUT] {
+        set position [tree_walk [$output getNet] $members $position order]
+      }
+    }
+  }
+  return $position
+}
+
+# The net that the chain's first flop takes its scan data from: the scan_in
+# port's own net, or the net behind the buffers on it.
+proc chain_head {port} {
+  set net [[ord::get_db_block] findNet $port]
+  if {$net eq "NULL"} {
+    error "no port $port"
+  }
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set loads [pins_of_net $net INPUT]
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set outputs [pins_of $inst OUTPUT]
+    if {[llength [pins_of $inst INPUT]] != 1 || [llength $outputs] != 1} break
+    set net [[lindex $outputs 0] getNet]
+  }
+  error "no scan input found behind $port"
+}
+
+# Stitches the chains of one clock again once its tree is built, in the
+# tree's order, so that consecutive flops mostly share their last clock
+# buffer and the shift path between them sees no skew. Each chain keeps its
+# ports and its scan_out buffer, which moves to the new last flop. Buffers
+# that fed only the old scan inputs are removed.
+proc scan_restitch {clock chains} {
+  set block [ord::get_db_block]
+  set members [dict create]
+  foreach flop [scan_flops $clock] {
+    dict set members [lindex $flop 0] $flop
+  }
+  set root [$block findNet $clock]
+  if {$root eq "NULL"} {
+    error "no net $clock"
+  }
+  set pin [[lindex [$root getBTerms] 0] getBBox]
+  set order {}
+  tree_walk $root $members [list [$pin xMin] [$pin yMin]] order
+  if {[llength $order] != [dict size $members]} {
+    error "the tree of $clock reaches [llength $order] of its [dict size $members] scan flops"
+  }
+
+  set heads {}
+  foreach chain $chains {
+    lappend heads [chain_head "scan_in\[$chain\]"]
+  }
+  set old_nets {}
+  set lengths {}
+  foreach chain $chains head $heads flops [chain_cut $order $chains] {
+    set previous $head
+    foreach flop $flops {
+      set si [[lindex $flop 0] findITerm SI]
+      set old [$si getNet]
+      if {$old ne $previous} {
+        lappend old_nets $old
+        $si disconnect
+        $si connect $previous
+      }
+      set previous [[[lindex $flop 0] findITerm QN] getNet]
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      error "no scan_out_buffer_$chain"
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $previous} {
+      lappend old_nets [$input getNet]
+      $input disconnect
+      $input connect $previous
+    }
+    set box [[lindex $flops end 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend lengths [llength $flops]
+  }
+
+  set removed 0
+  while {[llength $old_nets]} {
+    set old_nets [lassign [lsort -unique $old_nets] net]
+    if {[llength [pins_of_net $net INPUT]] || [llength [$net getBTerms]]} continue
+    set drivers [pins_of_net $net OUTPUT]
+    if {[llength $drivers] != 1} continue
+    set inst [[lindex $drivers 0] getInst]
+    set inputs [pins_of $inst INPUT]
+    if {[llength $inputs] != 1 || [llength [pins_of $inst OUTPUT]] != 1 || [[$inst getMaster] isSequential]} continue
+    set feeding [[lindex $inputs 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    lappend old_nets $feeding
+    incr removed
+  }
+  return [list $lengths $removed]
 }

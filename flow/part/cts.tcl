@@ -1,4 +1,6 @@
-source [file dirname [file normalize [info script]]]/../common/kit.tcl
+set common [file dirname [file normalize [info script]]]/../common
+source $common/kit.tcl
+source $common/scan.tcl
 set_thread_count 8
 set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)
@@ -24,12 +26,6 @@ foreach sdc $env(SDC_FILE) {
 set_kit_rc
 set_dont_use $dont_use
 
-# input buffers
-# Some inputs reach clock gates and logic straight from the pin. Each gets
-# one buffer of its own, so the top drives a single known load.
-buffer_ports -inputs
-detailed_placement
-
 # clock trees
 # Clock gates are not cloned, so each stays the one instance that the RTL
 # names.
@@ -39,6 +35,16 @@ clock_tree_synthesis \
   -max_skew 30 \
   -no_gate_clones
 report_cts -out_file $reports/cts_tree.rpt
+
+# scan chains in tree order
+# Neighbours in a serpentine often hang on different branches, and the
+# skew between them costs a hold buffer on almost every shift hop. Stitched
+# again along the tree, consecutive flops mostly share a leaf buffer.
+set clk_chains [scan_restitch clk {0 1 2 3 4 5 6 7}]
+set ring_chains [scan_restitch ring_clk {8}]
+detailed_placement
+puts "scan: clk chains [join [lindex $clk_chains 0] {, }] flops, ring_clk chain [lindex $ring_chains 0] flops,\
+  [expr {[lindex $clk_chains 1] + [lindex $ring_chains 1]}] buffers of the old chains removed"
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.
@@ -89,11 +95,22 @@ if {[llength $faults]} {
 }
 
 # repair at the slow and fast corners
-# Hold is repaired to 10 ps on estimated wires, so that a margin survives
-# extraction and the few ps that flat timing with the top takes off.
+# Setup is repaired and reported with scan_en and test_mode at 0, as func
+# is signed off, since no mode times a path from them. Hold repair sees
+# them free, so that it also covers the shift paths, and aims at 10 ps on
+# estimated wires, so that a margin survives extraction and the few ps that
+# flat timing with the top takes off. The kit's delay cells are barred with
+# the other small cells and are let into hold repair alone, where one of
+# them replaces several buffers.
+set scan_controls [get_ports {scan_en test_mode}]
+set hold_cells [get_lib_cells {*/HB*_ASAP7_75t_L}]
 repair_design
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 10
+unset_case_analysis $scan_controls
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement
@@ -105,17 +122,25 @@ write_def $results/cts.def
 # reports
 estimate_parasitics -placement
 set report [open $reports/cts_wns.rpt w]
+set_case_analysis 0 $scan_controls
 foreach corner $corners {
-  foreach side {max min} {
-    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
-    puts $report "$corner $side\n$text"
-  }
+  with_output_to_variable text [list report_checks -path_delay max -scenes $corner -format slack_only]
+  puts $report "$corner max\n$text"
 }
+with_output_to_variable text {report_tns}
+puts $report $text
+unset_case_analysis $scan_controls
+foreach corner $corners {
+  with_output_to_variable text [list report_checks -path_delay min -scenes $corner -format slack_only]
+  puts $report "$corner min\n$text"
+}
+with_output_to_variable text {report_tns -min}
+puts $report $text
 close $report
-report_tns >> $reports/cts_wns.rpt
-report_tns -min >> $reports/cts_wns.rpt
+set_case_analysis 0 $scan_controls
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/cts_setup_paths.rpt
+unset_case_analysis $scan_controls
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/cts_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt

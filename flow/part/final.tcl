@@ -90,18 +90,29 @@ write_spef $results/tle_part.spef
 read_spef $results/tle_part.spef
 
 # reports
+# Setup is reported with scan_en and test_mode at 0, as func is signed off,
+# and hold with them free, which covers both modes.
+set scan_controls [get_ports {scan_en test_mode}]
 set report [open $reports/final_wns.rpt w]
+set_case_analysis 0 $scan_controls
 foreach corner $corners {
-  foreach side {max min} {
-    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
-    puts $report "$corner $side\n$text"
-  }
+  with_output_to_variable text [list report_checks -path_delay max -scenes $corner -format slack_only]
+  puts $report "$corner max\n$text"
 }
+with_output_to_variable text {report_tns}
+puts $report $text
+unset_case_analysis $scan_controls
+foreach corner $corners {
+  with_output_to_variable text [list report_checks -path_delay min -scenes $corner -format slack_only]
+  puts $report "$corner min\n$text"
+}
+with_output_to_variable text {report_tns -min}
+puts $report $text
 close $report
-report_tns >> $reports/final_wns.rpt
-report_tns -min >> $reports/final_wns.rpt
+set_case_analysis 0 $scan_controls
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/final_setup_paths.rpt
+unset_case_analysis $scan_controls
 report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -1,5 +1,5 @@
 source [file dirname [file normalize [info script]]]/../common/kit.tcl
-set_thread_count 4
+set_thread_count 8
 set results $env(RESULTS_DIR)
 
 read_kit ss

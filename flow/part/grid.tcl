@@ -1,5 +1,5 @@
 source [file dirname [file normalize [info script]]]/../common/kit.tcl
-set_thread_count 4
+set_thread_count 8
 set results $env(RESULTS_DIR)
 
 read_kit ss
@@ -20,13 +20,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M6 straps are the block's supply pins, on which the top lands its M7.
-# Each band of a third of the strap pitch between two strap pairs is left to
-# the top's buses, and the pattern is symmetric about the horizontal centre
-# line, so the mirrored copies present the same bands.
+# A band between each two strap pairs is left to the top's buses, and the
+# pattern is symmetric about the horizontal centre line, so the mirrored
+# copies present the same bands.
 set strap_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set band_height [expr {$strap_pitch / 3}]
 set centre [expr {$die_height / 2}]
 set pair_centre [expr {$centre + $strap_pitch / 2}]
 set m6_offset [expr {fmod($pair_centre - $core_bottom - $m6_width - $m6_spacing / 2, $strap_pitch)}]
@@ -86,16 +85,67 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # M6 bands for the top
+# A track in a band is free only if a wire on it keeps the layer's spacing
+# to the blockage on both sides, so a band of a third of the strap pitch
+# leaves under a third of the tracks. Each band is therefore sized in whole
+# tracks, plus one wire width and two spacings, and gets the fewest tracks
+# that leave a third of the block's M6 tracks free.
 set m6 [$tech findLayer M6]
-set band_count 0
-for {set k [expr {-int($centre / $strap_pitch)}]} {$k <= int($centre / $strap_pitch)} {incr k} {
-  set low [expr {$centre + $k * $strap_pitch - $band_height / 2}]
-  set high [expr {$low + $band_height}]
-  if {$low < 0 || $high > $die_height} continue
-  odb::dbObstruction_create $block $m6 0 [expr {round($low * $dbu)}] [$die xMax] [expr {round($high * $dbu)}]
-  incr band_count
+set tracks {}
+foreach y [[$block findTrackGrid $m6] getGridY] {
+  if {$y >= [$die yMin] && $y <= [$die yMax]} {
+    lappend tracks [expr {double($y) / $dbu}]
+  }
 }
-puts [format "M6 bands: %d of %.2f um at a pitch of %.2f um about y %.3f" $band_count $band_height $strap_pitch $centre]
+set track_pitch [expr {double([$m6 getPitch]) / $dbu}]
+set reach [expr {double([$m6 getWidth]) / $dbu / 2 + double([$m6 getSpacing]) / $dbu}]
+
+proc m6_bands {band_height} {
+  global centre strap_pitch die_height
+  set bands {}
+  for {set k [expr {-int($centre / $strap_pitch)}]} {$k <= int($centre / $strap_pitch)} {incr k} {
+    set low [expr {$centre + $k * $strap_pitch - $band_height / 2}]
+    set high [expr {$low + $band_height}]
+    if {$low >= 0 && $high <= $die_height} {
+      lappend bands [list $low $high]
+    }
+  }
+  return $bands
+}
+
+proc free_tracks {bands} {
+  global tracks reach
+  set free 0
+  foreach band $bands {
+    lassign $band low high
+    foreach y $tracks {
+      if {$y - $reach >= $low - 1e-6 && $y + $reach <= $high + 1e-6} {
+        incr free
+      }
+    }
+  }
+  return $free
+}
+
+set band_tracks [expr {int(ceil($strap_pitch / 3 / $track_pitch))}]
+while 1 {
+  set band_height [expr {$band_tracks * $track_pitch + 2 * $reach}]
+  if {$band_height > $strap_pitch / 2} {
+    error "M6 bands of $band_tracks tracks leave no room for the straps"
+  }
+  set bands [m6_bands $band_height]
+  set free [free_tracks $bands]
+  if {3 * $free >= [llength $tracks]} break
+  incr band_tracks
+}
+foreach band $bands {
+  lassign $band low high
+  odb::dbObstruction_create $block $m6 0 [expr {round($low * $dbu)}] [$die xMax] [expr {round($high * $dbu)}]
+}
+puts [format "M6 bands: %d of %d tracks (%.3f um) at a pitch of %.2f um about y %.3f" \
+  [llength $bands] $band_tracks $band_height $strap_pitch $centre]
+puts [format "M6 tracks: %d of %d free in the bands (%.1f%%)" $free [llength $tracks] \
+  [expr {100.0 * $free / [llength $tracks]}]]
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

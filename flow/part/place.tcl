@@ -1,7 +1,7 @@
 set common [file dirname [file normalize [info script]]]/../common
 source $common/kit.tcl
 source $common/scan.tcl
-set_thread_count 4
+set_thread_count 8
 set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)
 
@@ -74,18 +74,32 @@ set swapped [scan_swap scan_en]
 global_connect
 puts "scan: $swapped flops swapped for scan flops"
 
+# input buffers
+# Some inputs reach clock gates and logic straight from the pin. Each gets
+# one buffer of its own, so the top drives a single known load, and the
+# buffers are placed with the rest of the logic.
+buffer_ports -inputs
+
 global_placement -timing_driven -routability_driven -density 0.62
 
 # scan chains
+# The scan_in ports have no loads until the chains are stitched, so their
+# buffers come afterwards.
 set clk_chains [scan_stitch clk {0 1 2 3 4 5 6 7} 5.0]
 set ring_chains [scan_stitch ring_clk {8} 5.0]
+buffer_ports -inputs
 global_connect
 puts "scan: clk chains [join $clk_chains {, }] flops, ring_clk chain $ring_chains flops"
 
 # repair at the slow corner
+# Setup is repaired and reported with scan_en and test_mode at 0, as func
+# is signed off, since no mode times a path from them.
+set scan_controls [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $scan_controls
 repair_timing -setup
+unset_case_analysis $scan_controls
 detailed_placement
 optimize_mirroring
 check_placement
@@ -96,10 +110,12 @@ write_def $results/placed.def
 
 # reports
 estimate_parasitics -placement
+set_case_analysis 0 $scan_controls
 report_worst_slack -max > $reports/place_wns.rpt
 report_tns >> $reports/place_wns.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/place_paths.rpt
+unset_case_analysis $scan_controls
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 report_design_area > $reports/place_area.rpt
 with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}

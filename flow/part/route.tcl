@@ -60,10 +60,18 @@ proc route_report {name} {
 route_report route_global_first.rpt
 
 # repair on the global routes
+# Setup is repaired with the scan controls at 0 and hold with them free, as
+# in the clock tree stage, and the delay cells serve hold repair alone.
+set scan_controls [get_ports {scan_en test_mode}]
+set hold_cells [get_lib_cells {*/HB*_ASAP7_75t_L}]
 estimate_parasitics -global_routing
 repair_design
+set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 5
+unset_case_analysis $scan_controls
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
 detailed_placement
 check_placement
 global_connect
@@ -72,15 +80,21 @@ global_connect
 route_report route_global.rpt
 estimate_parasitics -global_routing
 set report [open $reports/route_global_wns.rpt w]
+set_case_analysis 0 $scan_controls
 foreach corner $corners {
-  foreach side {max min} {
-    with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format slack_only]
-    puts $report "$corner $side\n$text"
-  }
+  with_output_to_variable text [list report_checks -path_delay max -scenes $corner -format slack_only]
+  puts $report "$corner max\n$text"
 }
+with_output_to_variable text {report_tns}
+puts $report $text
+unset_case_analysis $scan_controls
+foreach corner $corners {
+  with_output_to_variable text [list report_checks -path_delay min -scenes $corner -format slack_only]
+  puts $report "$corner min\n$text"
+}
+with_output_to_variable text {report_tns -min}
+puts $report $text
 close $report
-report_tns >> $reports/route_global_wns.rpt
-report_tns -min >> $reports/route_global_wns.rpt
 
 # antennas
 # The kit's technology LEF holds no antenna rules, so nothing is repaired
