@@ -18,5 +18,16 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 
+# every level to GDS, the partition first because the top reads its views and its verdict
+SIGNOFF_RUN_JOBS ?= 8
+
+signoff:
+	$(MAKE) part-gds part-views
+	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_part.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_part.log
+	$(MAKE) top-gds
+	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_top.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_top.log
+	$(MAKE) signoff-scripts
+	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
+
 clean:
 	rm -rf $(BUILD)/*

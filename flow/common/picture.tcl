@@ -6,6 +6,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $env(PICTURE_DEF)
 
+set resolution 0.1
+if {[info exists env(PICTURE_RESOLUTION)]} {
+  set resolution $env(PICTURE_RESOLUTION)
+}
+
 # cells, macros and pins, without the grid and the M6 bands
 set view {
   gui::set_display_controls "Blockages/*" visible false
@@ -13,6 +18,6 @@ set view {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Tracks/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
-  save_image -resolution 0.1 $env(PICTURE_PNG)
+  save_image -resolution $::resolution $env(PICTURE_PNG)
 }
 gui::show $view false

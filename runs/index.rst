@@ -1,0 +1,64 @@
+====
+Runs
+====
+
+Each row is one layout run of a level, at the commit that made it. Setup is
+the worst slack at SS and hold the worst at FF, both in ``func``, from the
+sign-off command where a sign-off group ran and from the flow's own report
+otherwise (marked flow). Area is the placed standard-cell area. Timing and
+power rest on the abstract SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 8 9 9 8 10 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - f1d10a3
+     - partition placed
+     - +47.0 flow
+     - 0
+     - not run
+     - 1 edge (trial route)
+     - not run
+     - 6,487
+     - ``p1_partition_trial.rst``
+   * - P2
+     - 704b958
+     - partition GDS
+     - +81.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,940 (flow)
+     - ``p2_partition_first_route.rst``
+   * - P3
+     - 74579c6
+     - partition GDS, whole sign-off
+     - +99.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,734
+     - ``p3_partition_closure.rst``
+   * - P4
+     - 69d3ef3 + 74579c6
+     - partition, SIGNOFF PASS
+     - +99.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 3,734
+     - ``p4_partition_signoff.rst``

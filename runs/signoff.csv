@@ -1,0 +1,21 @@
+name,figure,value
+tle_part,bench_cycles,10008
+tle_part,bench_latency_max_cycles,20
+tle_part,bench_latency_min_cycles,20
+tle_part,bench_repeat_per_cycle,2
+tle_part,bench_uniform_per_cycle,7.22
+tle_part,bench_window_end_ns,9320
+tle_part,bench_window_start_ns,6491
+tle_part,cell_area_um2,3733.63
+tle_part,core_area_um2,13554.5
+tle_part,die_area_um2,14062.1
+tle_part,excepted_endpoints,10436
+tle_part,exceptions,9
+tle_part,hold_slack_ns,0.010458
+tle_part,max_delays_ns,15.943
+tle_part,period_ns,0.943
+tle_part,power_mw,50.149
+tle_part,setup_slack_ns,0.09981
+tle_part,synth_cells,17623
+tle_part,timed_endpoints,23878
+tle_part,wire_length_um,175195
