@@ -5,7 +5,8 @@ Runs
 Each row is one layout run of a level, at the commit that made it. Setup is
 the worst slack at SS and hold the worst at FF, both in ``func``, from the
 sign-off command where a sign-off group ran and from the flow's own report
-otherwise (marked flow). Area is the placed standard-cell area. Timing and
+otherwise (marked flow). Area is the placed standard-cell area, without
+the macros. Timing and
 power rest on the abstract SRAM views, so they are estimates.
 
 .. list-table::
@@ -30,7 +31,7 @@ power rest on the abstract SRAM views, so they are estimates.
      - not run
      - 1 edge (trial route)
      - not run
-     - 6,487
+     - 2,916
      - ``p1_partition_trial.rst``
    * - P2
      - 704b958
@@ -40,7 +41,7 @@ power rest on the abstract SRAM views, so they are estimates.
      - +7.5
      - 0
      - 0
-     - 5,940 (flow)
+     - not recorded
      - ``p2_partition_first_route.rst``
    * - P3
      - 74579c6
