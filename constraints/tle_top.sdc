@@ -89,7 +89,7 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 if {$mode eq "func"} {
     set core_reset_bound $clk_period
 } else {
-    # in shift test_mode takes each reset pin straight to the synchronous resets, and half the shift period bounds that path
+    # in shift the reset pin still reaches only the synchronizer's cleared flops, and half the shift period bounds it
     set core_reset_bound 5000
 }
 set ring_reset_bound 5000

@@ -5,15 +5,17 @@ Carline-TLE design review
 The architecture was reviewed against the Carline-TLE requirements alone, by
 working concrete cases through it and recomputing its budgets. Each fault below
 is listed with its failing case, its severity, the fix now in the Carline-TLE
-specification and the run that must show the fix. The reset, pause and ring
-rules were reviewed again after they changed, and those cases follow in a
-second table.
+specification and the run that covers the fix, with its result. The reset,
+pause and ring rules were reviewed again after they changed, and those cases
+follow in a second table. Faults that later work showed with a failing case
+are in a third.
 
 Bench runs are named by their test (``test=workload``, ``test=repeat``,
 ``test=latency``, ``test=backpressure``, ``test=load_busy``,
 ``test=core_reset``, ``test=ring_reset``, ``test=misses``, ``test=drain``).
-Flow runs are named by their stage. None of these runs has been made yet, so
-the last column names the run that must show each fix, not a result.
+Every one of them passes in the partition's whole sign-off run P4. Layout runs
+are named as in the Runs table (P1 to P4). The top's layout is not
+yet complete, so the runs that cover the top's findings have not been made.
 
 Architecture
 ============
@@ -34,17 +36,17 @@ Architecture
      - high
      - Credit is checked and spent each cycle for the keys delivered in that
        cycle only.
-     - ``test=repeat`` on full beats of one key must print 2.00. The cycle
-       model's self-test runs both rules.
+     - ``test=repeat`` on full beats of one key prints 2.00 (P4, pass). The
+       cycle model's self-test runs both rules and passes.
    * - R2
      - The key-credit loop has no margin. One more register gives 5.9 per
        cycle for uniform keys, depth 12 gives 5.0 and depth 8 gives 3.1.
      - medium
      - The loop is fixed at 6 cycles (edges 4 to 10) and takes no spare
-       latency cycle. ``QUEUE_DEPTH`` is set within 16 to 32 after the first
-       synthesis.
-     - ``test=workload`` at the chosen depth must print at least 6.
-       ``test=latency`` checks the loop length.
+       latency cycle. ``QUEUE_DEPTH`` is 32, set after the first synthesis.
+     - ``test=workload`` prints 7.22 at depth 32 (P4, pass). The rate no
+       longer shows a longer loop, so the loop length is held by an
+       assertion in the crossbar, which is active in every bench run.
    * - R3
      - With lane 0 out of egress credit and lane 1 in credit, the second
        entry went to lane 1 while the head stayed. The head was lost, the
@@ -55,7 +57,8 @@ Architecture
        to lane 1 only when lane 0 took the head. ``key_credit`` returns the
        number dispatched.
      - ``test=backpressure``: uniform keys, ``rsp_ready`` random at 80%, a
-       scoreboard that every tag returns once, an assertion on dispatch order.
+       scoreboard that every tag returns once, an assertion on dispatch order
+       (pass).
    * - R4
      - A result written into an empty FIFO added a slot to a beat already
        presented, and ``rsp_keep`` and ``rsp_data`` changed while
@@ -64,7 +67,8 @@ Architecture
      - An output register holds the presented beat until ``rsp_ready``.
        Later results join a later beat.
      - ``test=backpressure``: assertion that the beat is stable while
-       ``rsp_valid`` is high and ``rsp_ready`` low, with sparse traffic.
+       ``rsp_valid`` is high and ``rsp_ready`` low, with sparse traffic
+       (pass).
    * - R5
      - A miss returned only the level-10 node, and the host had to read it
        from DRAM and repeat the compare.
@@ -72,7 +76,7 @@ Architecture
      - On a miss, value bit 0 carries the level-10 direction and the other
        value bits are zero.
      - ``test=misses``: keys just below and just above level-10 nodes in
-       every partition, checked against the reference model.
+       every partition, checked against the reference model (pass).
    * - R6
      - Partitions could not tell that a pause had drained the engine. A write
        right behind a pause met lookups in the single-port SRAMs.
@@ -85,7 +89,7 @@ Architecture
        edges 0 to 4 and every outstanding count.
      - ``test=load_busy``: pause and write back to back under repeated-key
        traffic, from a busy and from an idle engine with ``req_valid`` held
-       high, every result checked against the old tree.
+       high, every result checked against the old tree (pass).
    * - R7
      - A core reset alone during a load reset the pause. ``req_ready`` rose
        for about 3 cycles and keys were searched on cleared roots while ring
@@ -93,13 +97,14 @@ Architecture
      - high
      - A core reset leaves the engine paused until a resume frame.
      - ``test=core_reset``: ``rst_n`` pulsed mid-load, ``req_valid`` driven
-       from the first cycle after release, ``req_ready`` low until resume.
+       from the first cycle after release, ``req_ready`` low until resume
+       (pass).
    * - R8
      - A ring reset alone during a load cleared the pause, and lookups ran on
        a half-written tree.
      - medium
      - The pause lives on the ``clk`` side and only a resume clears it.
-     - ``test=ring_reset``: ring reset mid-load with traffic waiting.
+     - ``test=ring_reset``: ring reset mid-load with traffic waiting (pass).
    * - R9
      - With both macro columns on the outer side, every net from lane 0 to
        the flop levels crossed lane 1's column on M6, 1,240 to 2,230 nets
@@ -107,18 +112,19 @@ Architecture
      - medium
      - Both lanes' levels 2 to 6 sit beside the flop storage near the port
        corner, and about 250 nets cross a column.
-     - Partition floorplan and global route, reporting M6 overflow over the
-       columns.
+     - 212 nets cross the lane-1 column in the trial placement (P1). Global
+       and detailed routing of the partition end with no overflow and no
+       violation (P2, P3).
    * - R10
      - The outline was too small. About 3,400 um2 of cells and 3,571 um2 of
        macros fill 110 x 111 um to 57%, and growing it in height alone breaks
        the 1.2 aspect limit.
      - medium
-     - Partition about 116 x 116 um, arm 48 um, die about 242 x 280 um.
-       Utilization is defined as placed cells after scan, taps and macros
-       over the core.
-     - Trial synthesis with scan, then the floorplan at 52% and the arm
-       density, both in the project's floorplan check.
+     - Partition sized from the trial netlist at 52%, arm 48 um. Utilization
+       is defined as placed cells after scan, taps and macros over the core.
+     - The trial netlist at 52% gives a core of 116.208 x 116.64 um and a
+       die of 118.368 x 118.8 um at 51.8%, and 54.4% after routing (P3, P4).
+       The arm density is not yet measured.
    * - R11
      - Port registers balanced to the partitions (about 0.28 to 0.35 ns at
        SS) used up the 0.47 ns egress budget over the 115 um M7 run.
@@ -126,21 +132,22 @@ Architecture
      - The ``req_`` and ``rsp_`` port registers hang on an earlier branch
        with at most 0.25 ns of insertion at SS.
      - Top clock tree run reporting that insertion at SS, and top timing of
-       ``rsp_*`` and ``req_ready`` with propagated clocks.
+       ``rsp_*`` and ``req_ready`` with propagated clocks. Not yet run.
    * - R12
      - 162 ring pins did not fit at the north end of the 10 um channel on M7.
      - low
      - ``ring_in`` and ``ring_out`` are spread along the north edge above
        ``u_part2`` and ``u_part3``.
-     - Top pin placement and the pin-side check.
+     - Top pin placement and the pin-side check. Not yet run on the top's
+       final layout.
    * - R13
      - One wide M6 reservation band (about 37 um) left the cells under it fed
        through M5 alone, about 34 mV, far over the partition's 1%.
      - medium
      - The free third of M6 is split into narrow bands between the M6 power
        straps.
-     - Partition static IR drop in the sign-off run, and the band check in
-       the floorplan check.
+     - The project's M6 check finds 34.1% of the M6 tracks free (P3). Static
+       IR drop is 0.348% against the partition's 1% (P4, pass).
 
 Resets and the load protocol
 ============================
@@ -162,7 +169,7 @@ Resets and the load protocol
      - high
      - A core reset keeps all tree storage, root nodes included.
      - ``test=core_reset``: ``rst_n`` pulsed after the root writes returned
-       done, then resume and a lookup of every node.
+       done, then resume and a lookup of every node (pass).
    * - S2
      - A stale drained acknowledge let writes through. After a resume the
        ring side still saw the acknowledge high for a few cycles, so a write
@@ -172,7 +179,7 @@ Resets and the load protocol
        ``pause_req`` at once. A pause is not taken while a resume handshake
        is open.
      - ``test=load_busy``: a write right behind a resume returns refused and
-       leaves the node unchanged.
+       leaves the node unchanged (pass).
    * - S3
      - Reset assertion was asynchronous into synchronous-reset flops. The
        synchronizer's cleared flops drove the reset net at an arbitrary time
@@ -182,8 +189,9 @@ Resets and the load protocol
      - The reset synchronizer is followed by two plain flops, so both reset
        edges reach the synchronous resets on a clock edge and are timed.
      - The timed reset path from the last plain flop in the sign-off timing
-       of both modes. RTL simulation cannot show this fault, so no bench run
-       covers it. ``test=core_reset`` covers the function only.
+       of both modes, which passes for the partition (P4). The top's timing
+       is not yet run. RTL simulation cannot show this fault, so no bench run
+       covers it. ``test=core_reset`` covers the function only (pass).
    * - S4
      - The drain check omitted the ingress port register. A beat accepted at
        the edge where the pause took effect sat in the port register while
@@ -193,7 +201,8 @@ Resets and the load protocol
      - Drained also requires ``req_ready`` already low and the port register
        empty.
      - ``test=drain``: pause from an idle engine with ``req_valid`` held
-       high.
+       high (pass). ``test=load_busy`` covers the pause from a busy engine
+       (pass).
    * - S5
      - A frame was lost after a ring reset. A frame sent in the first ring
        cycle after the reset entered while a stage's own synchronizer still
@@ -203,4 +212,53 @@ Resets and the load protocol
        cycles after release, and frames are accepted only while it is high.
      - ``test=ring_reset``: a frame in the first ring cycle after the reset
        is not accepted, and the first frame after ``ring_ready`` rises
-       returns.
+       returns (pass).
+
+Later findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Synthesis merged the test-mode reset bypass mux into a complex gate
+       whose redundant term let the raw ring reset reach ``ring_clk``
+       registers in ``func``. Found by the crossings check on the top's
+       netlist.
+     - high
+     - Test mode holds the synchronous resets released, and each reset pin
+       reaches only the first two flops of its synchronizer.
+     - Sign-off's crossings check, with the reset pins checked as resets in
+       both modes, passes for the partition (P4). The top's run is not yet
+       made.
+   * - L2
+     - Gate simulation from the all-ones and one random start failed. The
+       reset synchronizer's plain flops start released, so the crossbar's
+       credit assertion judged random counters at 0 and 2 ns (P3).
+     - low
+     - Each reset synchronizer gives a check enable that only assertions
+       read and synthesis removes.
+     - Gate simulation passes 20 of 20 (P4).
+   * - L3
+     - Flat timing in ``shift`` gave 4.06 to 4.13 ns of top delay from
+       ``u_part3``'s ``scan_out`` to the top's port, against the 4 ns that
+       the partition left the top.
+     - medium
+     - The partition's scan outputs carry 5 ns in ``shift``.
+     - The partition signs off with 5 ns (P4, pass). Flat timing in
+       ``shift`` on the top's routed layout is not yet run.
+   * - L4
+     - The M6 bands left 559 of 1,856 tracks (30.1%) free, below a third,
+       because the two edge bands had been dropped and a band one third of
+       the strap pitch high frees fewer than a third of its tracks. Found by
+       the project's M6 check (P2).
+     - medium
+     - Each band is sized in whole tracks plus one wire width and two
+       spacings, 21 bands of 30 tracks.
+     - The project's M6 check finds 34.1% free (P3).

@@ -96,8 +96,8 @@ by the two bits of p and then the L-2 bits of the node's row within its level.
      - partition
      - Input and output registers, write holding register
 
-The top has 14 macros and each partition 8, 46 in all. ``QUEUE_DEPTH`` is 16
-and may be set within 16 to 32 after trial synthesis (see `Sustained rate`_).
+The top has 14 macros and each partition 8, 46 in all. ``QUEUE_DEPTH`` is 32,
+set after the first synthesis (see `Sustained rate`_).
 
 Clocks, resets and modes
 ========================
@@ -152,6 +152,12 @@ The reset pin is not muxed into the synchronous reset for test. An earlier
 version did that, and synthesis merged the mux into a complex gate whose
 redundant term let the raw ring reset reach ``ring_clk`` registers in
 ``func`` mode, where case analysis could not cut it.
+
+Each reset synchronizer also gives a check enable, made from the pin, the
+cleared flops and the last plain flop. Only simulation assertions read it, and
+synthesis removes it. The plain flops power up at random values and may start
+released, so without the enable an assertion could judge registers that the
+reset has not yet reached.
 
 Data registers qualified by a valid bit, tree storage, the write holding
 registers and the synchronizers' flops have no reset. After power-up the tree
@@ -220,10 +226,10 @@ earliest.
      - Beat register after the buffer
      - top
    * - 2
-     - Level-0 compare
+     - Level-0 compare, and compares with nodes 1 and 2
      - top
    * - 3
-     - Level-1 compare, partition number and rank of each slot
+     - Level-1 select, partition number and rank of each slot
      - top
    * - 4
      - Crossbar output register, key credit check and spend
@@ -276,7 +282,8 @@ for every partition, against the specification's limit of 24. In an idle engine
 with ``rsp_ready`` high, a beat accepted at edge P presents its results from
 edge P+24 at the earliest. The bench reports ``latency_max_cycles`` as the
 port-to-port count less 4, for the port register, the buffer write, the FIFO
-read and the output register.
+read and the output register. It measured 20 cycles through every partition
+and lane (``test=latency`` in run P4).
 
 Each level does its 32-bit compare and child select in one cycle. A macro
 samples its address at a clock edge and presents the data after it. Each of
@@ -295,6 +302,12 @@ compare and one address bit into the next macro's address setup. The next
 address is the current one shifted left with the compare result as its low
 bit. Each lane's four macros therefore stand in one column in level order, with
 the compare logic at their pin edge.
+
+In the top, each key is compared with nodes 1 and 2 at edge 2, beside the
+level-0 compare. Edge 3 then only selects the level-1 result by the level-0
+direction and ranks the slots, so that the rank logic starts early in its
+cycle. The edges and the latency are the same as with a level-1 compare at
+edge 3.
 
 Root hits
 ---------
@@ -331,9 +344,12 @@ Edge  Step
 10    Credit usable again
 ====  ==========================================================
 
-No register may be added to this loop, because a seventh cycle lowers the
-uniform rate below the specification's six lookups per cycle (see
-`Sustained rate`_).
+No register may be added to this loop. At the chosen queue depth the uniform
+rate no longer shows a longer loop (see `Sustained rate`_), so the loop length
+is held by an assertion in the crossbar. A key spent alone into an empty
+partition whose lanes hold egress credit must return to the counter at the
+fifth edge after the spend, and no credit of that partition may return
+earlier.
 
 Crossbar
 --------
@@ -515,9 +531,9 @@ ring cycle after the write request and crosses into ``clk`` the same way.
 Floorplan
 =========
 
-The die is about 242 by 280 um (aspect 1.16, against the specification's 1.2).
-The four partitions, about 116 by 116 um each, sit at its corners around a
-cross-shaped top region.
+The die is about 247 by 286 um (aspect 1.16, against the specification's 1.2).
+The four partitions, 118.4 by 118.8 um each, sit at its corners around a
+cross-shaped top region. Both sizes are derived in `Sizes and budgets`_.
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +598,18 @@ The request and response wires cross ``u_part0`` and ``u_part1`` on M7, about
 
 Inside a partition, the two lane columns of macros stand toward the outer side
 (west in R0) with pins facing east, and each lane's SRAM-level logic sits at
-its column's pin edge. A column holds the level-7, 8 and 9 macros and the
-level-10 macro in that order. The queue, dispatch, the flop storage and both
-lanes' levels 2 to 6 sit near the port corner. Only the level-6 results, the
-lane results and the ring write data, about 250 nets, cross a macro column,
-on M5 and M6 above the macro blockages.
+its column's pin edge. Lane 0 stands at the west edge and lane 1 east of it,
+with a 10.8 um channel between them for lane 0's SRAM-level logic. A column
+holds the level-7, 8, 9 and 10 macros in that order from the north (port) end
+down. The queue, dispatch, the flop storage and both lanes' levels 2 to 6 sit
+near the port corner. Only the level-6 results, the lane results and the ring
+write data cross a macro column, on M5 and M6 above the macro blockages. In
+the trial placement 212 nets crossed the lane-1 column (run P1).
+
+The partition's key and result pins lie on M5 along its north edge, and its
+clock, reset, scan, strap and ring pins on M4 along its east edge, all within
+about 34 um of the north-east corner. Their positions are recorded in the
+Carline-TLE integration notes, section Floorplan record.
 
 Layers
 ------
@@ -594,13 +617,22 @@ Layers
 The partition routes signals on M1 to M6 and leaves one third of its M6 tracks
 free for the accelerator's buses that cross the engine. The free tracks form
 narrow horizontal bands, one between each pair of the partition's M6 power
-straps, each one third of the strap pitch high. The bands are placed
-symmetrically about the partition's horizontal centre line, so all four
-placements present the same bands. Narrow bands keep the M6 straps at their
-regular pitch over the whole partition. A single wide band would hold no strap
-and leave the cells under it fed through M5 alone. The top keeps the same bands free on M6 across the
-channel. The top routes signals up to M7 and carries power on M8 and M9, with
-M7 stubs and vias onto the partitions' M6 power pins.
+straps. The bands are placed symmetrically about the partition's horizontal
+centre line, so all four placements present the same bands. Narrow bands keep
+the M6 straps at their regular pitch over the whole partition. A single wide
+band would hold no strap and leave the cells under it fed through M5 alone.
+
+The M6 straps are on a 5.4 um pitch, and M6 tracks on a 0.064 um pitch. A
+track in a band is free only if a wire on it keeps its spacing to the blockage
+on both sides, so a band one third of the strap pitch high (1.8 um) leaves
+fewer than a third of the tracks. Each band is therefore sized in whole tracks
+plus one wire width and two spacings, and the smallest band that leaves a
+third free holds 30 tracks and is 2.016 um high. The 21 bands leave 632 of the
+partition's 1,856 M6 tracks (34.1%) free (run P3).
+
+The top keeps the same bands free on M6 across the channel. The top routes
+signals up to M7 and carries power on M8 and M9, with M7 stubs and vias onto
+the partitions' M6 power pins.
 
 Clocking, scan and power
 ========================
@@ -618,6 +650,9 @@ up the egress budget over the 115 um M7 run. The paths between the buffers and
 the port registers absorb the skew between the two branches. ``ring_clk``
 enters at the north end of the channel and has a separate small tree.
 
+Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
+the SRAM macros are clocked from the same tree as the registers.
+
 Clock gates are the kit's integrated clock gate behind the ``tle_clock_gate``
 wrapper, with their test enable tied to ``scan_en``. They gate register groups
 whose enable is idle most of the time: tree storage written by the ring, queue
@@ -628,9 +663,11 @@ Scan
 ----
 
 Scan flops replace the flops after synthesis, and the chains are stitched by
-location after a first global placement. Chains never mix clock domains. Each
-level has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``. The top
-connects each chain through ``u_part0``, ``u_part1``, ``u_part2`` and
+location after global placement. In the partition they are stitched again
+after the clock tree, in the tree's leaf order, so that neighbours on a chain
+share a clock branch and need few hold buffers. Chains never mix clock
+domains. Each level has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
+The top connects each chain through ``u_part0``, ``u_part1``, ``u_part2`` and
 ``u_part3`` in series with segments of the top. The top ports carry nine
 chains. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
@@ -649,8 +686,9 @@ Partition outline
 -----------------
 
 Starting utilization is the area of the placed standard cells after scan
-insertion, taps included, plus the macros, over the core area. The partition
-size follows from the expected netlist at 52%:
+insertion, taps included, plus the macros, over the core area. The outline is
+sized from the synthesized netlist at ``QUEUE_DEPTH`` 32, with every flop
+counted at the area of its scan twin, and the core is made square at 52%.
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +697,15 @@ size follows from the expected netlist at 52%:
    * - Item
      - Count
      - Area (um2)
-   * - Scan flops at 0.36 um2
-     - 4,600
-     - 1,656
-   * - Other cells at 0.08 um2
-     - 21,000
-     - 1,680
+   * - Scan flops (0.365 um2 each)
+     - 5,520
+     - 2,012
+   * - Other cells, clock gates included
+     - 12,103
+     - 1,369
+   * - Taps
+     - 2,140
+     - 62
    * - ``fakeram7_128x64`` (16.72 by 21.60 um)
      - 6
      - 2,167
@@ -673,23 +714,29 @@ size follows from the expected netlist at 52%:
      - 1,404
    * - Total
      -
-     - 6,907
+     - 7,015
 
-At 52% the core needs 6,907 / 0.52 = 13,280 um2, a square of 115.3 um, and a
-partition of 116 by 116 um gives 51.3%. A lane column is 3 x 21.6 + 42.0 =
-106.8 um high, which leaves about 9 um of the partition height for halos. The
-outline is set from the trial netlist's figures at RTL freeze, and any
-growth keeps the partition near square.
+At 52% the core needs 7,015 / 0.52 = 13,491 um2, a square of 116.2 um. The
+core height is rounded up to whole pairs of rows and the width to whole pairs
+of sites, which gives 116.208 by 116.64 um and a starting utilization of 51.8%.
+A margin of 1.08 um on each side, for pin access, makes the die 118.368 by
+118.8 um. A lane column with its gaps and halo is 3 x 21.6 + 42.0 + 2.7 =
+109.5 um high and fits the core height.
+
+The plan's outline of 116 by 116 um assumed 4,600 scan flops and 21,000 other
+cells. The netlist has more flops, because of the deeper queue, and far fewer
+other cells. After routing the utilization is 54.4% (run P4). The outline will
+be confirmed at RTL freeze, and any growth keeps the partition near square.
 
 Die
 ---
 
-The die width is two partitions and the channel, 2 x 116 + 10 = 242 um, and its
-height two partitions and the arm, 2 x 116 + 48 = 280 um. The aspect ratio is
-280 / 242 = 1.16. The arm is 242 x 48 = 11,616 um2 and holds 14
-``fakeregfile_64x64`` of 8.36 by 28.0 um, 3,277 um2 in all. At 52% that leaves
-about 2,760 um2 for the top's standard cells, which the trial netlist must
-confirm for its 17,000 cells.
+The die width is two partitions and the channel, 2 x 118.368 + 10 = 246.7 um,
+and its height two partitions and the arm, 2 x 118.8 + 48 = 285.6 um, each
+rounded up to whole sites and rows. The aspect ratio is 285.6 / 246.7 = 1.16.
+The arm is about 246.7 x 48 = 11,840 um2 and holds 14 ``fakeregfile_64x64`` of
+8.36 by 28.0 um, 3,277 um2 in all. At 52% that leaves about 2,880 um2 for the
+top's standard cells. The top's netlist and outline are not yet measured.
 
 SRAM-level timing
 -----------------
@@ -760,18 +807,25 @@ output comes straight from a register.
    * - Ports
      - Mode
      - Input and output delay
-   * - ``key_*``, ``res_*``, scan chains 0 to 7
+   * - ``key_*``, ``res_*``, ``part_id``, ``scan_en``, ``test_mode``, scan
+       chains 0 to 7
      - ``func``
      - 0.52 ns
-   * - Scan chain 8
-     - ``func``
-     - 5 ns
-   * - ``ring_in``, ``ring_out``
-     - both
-     - 5 ns
-   * - ``key_*``, ``res_*``, scan chains 0 to 8
+   * - ``key_*``, ``res_*``, ``part_id``, ``scan_en``, ``test_mode``,
+       ``scan_in`` 0 to 7
      - ``shift``
      - 4 ns
+   * - ``scan_out`` 0 to 7
+     - ``shift``
+     - 5 ns
+   * - ``ring_in``, ``ring_out``, scan chain 8
+     - both
+     - 5 ns
+
+The scan outputs leave the top 5 ns in ``shift``, because the top needs its
+own 4 ns port budget at ``scan_out`` and the wire from ``u_part3`` to the port
+as well. Flat timing in ``shift`` measured 4.06 to 4.13 ns for the two
+together.
 
 Power estimates
 ---------------
@@ -812,51 +866,92 @@ are estimates from the abstract SRAM models.
 Sustained rate
 --------------
 
-Peak rate is eight lookups per cycle. A cycle-level model of the lookup flow,
-with credit spent per cycle, gives the sustained rates below. These figures
-come from the cycle model, not from the RTL. They will be restated from the
-bench's measured runs (``test=workload`` for uniform keys, ``test=repeat`` for
-one repeated key), which print ``FIGURE uniform_per_cycle`` and
-``FIGURE repeat_per_cycle``.
+Peak rate is eight lookups per cycle. The sustained rates below come from a
+cycle-level model of the key-credit loop (``model/credit_model.py``), with
+credit spent per cycle, and from the bench on the RTL (``test=workload`` for
+uniform keys and ``test=repeat`` for one repeated key, in run P4). The bench
+figures rest on the abstract SRAM models and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 16 17 17 17 17
 
    * - ``QUEUE_DEPTH``
      - Key credit loop
-     - Uniform keys
-     - One repeated key
+     - Model, uniform keys
+     - Model, one repeated key
+     - Bench, uniform keys
+     - Bench, one repeated key
    * - 16
      - 6 cycles
-     - about 6.4
-     - 2.0
-   * - 16
+     - 6.40
+     - 2.00
+     -
+     -
+   * - 32
+     - 6 cycles
+     - 7.20
+     - 2.00
+     - 7.22
+     - 2.00
+   * - 32
      - 7 cycles
-     - about 5.9
+     - 7.19
      -
-   * - 8
-     - 6 cycles
-     - about 3.1
      -
-   * - 12
-     - 6 cycles
-     - about 5.0
      -
-   * - 20
-     - 6 cycles
-     - about 6.9
+   * - 32
+     - 8 cycles
+     - 7.17
+     -
+     -
      -
 
-The specification accepts a queue depth of 8 to 32. Below 16 the uniform rate
-falls under six per cycle, so the depth is chosen within 16 to 32 after the
-first synthesis, nearest the expected partition size. If it changes, the
-sustained figure is restated here from the bench.
+The specification accepts a queue depth of 8 to 32, and the depth was set
+after the first synthesis. At 16 the partition synthesized to 14,166 cells and
+at 32 to 17,631 (run P1). Depth 32 is the top of the accepted range and the
+nearest to the planned 26,000 cells, though still far below it, and no logic
+was added to reach the planned size. At depth 32 a loop of seven or eight
+cycles lowers the uniform rate by less than 0.05, so the rate no longer shows
+a longer loop, and the crossbar's assertion holds the loop length instead (see
+`Key credits`_).
 
 Status
 ======
 
-The RTL is not frozen yet. The partition outline, ``QUEUE_DEPTH`` and the
-figures above that come from the cycle model or the abstract SRAM models are
-therefore provisional. No bench or flow result has been recorded in this
-document yet.
+The partition is signed off. Its whole sign-off run on the routed layout (run
+P4) ended SIGNOFF PASS with the figures below, which rest on the abstract SRAM
+views and are estimates. Runs are named as in the Runs table. The top is in
+layout, and its figures are not yet measured. The RTL is not yet frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Partition, run P4
+     - Limit
+   * - Setup slack at SS, ``func``
+     - +99.8 ps
+     - at least 0
+   * - Hold slack at FF
+     - +10.5 ps
+     - at least 0
+   * - ``clk`` insertion delay at SS
+     - 217.9 ps
+     -
+   * - ``clk`` skew
+     - 16.5 ps
+     -
+   * - Static IR drop
+     - 0.348%
+     - at most 1%
+   * - Power at TT on the workload
+     - 50.1 mW
+     -
+   * - Placed cells
+     - 20,863
+     -
+
+The flow repairs hold to a margin of 10 ps, so that hold still passes after
+the few ps that flat timing with the top takes off.
