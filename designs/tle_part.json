@@ -28,6 +28,7 @@
   "bench": {
     "top": "tle_top_tb",
     "files": [
+      "models/fakeregfile_64x64.sv",
       "rtl/tle_regfile_64x64.sv",
       "rtl/tle_top.sv",
       "rtl/tle_top_crossbar.sv",
@@ -48,6 +49,7 @@
       "+test=latency +ring_period_ns=1",
       "+test=backpressure +ring_period_ns=1.5",
       "+test=misses +ring_period_ns=1",
+      "+test=compare +ring_period_ns=1",
       "+test=load_busy +ring_period_ns=2",
       "+test=drain +ring_period_ns=2",
       "+test=core_reset +ring_period_ns=1.2",

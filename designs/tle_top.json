@@ -47,6 +47,7 @@
       "+test=latency +ring_period_ns=1",
       "+test=backpressure +ring_period_ns=1.5",
       "+test=misses +ring_period_ns=1",
+      "+test=compare +ring_period_ns=1",
       "+test=load_busy +ring_period_ns=2",
       "+test=drain +ring_period_ns=2",
       "+test=core_reset +ring_period_ns=1.2",

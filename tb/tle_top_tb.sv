@@ -13,6 +13,7 @@ module tle_top_tb;
   localparam int RESET_ACTED = 5;
   localparam int RING_READY_LOW = 12;
   localparam int DRAIN_MARGIN = 5;
+  localparam int QUEUE_ENTRIES = 32;
 
   localparam logic [1:0] OP_NONE = 2'b00;
   localparam logic [1:0] OP_PAUSE = 2'b01;
@@ -32,6 +33,11 @@ module tle_top_tb;
   localparam int SENT_EMPTY = 0;
   localparam int SENT_FRAME = 1;
   localparam int SENT_LOSSY = 2;
+
+  // data written by a load
+  localparam int TREE_A = 0;
+  localparam int TREE_B = 1;
+  localparam int TREE_A_MIRRORED = 2;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -248,7 +254,7 @@ module tle_top_tb;
     logic [31:0] key;
     result_t expected;
     longint order;
-    int lane;
+    int rank;
     longint accept_cycle;
     realtime accept_time;
   } pending_t;
@@ -276,6 +282,7 @@ module tle_top_tb;
   int stream_percent = 100;
   logic [8:0] beat_queue [$];
   logic [31:0] key_queue [$];
+  int beat_keys = SLOTS;
   logic [15:0] next_tag = '0;
   bit req_taken = 1'b0;
 
@@ -319,7 +326,7 @@ module tle_top_tb;
     bit have = 1'b0;
     keep = '0;
     if (key_queue.size() > 0) begin
-      for (int i = 0; i < SLOTS; i++) begin
+      for (int i = 0; i < beat_keys; i++) begin
         if (key_queue.size() > 0) begin
           keep[i] = 1'b1;
           keys[i] = key_queue.pop_front();
@@ -394,7 +401,7 @@ module tle_top_tb;
         tag = int'(req_data[48 * i + 32 +: 16]);
         entry.expected = model_lookup(entry.key);
         entry.order = accepted_keys;
-        entry.lane = part_count[entry.expected.part];
+        entry.rank = part_count[entry.expected.part];
         part_count[entry.expected.part]++;
         entry.accept_cycle = clk_cycle;
         entry.accept_time = $realtime;
@@ -447,16 +454,19 @@ module tle_top_tb;
         end
         last_order[i] = entry.order;
         latency = int'(rsp_present_cycle - entry.accept_cycle);
+        // up to four keys of a partition leave its empty queue in pairs, one pair a cycle
         if (latency_exact) begin
-          if (i % 2 != entry.lane) begin
+          if (i % 2 != entry.rank % 2) begin
             fail($sformatf("key %08h in an idle engine used lane %0d of partition %0d, expected lane %0d",
-                           entry.key, i % 2, entry.expected.part, entry.lane));
+                           entry.key, i % 2, entry.expected.part, entry.rank % 2));
           end
-          if (latency > latency_max) latency_max = latency;
-          if (latency < latency_min) latency_min = latency;
-          if (latency - PORT_CYCLES != IDLE_LATENCY) begin
+          if (entry.rank < 2) begin
+            if (latency > latency_max) latency_max = latency;
+            if (latency < latency_min) latency_min = latency;
+          end
+          if (latency - PORT_CYCLES != IDLE_LATENCY + entry.rank / 2) begin
             fail($sformatf("key %08h of partition %0d, slot %0d: %0d cycles port to port in an idle engine, expected %0d",
-                           entry.key, entry.expected.part, i, latency, IDLE_LATENCY + PORT_CYCLES));
+                           entry.key, entry.expected.part, i, latency, IDLE_LATENCY + PORT_CYCLES + entry.rank / 2));
           end
         end
       end
@@ -552,9 +562,36 @@ module tle_top_tb;
     return {1'b1, op, 2'b00, 11'(node), key, value};
   endfunction
 
-  function automatic logic [79:0] write_frame(int node, bit second);
+  // mirroring each partition's subtree and inverting the low 30 key bits keeps the tree sorted
+  // and in its partitions, while the stored bits below them change polarity
+  function automatic int mirror_node(int node);
+    int level;
+    int first;
+    int block;
+    int offset;
+    level = $clog2(node + 2) - 1;
+    if (level < 2) begin
+      return node;
+    end
+    first = (1 << level) - 1;
+    block = 1 << (level - 2);
+    offset = node - first;
+    return first + (offset / block) * block + (block - 1 - offset % block);
+  endfunction
+
+  function automatic logic [79:0] write_frame(int node, int source);
     logic [63:0] word;
-    word = second ? tree_b[node] : tree_a[node];
+    case (source)
+      TREE_A: word = tree_a[node];
+      TREE_B: word = tree_b[node];
+      default: begin
+        word[63:32] = tree_a[mirror_node(node)][63:32];
+        if (node > 2) begin
+          word[61:32] = ~word[61:32];
+        end
+        word[31:0] = ~tree_a[node][31:0];
+      end
+    endcase
     return make_frame(OP_WRITE, node, word[63:32], word[31:0]);
   endfunction
 
@@ -806,7 +843,7 @@ module tle_top_tb;
   // writes still to send, resends in front
   logic [79:0] waiting [$];
 
-  task automatic host_writes(bit second);
+  task automatic host_writes(int source);
     longint last_sent [5];
     int guard = 0;
     int resets_seen = ring_resets;
@@ -817,7 +854,7 @@ module tle_top_tb;
     writes_confirmed = 0;
     foreach (write_list[i]) begin
       write_done[write_list[i]] = 1'b0;
-      waiting.push_back(write_frame(write_list[i], second));
+      waiting.push_back(write_frame(write_list[i], source));
     end
     for (int i = 0; i < 5; i++) begin
       last_sent[i] = -1000;
@@ -897,10 +934,10 @@ module tle_top_tb;
     end
   endfunction
 
-  task automatic load_tree(bit second);
+  task automatic load_tree(int source);
     list_tree_nodes();
     host_pause();
-    host_writes(second);
+    host_writes(source);
     host_resume();
   endtask
 
@@ -937,7 +974,7 @@ module tle_top_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_ring_ready();
-    load_tree(1'b0);
+    load_tree(TREE_A);
     wait_ready();
   endtask
 
@@ -959,8 +996,8 @@ module tle_top_tb;
   endfunction
 
   // the tree whose data a node does not hold now
-  function automatic bit other_tree(int node);
-    return model_key[node] == tree_a[node][63:32];
+  function automatic int other_tree(int node);
+    return (model_key[node] == tree_a[node][63:32]) ? TREE_B : TREE_A;
   endfunction
 
   task automatic pulse_core_reset(int cycles);
@@ -1060,6 +1097,18 @@ module tle_top_tb;
     ready_percent = 80;
     stream_mode = STREAM_UNIFORM;
     clk_step(3000);
+    stream_mode = STREAM_OFF;
+
+    // one partition at a time behind a stalled port, with more keys than its lanes and queue hold
+    for (int part = 0; part < 4; part++) begin
+      ready_mode = READY_LOW;
+      stream_part = part;
+      repeat (24) beat_queue.push_back({1'b1, 8'hff});
+      clk_step(400);
+      ready_mode = READY_HIGH;
+      wait_idle();
+    end
+    ready_mode = READY_RANDOM;
 
     // sparse beats with random slot masks, some empty
     stream_mode = STREAM_SPARSE;
@@ -1067,6 +1116,101 @@ module tle_top_tb;
     clk_step(1500);
     stream_mode = STREAM_OFF;
     wait_idle();
+  endtask
+
+  // keys one bit away from node keys, each twice in a row so that both lanes compare it
+  function automatic void queue_near_keys(bit mirrored);
+    logic [31:0] part_keys [4][$];
+    logic [31:0] key;
+    result_t result;
+    int level;
+    int row;
+
+    // root keys and their neighbours fill whole beats, so that every slot compares them
+    for (int n = 0; n < 3; n++) begin
+      for (int flip = -1; flip < 32; flip++) begin
+        key = (flip < 0) ? model_key[n] : model_key[n] ^ (32'd1 << flip);
+        repeat (SLOTS) key_queue.push_back(key);
+      end
+    end
+
+    // every bit at the flop levels, two bits a node below them, the same bits of the mirrored node
+    for (int n = 3; n < NODES; n++) begin
+      level = $clog2(n + 2) - 1;
+      row = (n + 1) % 32;
+      if (mirrored) begin
+        row = 31 - row;
+      end
+      for (int flip = -1; flip < 32; flip++) begin
+        if (flip < 0 || level <= 6 || flip == row || flip == (row + 16) % 32) begin
+          key = (flip < 0) ? model_key[n] : model_key[n] ^ (32'd1 << flip);
+          result = model_lookup(key);
+          part_keys[result.part].push_back(key);
+        end
+      end
+    end
+
+    // partitions in turn
+    while (part_keys[0].size() + part_keys[1].size() + part_keys[2].size() + part_keys[3].size() > 0) begin
+      for (int part = 0; part < 4; part++) begin
+        if (part_keys[part].size() > 0) begin
+          key = part_keys[part].pop_front();
+          key_queue.push_back(key);
+          key_queue.push_back(key);
+        end
+      end
+    end
+  endfunction
+
+  // one beat of the sweep, then an empty cycle
+  task automatic sweep_beat(int size, bit root_parts, bit other_parts, int beat);
+    beat_keys = 0;
+    for (int i = 0; i < size; i++) begin
+      if (root_parts) begin
+        key_queue.push_back(model_key[(beat + i) % 2]);
+        key_queue.push_back(model_key[2]);
+        beat_keys += 2;
+      end
+      if (other_parts) begin
+        key_queue.push_back(key_in_partition(1));
+        key_queue.push_back(key_in_partition(3));
+        beat_keys += 2;
+      end
+    end
+    wait (key_queue.size() == 0);
+    clk_step(2);
+  endtask
+
+  // root hits carry node values through the queues of partitions 0 and 2. Every queue entry in
+  // turn takes one to four keys of a beat, and rests there, with exact lanes and latency. A
+  // single key between two rounds shifts the entries that a larger step visits.
+  task automatic sweep_queue_entries();
+    latency_exact = 1'b1;
+    for (int size = 1; size <= 4; size++) begin
+      for (int round = 0; round < size; round++) begin
+        for (int beat = 0; beat < 2 * QUEUE_ENTRIES; beat++) begin
+          sweep_beat(size, size <= 2 || beat % 2 == 0, size <= 2 || beat % 2 == 1, beat);
+        end
+        sweep_beat(1, 1'b1, 1'b1, round);
+      end
+    end
+    beat_keys = SLOTS;
+    wait_idle();
+    latency_exact = 1'b0;
+  endtask
+
+  task automatic run_compare();
+    start_engine();
+    queue_near_keys(1'b0);
+    wait_idle();
+    sweep_queue_entries();
+
+    // the same on the mirrored tree, so that each compare bit sees both polarities
+    load_tree(TREE_A_MIRRORED);
+    wait_ready();
+    queue_near_keys(1'b1);
+    wait_idle();
+    sweep_queue_entries();
   endtask
 
   task automatic run_misses();
@@ -1089,21 +1233,21 @@ module tle_top_tb;
   endtask
 
   // pause and write back to back, the write on the path of the repeated key
-  task automatic pause_then_write(int leaf, bit second, bit resume_first = 1'b0);
+  task automatic pause_then_write(int leaf, int source, bit resume_first = 1'b0);
     if (resume_first) begin
       send_frame(make_frame(OP_RESUME, 0, '0, '0));
       send_frame(make_frame(OP_PAUSE, 0, '0, '0), 1'b1);
     end else begin
       send_frame(make_frame(OP_PAUSE, 0, '0, '0));
     end
-    send_frame(write_frame(leaf, second), 1'b1);
+    send_frame(write_frame(leaf, source), 1'b1);
   endtask
 
-  task automatic finish_single_write(int leaf, bit second);
+  task automatic finish_single_write(int leaf, int source);
     host_pause();
     write_list.delete();
     write_list.push_back(leaf);
-    host_writes(second);
+    host_writes(source);
     host_resume();
   endtask
 
@@ -1118,10 +1262,10 @@ module tle_top_tb;
     stream_mode = STREAM_REPEAT;
     clk_step(200);
     wait_ring_ready();
-    pause_then_write(leaf, 1'b1);
+    pause_then_write(leaf, TREE_B);
     list_tree_nodes();
     host_pause();
-    host_writes(1'b1);
+    host_writes(TREE_B);
     host_resume();
     clk_step(200);
     stream_mode = STREAM_OFF;
@@ -1129,10 +1273,10 @@ module tle_top_tb;
 
     // idle engine, req_valid raised at a different point around each pause
     for (int offset = -6; offset <= 12; offset++) begin
-      bit second;
+      int source;
       note($sformatf("pause and write with keys arriving %0d cycles from the pause", offset));
       leaf = leaf_of_partition((offset + 8) % 4);
-      second = other_tree(leaf);
+      source = other_tree(leaf);
       stream_key = model_key[leaf];
       wait_ring_ready();
       fork
@@ -1142,10 +1286,10 @@ module tle_top_tb;
         end
         begin
           ring_step(2);
-          pause_then_write(leaf, second);
+          pause_then_write(leaf, source);
         end
       join
-      finish_single_write(leaf, second);
+      finish_single_write(leaf, source);
       clk_step(40);
       stream_mode = STREAM_OFF;
       wait_idle();
@@ -1168,18 +1312,18 @@ module tle_top_tb;
 
   task automatic run_drain();
     int leaf;
-    bit second;
+    int source;
     start_engine();
     strict_drain = 1'b0;
     for (int phase = 0; phase < 2; phase++) begin
       leaf = leaf_of_partition(0);
-      second = other_tree(leaf);
+      source = other_tree(leaf);
       stream_key = model_key[leaf];
 
-      // fill both egress FIFOs of partition 0 behind a stalled port, the last keys wait in the queue
+      // more keys for partition 0 behind a stalled port than its egress FIFOs and queue hold
       ready_mode = READY_LOW;
       stream_part = 0;
-      repeat (16) beat_queue.push_back({1'b1, 8'hff});
+      repeat (24) beat_queue.push_back({1'b1, 8'hff});
       wait (beat_queue.size() == 0);
       repeat (8) key_queue.push_back(stream_key);
       clk_step(400);
@@ -1195,7 +1339,7 @@ module tle_top_tb;
         end
         begin
           ring_step(2);
-          pause_then_write(leaf, second);
+          pause_then_write(leaf, source);
         end
       join
 
@@ -1206,7 +1350,7 @@ module tle_top_tb;
           #(300.0 * ring_period_ns);
           ready_mode = READY_HIGH;
         end
-        finish_single_write(leaf, second);
+        finish_single_write(leaf, source);
       join
       stream_mode = STREAM_OFF;
       wait_idle();
@@ -1216,10 +1360,14 @@ module tle_top_tb;
   task automatic run_core_reset();
     start_engine();
 
-    // reset mid-traffic, with a beat waiting from the first cycle after it
+    // reset mid-traffic behind a stalled port, so that the egress credits are out, with a beat
+    // waiting from the first cycle after it
     stream_mode = STREAM_UNIFORM;
     clk_step(300);
+    ready_mode = READY_LOW;
+    clk_step(200);
     pulse_core_reset(12);
+    ready_mode = READY_HIGH;
     clk_step(400);
     if (accepted_beats == 0) abort("no traffic before the core reset");
     host_resume();
@@ -1237,7 +1385,7 @@ module tle_top_tb;
     list_tree_nodes();
     host_pause();
     fork
-      host_writes(1'b1);
+      host_writes(TREE_B);
       begin
         wait (writes_confirmed >= 600);
         pulse_core_reset(12);
@@ -1273,7 +1421,7 @@ module tle_top_tb;
     list_tree_nodes();
     host_pause();
     fork
-      host_writes(1'b0);
+      host_writes(TREE_A);
       begin
         wait (writes_confirmed >= 700);
         pulse_ring_reset(6, 1'b1);
@@ -1372,6 +1520,7 @@ module tle_top_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "misses": run_misses();
+      "compare": run_compare();
       default: abort($sformatf("no run named %s", test_name));
     endcase
 
