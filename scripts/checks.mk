@@ -2,7 +2,7 @@ CHECKS := $(BUILD)/checks
 RUN_CHECKS := $(ROOT)/scripts/run_checks.sh
 EXPECT_FAILURE := $(ROOT)/scripts/expect_failure.sh
 SIGNOFF_JOBS ?= 4
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 include $(ROOT)/tools/equiv.mk
 
