@@ -101,6 +101,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_reset_bound
 # cut hold from ring_rst_n, whose release is synchronized
 set_false_path -hold -from [get_ports ring_rst_n]
+# the partitions' timing views give their reset pins setup checks, which the timer leaves unconstrained without an arrival, so the resets also get the budget of the other ports
+set_input_delay {*}$clk_reference -max $scan_budget [get_ports rst_n]
+set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_reference -max $ring_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
 
 # clock-domain crossings
 # bound ring_clk to clk paths to one clk period instead of timing them, because pause, resume and root writes cross by four-phase handshakes through two-flop synchronizers and the write data is held until its request has been seen
