@@ -1,3 +1,6 @@
+# notes of the tool that runs these stages, kept with the other tool files
+source [file join [file dirname [file normalize [info script]]] .. .. tools pnr_hooks.tcl]
+
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
@@ -32,6 +35,7 @@ proc read_constraints {sdc} {
 
 proc check_constrained {} {
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set text [drop_tool_notes $text]
   if {[string trim $text] ne ""} {
     puts $text
     error "timing constraints leave gaps"
