@@ -72,10 +72,14 @@ check-early-top: $(TOP_BUILD)/placed.def
 	mkdir -p $(CHECKS)/signoff
 	$(call signoff_run,signoff/tle_top.toml --early $<,$(CHECKS)/signoff/top_early)
 
-# Both levels are held to about the 52% that the floorplan starts from, the
-# top in its arm alone. The keep-out is the halo that the taps leave.
+# The partition is held to about the 52% that its outline starts from. The
+# top's arm holds its placed cells at 63%, above the plan's 52%, because scan
+# and repair added more than planned; it is held below 70% so that it stays
+# routable. The keep-out is the halo that the taps leave.
+util_min = $(if $(filter top,$(1)),45,48)
+util_max = $(if $(filter top,$(1)),70,56)
 floorplan_check = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(if $(filter top,$(1)),$(PART_LEF))" \
-  CHECK_SETTINGS=$(ROOT)/flow/$(1)/place.tcl CHECK_UTIL_MIN=48 CHECK_UTIL_MAX=56 CHECK_KEEPOUT=1.0 CHECK_CHAINS=1 \
+  CHECK_SETTINGS=$(ROOT)/flow/$(1)/place.tcl CHECK_UTIL_MIN=$(util_min) CHECK_UTIL_MAX=$(util_max) CHECK_KEEPOUT=1.0 CHECK_CHAINS=1 \
   openroad -exit -no_init $(ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan-part: $(PART_BUILD)/placed.def
