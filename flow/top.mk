@@ -16,14 +16,18 @@ TOP_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/p
 
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
-TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl
+TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl $(ROOT)/tools/pnr_hooks.tcl
 
-.PHONY: top-synth top-floorplan top-grid top-place top-sources FORCE
+.PHONY: top-synth top-floorplan top-grid top-place top-sources top-cts top-route top-final top-gds FORCE
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-grid: $(TOP_BUILD)/grid.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/routed.odb
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
+top-gds: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/logs:
 	mkdir -p $@
@@ -67,6 +71,42 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.odb $(TOP_FLOW)/picture.tcl
 	$(call top_stage,picture,PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_PNG=$@ $(TOP_PICTURE),$@)
+
+# From the clock tree on, every stage times the partition at each corner
+# and both modes.
+PART_VIEWS := $(foreach corner,ss tt ff,$(BUILD)/part/tle_part_$(corner).lib)
+PART_GDS ?= $(BUILD)/part/final.gds
+TOP_CORNERS_ENV := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD)/part/tle_part_tt.lib \
+  PART_LIB_FF=$(BUILD)/part/tle_part_ff.lib
+TOP_CLOSE := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(PART_VIEWS)
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $<
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call top_stage,cts,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/cts.tcl,$@ $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_clock.rpt $(TOP_BUILD)/cts_timing.rpt)
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/route.tcl $(TOP_CLOSE) $<
+
+$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
+	$(call top_stage,route,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/route.tcl,$@ $(TOP_BUILD)/routed.def)
+
+# The final stage also writes the netlist and the extracted parasitics.
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/routed.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(TOP_SOURCES) $<
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
+	$(call top_stage,final,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/finish.tcl,$@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/tle_top.spef)
+
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/tle_top.spef: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
+	$(call top_stage,final_picture,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ $(TOP_PICTURE),$@)
+
+# the partition's layout goes into the top's GDS
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/stream.py $(PART_LEF) $(PART_GDS)
+	$(call top_stage,gds,$(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD)/final.def $(PART_LEF) $(PART_GDS) $@,$@)
 
 # feed points for the sign-off power analysis, kept in the repository with their generator
 top-sources: $(TOP_BUILD)/grid.odb

@@ -72,3 +72,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "+test=workload +ring_period_ns=10"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# the request and response port registers sit on the clock tree's early branch
+[[timing.offset]]
+name = ["u_ingress.*", "u_egress.*"]
+reason = "the req_ and rsp_ port registers hang on an early branch of the clk tree with at most 0.25 ns of insertion delay at SS, so that a clock balanced to the partitions' latency does not use up the 0.47 ns egress budget over the M7 run across u_part1; they are about 124 ps ahead of the mean arrival at SS by design"

@@ -130,21 +130,36 @@ proc bits {name width} {
   return $names
 }
 
-# spread evenly, each on the nearest track, at least two tracks apart
+# spread evenly over the tracks that stay clear of the M7 power straps
+# Pins under or beside a strap left about 650 global-route cells over capacity
+# at the die edges. The straps alternate VDD and VSS every 5.4 um from 2.7 um
+# and are 0.544 um wide, and a pin keeps a further 0.6 um from each.
 proc place_edge_pins {names edge x0 x1 layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set origin [microns [lindex [[$block findTrackGrid $layer] getGridX] 0]]
   set pitch [microns [$layer getPitch]]
   set y [expr {$edge eq "bottom" ? 0 : [microns [[$block getDieArea] yMax]]}]
-  set step [expr {($x1 - $x0) / [llength $names]}]
-  if {$step < 2 * $pitch} {
+  set strap_pitch 5.4
+  set strap_offset 2.7
+  set strap_clearance [expr {0.544 / 2 + 0.6}]
+  set free {}
+  for {set track [expr {$origin + ceil(($x0 - $origin) / $pitch) * $pitch}]} {$track < $x1} {set track [expr {$track + $pitch}]} {
+    set phase [expr {fmod($track - $strap_offset + 10 * $strap_pitch, $strap_pitch)}]
+    if {$phase > $strap_pitch / 2} {
+      set phase [expr {$phase - $strap_pitch}]
+    }
+    if {abs($phase) > $strap_clearance} {
+      lappend free $track
+    }
+  }
+  set step [expr {double([llength $free]) / [llength $names]}]
+  if {$step < 2} {
     error "[llength $names] ports do not fit on the $edge edge from $x0 to $x1"
   }
   set index 0
   foreach name $names {
-    set x [expr {$x0 + ($index + 0.5) * $step}]
-    set x [expr {$origin + round(($x - $origin) / $pitch) * $pitch}]
+    set x [lindex $free [expr {int(($index + 0.5) * $step)}]]
     place_pin -pin_name $name -layer $layer_name -location [list $x $y] -force_to_die_boundary
     incr index
   }

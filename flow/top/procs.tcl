@@ -28,7 +28,7 @@ proc read_partition {} {
 proc read_constraints {sdc} {
   with_output_to_variable text [list read_sdc $sdc]
   puts -nonewline $text
-  if {[regexp -line {^.*(WARNING|ERROR).*$} $text line]} {
+  if {[regexp -line {^.*(WARNING|ERROR).*$} [drop_tool_notes $text] line]} {
     error "constraints do not read cleanly: $line"
   }
 }

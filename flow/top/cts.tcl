@@ -1,0 +1,342 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/procs.tcl
+source $flow_dir/timing.tcl
+set_thread_count 3
+set build $env(TOP_BUILD)
+
+set modes {func shift}
+set corners {ss tt ff}
+read_db $build/placed.odb
+read_scenes $modes $corners $env(TOP_SDC)
+set_kit_rc
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+set root_cell BUFx16f_ASAP7_75t_L
+set tree_cell BUFx12f_ASAP7_75t_L
+set cts_options [list -buf_list $tree_cell -root_buf $root_cell -max_skew 20 -no_gate_clones]
+
+# The port registers, and the ingress buffer's slot-valid flops, which
+# only the port registers feed, go on the early branch together.
+set port_registers [port_registers]
+set port_fed [fed_only_by $port_registers]
+
+# The branch of a clock sink of clk: port, fed or main.
+proc branch_of {iterm} {
+  global port_registers port_fed
+  set inst [$iterm getInst]
+  set registers [list [$inst getName]]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [gated_registers [$inst getName]]
+  }
+  foreach branch {port fed} names [list $port_registers $port_fed] {
+    foreach register $registers {
+      if {$register in $names} {
+        return $branch
+      }
+    }
+  }
+  return main
+}
+
+# root at the cross centre, where the four partition clock pins meet
+lassign [inst_box u_part0] sw_x0 sw_y0 sw_x1 sw_y1
+lassign [inst_box u_part3] ne_x0 ne_y0 ne_x1 ne_y1
+set centre [list [expr {($sw_x1 + $ne_x0) / 2}] [expr {($sw_y1 + $ne_y0) / 2}]]
+set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $root_cell -location $centre \
+  -buffer_name clk_root -net_name clk_root]]
+
+proc root_net {} {
+  global root
+  return [[$root findITerm Y] getNet]
+}
+
+# The partitions and the register files stay off the tree while it is
+# built: the builder puts blocks and SRAMs on a macro tree of their own.
+set partition_pins {}
+set regfile_pins {}
+set sinks(port) {}
+set sinks(fed) {}
+foreach iterm [[root_net] getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} continue
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "tle_part"} {
+    lappend partition_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend regfile_pins $iterm
+  } elseif {[set branch [branch_of $iterm]] ne "main"} {
+    lappend sinks($branch) $iterm
+  }
+}
+foreach iterm [concat $partition_pins $regfile_pins $sinks(port) $sinks(fed)] {
+  $iterm disconnect
+}
+puts "clock sinks off the tree: [llength $partition_pins] partition pins, [llength $regfile_pins] register file pins,\
+  [llength $sinks(port)] port register sinks, [llength $sinks(fed)] sinks fed by them"
+
+# The branches are built one at a time, each earlier one cut off behind a
+# tap, as the builder would balance them all.
+proc cut_branch {name} {
+  global root_cell centre
+  set loads [lmap iterm [[root_net] getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  set tap [sta::sta_to_db_inst [insert_buffer -load_pins [sta_pins $loads] -buffer_cell $root_cell \
+    -location $centre -buffer_name clk_$name -net_name clk_$name]]
+  [$tap findITerm A] disconnect
+  return $tap
+}
+
+# register tree, and ring_clk's own small tree
+clock_tree_synthesis {*}$cts_options
+set main_tap [cut_branch main]
+
+# The port branch hangs on the root itself. Its leaves take up to 64
+# registers over 90 um, a level less than the register tree, to keep its
+# insertion delay short.
+foreach iterm $sinks(port) {
+  $iterm connect [root_net]
+}
+clock_tree_synthesis {*}$cts_options -sink_clustering_size 64 -sink_clustering_max_diameter 90
+[$main_tap findITerm A] connect [root_net]
+
+# The slot-valid flops must not be clocked later than the port registers
+# that feed them, or every one of them needs hold buffers. Their 64 clock
+# gates get a small tree of their own, whose driver stands at the centre
+# and then moves onto the port branch net that brings the flops level with
+# the port registers. The gated nets are named too, as a gate alone drove
+# its 8 flops with 72 ps of slew at the typical corner.
+foreach iterm $sinks(fed) {
+  $iterm connect [root_net]
+}
+set fed_tap [sta::sta_to_db_inst [insert_buffer -load_pins [sta_pins $sinks(fed)] -buffer_cell $root_cell \
+  -location $centre -buffer_name clk_fed -net_name clk_fed]]
+set fed_nets [list [[[$fed_tap findITerm Y] getNet] getName]]
+foreach iterm $sinks(fed) {
+  set gated [[$iterm getInst] findITerm GCLK]
+  if {$gated ne "NULL"} {
+    lappend fed_nets [[$gated getNet] getName]
+  }
+}
+clock_tree_synthesis {*}$cts_options -clk_nets $fed_nets
+
+# The builder buffers the long run from the port to the root a second
+# time. The root alone drives it, so that the port branch stays early.
+set port_net [$block findNet clk]
+set removed 0
+while {[set net [[$root findITerm A] getNet]] ne $port_net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    error "clk reaches the root through [$net getName], which is not a plain buffered wire"
+  }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "trunk buffers removed: $removed"
+
+# The partitions get a driver of their own at the centre, so that the root
+# carries light loads only and the port branch stays early.
+foreach iterm $partition_pins {
+  $iterm connect [root_net]
+}
+insert_buffer -load_pins [sta_pins $partition_pins] -buffer_cell $root_cell -location $centre \
+  -buffer_name clk_partitions -net_name clk_partitions
+
+propagate_clocks $modes
+estimate_parasitics -placement
+
+# register groups for the balance and the reports
+set partition_facing [partition_cells]
+set groups [dict create port {} fed {} facing {} other {}]
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_property $pin instance]]
+  if {[[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  if {$name in $port_registers} {
+    dict lappend groups port $pin
+  } elseif {$name in $port_fed} {
+    dict lappend groups fed $pin
+  } elseif {$name in $partition_facing} {
+    dict lappend groups facing $pin
+  } else {
+    dict lappend groups other $pin
+  }
+}
+
+# The nets at the top of the port branch, below the root.
+proc port_tops {} {
+  global main_tap fed_tap
+  set nets {}
+  foreach iterm [[root_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]] &&
+        $inst ni [list $main_tap $fed_tap] && ![string match clk_partitions* [$inst getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $nets
+}
+
+set port_mean [lindex [arrival_summary [dict get $groups port] func_ss] 2]
+set fed_depth [expr {[lindex [arrival_summary [dict get $groups fed] func_ss] 2] - [clock_arrival [sta_pins [$fed_tap findITerm A]] func_ss]}]
+lassign [centre_of [list [$fed_tap findITerm A]]] fed_x fed_y
+set candidates [tree_nets [port_tops]]
+lappend candidates [list [root_net] {*}[$root getLocation] [clock_arrival [sta_pins [$root findITerm Y]] func_ss]]
+set best ""
+set cost 1e18
+foreach candidate $candidates {
+  lassign $candidate net net_x net_y arrival
+  set distance [expr {abs([ord::dbu_to_microns $net_x] - $fed_x) + abs([ord::dbu_to_microns $net_y] - $fed_y)}]
+  set c [expr {abs($arrival + $fed_depth - $port_mean) + 0.2 * $distance}]
+  if {$c < $cost} {
+    set cost $c
+    set best $net
+  }
+}
+[$fed_tap findITerm A] disconnect
+[$fed_tap findITerm A] connect $best
+estimate_parasitics -placement
+puts [format "slot-valid flops on %s, %.1f ps below it, port registers at %.1f ps" [$best getName] $fed_depth $port_mean]
+
+# The register file clocks get drivers of their own, as their 25 fF pins
+# would slow any leaf. A pin whose earliest driving register is on the
+# early branch (the ingress buffer's write clock, the egress buffer's read
+# clock) is fed from the root, and the others from the top of the register
+# tree. Each half of the arm has a driver at the centre, which keeps the
+# long wires off the root, and each pin a buffer beside it. The macro is
+# then clocked about level with the registers that drive its inputs, so
+# that its 50 ps of hold costs a few ps of hold repair on its 64-bit buses
+# instead of a stage of skew.
+proc earliest_driver {iterm} {
+  set name [[$iterm getInst] getName]
+  set inputs [expr {[[$iterm getMTerm] getName] eq "wclk" ? "w*_in*" : "r*_in*"}]
+  set earliest ""
+  set time 1e18
+  foreach pin [get_fanin -to [get_pins "$name/$inputs"] -startpoints_only] {
+    if {![get_property $pin is_register_clock]} continue
+    set arrival [clock_arrival $pin func_ff]
+    if {$arrival < $time} {
+      set time $arrival
+      set earliest [[sta::sta_to_db_inst [get_property $pin instance]] getName]
+    }
+  }
+  if {$earliest eq ""} {
+    error "no registers drive the inputs of $name/[[$iterm getMTerm] getName]"
+  }
+  return $earliest
+}
+
+set regfile_groups {}
+foreach iterm $regfile_pins {
+  set branch [expr {[earliest_driver $iterm] in [concat $port_registers $port_fed] ? "early" : "main"}]
+  set side [expr {[lindex [centre_of [list $iterm]] 0] < [lindex $centre 0] ? "west" : "east"}]
+  dict lappend regfile_groups "$branch $side" $iterm
+}
+dict for {group pins} $regfile_groups {
+  lassign $group branch side
+  set source [expr {$branch eq "early" ? [root_net] : [[$main_tap findITerm Y] getNet]}]
+  foreach iterm $pins {
+    $iterm connect $source
+  }
+  insert_buffer -load_pins [sta_pins $pins] -buffer_cell $root_cell -location $centre \
+    -buffer_name clk_regfile_${branch}_$side -net_name clk_regfile_${branch}_$side
+  foreach iterm $pins {
+    insert_buffer -load_pins [sta_pins $iterm] -buffer_cell $tree_cell -location [centre_of [list $iterm]] \
+      -buffer_name clk_regfile -net_name clk_regfile
+  }
+  puts "register file clocks, $branch branch, $side: [llength $pins] pins"
+}
+estimate_parasitics -placement
+
+# The partitions' registers see their pin's arrival plus the latency of
+# their own tree, as the timing view states it.
+proc partition_arrival {corner} {
+  global part_liberty
+  set total 0.0
+  foreach pin [get_pins u_part*/clk] {
+    set slew [get_property $pin slew_max_rise]
+    set total [expr {$total + [clock_arrival $pin func_$corner] + [partition_latency $part_liberty($corner) $slew]}]
+  }
+  return [expr {$total / 4}]
+}
+
+# The registers that face the partitions are delayed to the partitions'
+# registers at the slow corner, one tree buffer ahead of the tap at a time.
+set target [partition_arrival ss]
+set delays 0
+while 1 {
+  set facing [lindex [arrival_summary [dict get $groups facing] func_ss] 2]
+  set short [expr {$target - $facing}]
+  puts [format "balance: partitions %.1f ps, facing registers %.1f ps, %d delay buffers" $target $facing $delays]
+  if {$short < 9.0} break
+  if {$delays >= 12} {
+    error "the register tree stays [format %.1f $short] ps ahead of the partitions"
+  }
+  insert_buffer -load_pins [sta_pins [$main_tap findITerm A]] -buffer_cell $tree_cell \
+    -buffer_name clk_delay -net_name clk_delay
+  incr delays
+  estimate_parasitics -placement
+}
+
+# insertion delays
+set report [open $build/cts_clock.rpt w]
+foreach corner $corners {
+  puts $report "$corner:"
+  foreach {label pins} [list \
+    "port registers" [dict get $groups port] \
+    "slot-valid flops behind them" [dict get $groups fed] \
+    "registers facing the partitions" [dict get $groups facing] \
+    "other registers" [dict get $groups other] \
+    "partition clock pins" [get_pins u_part*/clk]] {
+    lassign [arrival_summary $pins func_$corner] count low mean high
+    puts $report [format "  %-34s %5d  min %6.1f  mean %6.1f  max %6.1f ps" $label $count $low $mean $high]
+  }
+  puts $report [format "  %-34s        mean %6.1f ps" "partition registers" [partition_arrival $corner]]
+}
+foreach corner $corners {
+  with_output_to_variable text {
+    report_clock_latency -scenes func_$corner
+    report_clock_skew -scenes func_$corner
+    report_clock_skew -hold -scenes func_$corner
+  }
+  puts $report "\n$corner:\n$text"
+}
+close $report
+
+set port_latency [lindex [arrival_summary [dict get $groups port] func_ss] 3]
+if {$port_latency > 250.0} {
+  error [format "port registers are clocked %.1f ps after clk at the slow corner, over 250 ps" $port_latency]
+}
+set_dont_touch [lmap inst [list $root $main_tap $fed_tap] { sta_cell $inst }]
+
+# Port budgets follow the tree once the constraints are read again.
+set ::clock_tree_built 1
+foreach mode $modes {
+  read_mode_constraints $mode $env(TOP_SDC)
+}
+propagate_clocks $modes
+estimate_parasitics -placement
+
+# repair at the slow and fast corners
+repair_design_free $modes $env(TOP_SDC)
+repair_timing -setup -setup_margin 10
+repair_hold 8
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+check_macros
+
+estimate_parasitics -placement
+stage_report $build/cts_timing.rpt $modes $corners
+
+write_db $build/cts.odb
+write_def $build/cts.def
