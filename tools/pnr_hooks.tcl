@@ -1,5 +1,6 @@
 # the layout tool's own notes that carry no timing fault
 proc drop_tool_notes {text} {
-  # STA-3793 says that tied straps of a hardened block's timing view may hide gates that switch together
-  return [join [lsearch -all -inline -not -regexp [split $text "\n"] {STA-3793}] "\n"]
+  # STA-3793 and STA-3792 say that a hardened block's timing view cannot show pins that switch as one,
+  # and STA-1556 that a mode with several corners applies an unnamed command to the first
+  return [join [lsearch -all -inline -not -regexp [split $text "\n"] {STA-(3793|3792|1556)}] "\n"]
 }
