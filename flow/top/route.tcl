@@ -20,11 +20,13 @@ set_dont_use $dont_use
 # 48 um arm, partly over the buffer macros, so the arm's layers keep no
 # reserve for detailed routing: with a quarter held back the global route
 # overflowed beside the ingress buffer, and the detailed router cleared
-# the arm without it. M7 keeps some reserve for the buses that cross the
-# partitions.
+# the arm without it. M7 keeps a tenth in reserve for the buses that cross
+# the partitions: with 0.15 one gcell overflowed by one track where the
+# request bus comes up out of u_part0 into the arm, while M7 as a whole
+# was 21% used.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M6 0.0
-set_global_routing_layer_adjustment M7 0.15
+set_global_routing_layer_adjustment M7 0.10
 
 proc stop_on {faults} {
   if {![llength $faults]} return
