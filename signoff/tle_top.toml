@@ -77,3 +77,9 @@ to_ns = "window_end_ns"
 [[timing.offset]]
 name = ["u_ingress.*", "u_egress.*"]
 reason = "the req_ and rsp_ port registers hang on an early branch of the clk tree with at most 0.25 ns of insertion delay at SS, so that a clock balanced to the partitions' latency does not use up the 0.47 ns egress budget over the M7 run across u_part1; they are about 124 ps ahead of the mean arrival at SS by design"
+
+# status bits of an incoming frame
+[[allow]]
+what = "unread_input"
+names = ["ring_in[75]", "ring_in[76]"]
+reason = "the ring's entry stage writes both status bits (allowed and done) of every frame, so the status that the host sends is never read"
