@@ -130,7 +130,7 @@ $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/tle_part.spef: $(PAR
 $(PART_BUILD)/final.png: $(PART_BUILD)/final.odb
 	$(call part_stage,final_picture,PICTURE_DEF=$(PART_BUILD)/final.def PICTURE_PNG=$@ $(LAYOUT_PICTURE),$@)
 
-$(PART_BUILD)/final.gds: $(PART_BUILD)/final.def $(PART_FLOW)/stream.py
+$(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_FLOW)/stream.py
 	$(call part_stage,gds,$(PART_GDS_RUN),$@)
 
 # hand-off views of the final layout

@@ -105,7 +105,7 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 	$(call top_stage,final_picture,PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ $(TOP_PICTURE),$@)
 
 # the partition's layout goes into the top's GDS
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_FLOW)/stream.py $(PART_LEF) $(PART_GDS)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/stream.py $(PART_LEF) $(PART_GDS)
 	$(call top_stage,gds,$(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD)/final.def $(PART_LEF) $(PART_GDS) $@,$@)
 
 # feed points for the sign-off power analysis, kept in the repository with their generator

@@ -105,6 +105,10 @@ set port_pins [register_clock_pins [port_registers]]
 foreach corner $corners {
   lassign [arrival_summary $port_pins func_$corner] count low mean high
   puts $report [format "%s: %d port registers, insertion min %.1f mean %.1f max %.1f ps" $corner $count $low $mean $high]
+  if {$corner eq "ss" && $high > 250.0} {
+    close $report
+    error [format "port registers are clocked %.1f ps after clk at the slow corner, over 250 ps" $high]
+  }
 }
 foreach corner $corners {
   with_output_to_variable text {

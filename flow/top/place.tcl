@@ -25,9 +25,9 @@ puts "scan: $swapped flops swapped for scan flops"
 buffer_ports
 global_placement -timing_driven -density 0.6
 
-# the top's chain segments, ahead of the partitions
-set clk_segments [scan_stitch_ahead clk {0 1 2 3 4 5 6 7} 5.0 u_part0]
-set ring_segment [scan_stitch_ahead ring_clk {8} 5.0 u_part0]
+# the top's chain segments, behind the partitions
+set clk_segments [scan_stitch_behind clk {0 1 2 3 4 5 6 7} 5.0 u_part3]
+set ring_segment [scan_stitch_behind ring_clk {8} 5.0 u_part3]
 global_connect
 puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops"
 

@@ -317,11 +317,12 @@ proc arm_usage {} {
     "instances outside the arm: $outside"] \n]
 }
 
-# The top's flops of one clock go ahead of the first partition in each chain
-# named, from the scan_in port through a serpentine of the arm to the
-# partition's own scan_in. The segment never ends on a synchronizer's first
-# stage.
-proc scan_stitch_ahead {clock chains band partition} {
+# The top's flops of one clock go behind the last partition in each chain
+# named, from the partition's own scan_out through a serpentine of the arm to
+# the scan_out port or its buffer. Every partition pin then stays wired as the
+# RTL wires it, so the equivalence checks compare the partitions' inputs
+# unchanged. The segment never ends on a synchronizer's first stage.
+proc scan_stitch_behind {clock chains band partition} {
   set block [ord::get_db_block]
   set order [serpentine [scan_flops $clock] [expr {round($band * [$block getDbUnitsPerMicron])}]]
   set total [llength $order]
@@ -329,7 +330,7 @@ proc scan_stitch_ahead {clock chains band partition} {
   if {$total < $count} {
     error "$total flops on $clock for $count chains"
   }
-  set target [$block findInst $partition]
+  set source [$block findInst $partition]
   set lengths {}
   set index 0
   foreach chain $chains {
@@ -344,20 +345,37 @@ proc scan_stitch_ahead {clock chains band partition} {
     lset flops $at [lindex $flops $end]
     lset flops $end $swap
 
-    # the port, or its buffer once ports are buffered, drives the first flop instead of the partition
-    set entry [$target findITerm "scan_in\[$chain\]"]
-    if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
-      error "$partition/scan_in\[$chain\] is not connected"
+    # the port, or its buffer once ports are buffered, moves from the partition to the last flop
+    set exit [$source findITerm "scan_out\[$chain\]"]
+    if {$exit eq "NULL" || [$exit getNet] eq "NULL"} {
+      error "$partition/scan_out\[$chain\] is not connected"
     }
-    set previous [$entry getNet]
-    $entry disconnect
+    set link [$exit getNet]
+    set loads {}
+    foreach iterm [$link getITerms] {
+      if {$iterm ne $exit} {
+        lappend loads $iterm
+      }
+    }
+    set ports [$link getBTerms]
+    if {[llength $loads] + [llength $ports] == 0} {
+      error "$partition/scan_out\[$chain\] drives nothing"
+    }
+    set previous $link
     foreach flop $flops {
       set si [[lindex $flop 0] findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[[lindex $flop 0] findITerm QN] getNet]
     }
-    $entry connect $previous
+    foreach load $loads {
+      $load disconnect
+      $load connect $previous
+    }
+    foreach port $ports {
+      $port disconnect
+      $port connect $previous
+    }
     lappend lengths [llength $flops]
   }
   return $lengths
