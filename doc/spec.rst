@@ -736,7 +736,15 @@ and its height two partitions and the arm, 2 x 118.8 + 48 = 285.6 um, each
 rounded up to whole sites and rows. The aspect ratio is 285.6 / 246.7 = 1.16.
 The arm is about 246.7 x 48 = 11,840 um2 and holds 14 ``fakeregfile_64x64`` of
 8.36 by 28.0 um, 3,277 um2 in all. At 52% that leaves about 2,880 um2 for the
-top's standard cells. The top's netlist and outline are not yet measured.
+top's standard cells.
+
+The top's netlist came out at 17,844 cells, and after scan and placement
+repair its 26,522 placed cells take 4,108 um2, so the arm is at 62.9% (run T3
+in the Runs table), above the plan's 52%. The arm is kept at 48 um rather
+than grown, because a taller arm would take the aspect ratio to the 1.2
+limit, and the arm routes without overflow at this density. The floorplan
+check holds the arm below 70%. The routed die is 246.78 x 285.66 um (aspect
+ratio 1.158), with a 10.04 um channel and a 48.06 um arm.
 
 SRAM-level timing
 -----------------
