@@ -929,8 +929,13 @@ Status
 
 The partition is signed off. Its whole sign-off run on the routed layout (run
 P4) ended SIGNOFF PASS with the figures below, which rest on the abstract SRAM
-views and are estimates. Runs are named as in the Runs table. The top is in
-layout, and its figures are not yet measured. The RTL is not yet frozen.
+views and are estimates. Runs are named as in the Runs table. The top is
+routed and merged to GDS, and its whole sign-off run (run T3) leaves setup at
+SS (-14.8 ps, ``rsp_ready`` into the egress output register's clock-gate
+enables), hold at FF on scan hops (-2.3 ps), static drop (3.17% against 2%)
+and LVS of the supply ports open. The RTL is not yet frozen, because the
+setup miss calls for taking the egress output register's load off the clock
+gate's enable.
 
 .. list-table::
    :header-rows: 1

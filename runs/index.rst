@@ -63,3 +63,33 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,734
      - ``p4_partition_signoff.rst``
+   * - T1
+     - f1d10a3
+     - top placed, stand-in partition view
+     - +14.5 flow
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,144
+     - ``t1_top_trial.rst``
+   * - T2
+     - working copies, before ee6e988
+     - top GDS, timing groups
+     - +6.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - not recorded
+     - ``t2_top_back_end.rst``
+   * - T3
+     - 89c3644
+     - top GDS, whole sign-off
+     - -14.8
+     - -28.1
+     - -2.3
+     - 0
+     - 0
+     - 4,108
+     - ``t3_top_signoff.rst``
