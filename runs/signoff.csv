@@ -19,3 +19,23 @@ tle_part,setup_slack_ns,0.09981
 tle_part,synth_cells,17623
 tle_part,timed_endpoints,23878
 tle_part,wire_length_um,175195
+tle_top,bench_cycles,10008
+tle_top,bench_latency_max_cycles,20
+tle_top,bench_latency_min_cycles,20
+tle_top,bench_repeat_per_cycle,2
+tle_top,bench_uniform_per_cycle,7.22
+tle_top,bench_window_end_ns,9320
+tle_top,bench_window_start_ns,6491
+tle_top,cell_area_um2,4878.6
+tle_top,core_area_um2,11527.1
+tle_top,die_area_um2,70495.2
+tle_top,excepted_endpoints,852
+tle_top,exceptions,9
+tle_top,hold_slack_ns,-0.002336
+tle_top,max_delays_ns,15.943
+tle_top,period_ns,0.943
+tle_top,power_mw,327.631
+tle_top,setup_slack_ns,-0.014794
+tle_top,synth_cells,17826
+tle_top,timed_endpoints,27190
+tle_top,wire_length_um,425684

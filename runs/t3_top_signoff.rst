@@ -41,7 +41,16 @@ in the final stage on extracted wires, where the port registers are clocked at
    * - Global-route overflow, router violations
      - 0, 0
 
-Sign-off lines (``excerpts/t3_tle_top_signoff.txt``)::
+The run took 28 minutes, most of it in the DRC deck, and ended::
+
+    SIGNOFF FAIL tle_top (not signed off): 25 passed; failed: ir, lvs, slack, levels
+
+DRC, routing, crossings, equivalence, the RTL check, gate simulation,
+coverage, mutants, power, clocks (with the port registers listed as clocked
+apart), electrical and the constraint checks passed. ``levels`` failed only
+on a stale pending row that the run read before it was removed; the
+partition's own whole run passed on the same GDS and RTL. Sign-off lines
+(all of them in ``excerpts/t3_tle_top_signoff.txt``)::
 
     FAIL  slack  setup/func/SS: -0.014794 ns, rsp_ready to u_egress.g_output[7].u_gate.u_icg/ENA
     FAIL  slack  hold/func/FF: -0.002336 ns, u_root.level0_tag[117] QN to u_root.slot_data[265] SI
