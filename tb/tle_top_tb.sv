@@ -941,7 +941,7 @@ module tle_top_tb;
     host_resume();
   endtask
 
-  // traffic helpers
+  // traffic tasks
   task automatic wait_idle(int quiet = 30);
     int guard = 0;
     int calm = 0;
