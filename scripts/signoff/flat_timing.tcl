@@ -270,12 +270,13 @@ if {$clocks eq "ideal"} {
 
   # The request and response port registers hang on an early branch of the
   # tree, because their budget over the long M7 run leaves no room for more.
+  # Clock gates are not port registers, though a gating check ends a path.
   if {$mode eq "func"} {
     set port_pins {}
     foreach path_end [find_timing_paths -from [get_ports {req_valid req_keep* req_data* rsp_ready}] -path_delay max \
                         -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set cell [get_cells -of_objects [get_property $path_end endpoint]]
-      if {[get_property $cell is_macro]} continue
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
       foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin is_clock]} {
           dict set port_pins [get_full_name $pin] $pin
