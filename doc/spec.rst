@@ -401,13 +401,6 @@ slot i, which carries FIFO i (partition i/2, lane i mod 2). While ``rsp_valid``
 is high and ``rsp_ready`` low, ``rsp_valid``, ``rsp_keep`` and ``rsp_data``
 hold. Results that reach a FIFO meanwhile wait for a later beat.
 
-``rsp_ready`` reaches no clock-gate enable. Each output slot's gate opens on
-its FIFO's registered head-valid state and each held register's gate on the
-registered pending read, and the take or the hold load selects the data. The
-port registers are clocked early, so a gate enable behind ``rsp_ready`` would
-have 120 ps after the 470 ps budget, which the routed top missed by 14.8 ps at
-SS (run T3).
-
 Tree loading
 ============
 

@@ -123,20 +123,15 @@ module tle_top_egress
       end
     end
 
-    // the gate opens on the registered pending flag and load_held selects the
-    // data, because rsp_ready comes too late for a gate enable on the early
-    // port branch
     tle_clock_gate u_held_gate (
       .clk     (clk),
-      .en      (pending),
+      .en      (load_held),
       .test_en (scan_en),
       .gclk    (held_clk)
     );
 
     always_ff @(posedge held_clk) begin
-      if (load_held) begin
-        held_data <= read_data[RSP_SLOT_BITS-1:0];
-      end
+      held_data <= read_data[RSP_SLOT_BITS-1:0];
     end
 
     assign lane_room[fifo] = unread <= COUNT_BITS'(EGRESS_DEPTH - 8);
@@ -172,19 +167,15 @@ module tle_top_egress
     logic                     output_clk;
     logic [RSP_SLOT_BITS-1:0] data_q;
 
-    // the gate opens on the registered head state and the take selects the
-    // data, as for the held register
     tle_clock_gate u_gate (
       .clk     (clk),
-      .en      (head_valid[fifo]),
+      .en      (taken[fifo]),
       .test_en (scan_en),
       .gclk    (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-      if (taken[fifo]) begin
-        data_q <= head_data[fifo];
-      end
+      data_q <= head_data[fifo];
     end
 
     assign rsp_data[fifo] = data_q;
