@@ -401,6 +401,13 @@ slot i, which carries FIFO i (partition i/2, lane i mod 2). While ``rsp_valid``
 is high and ``rsp_ready`` low, ``rsp_valid``, ``rsp_keep`` and ``rsp_data``
 hold. Results that reach a FIFO meanwhile wait for a later beat.
 
+Each output slot is clocked through a gate enabled by its take, so that
+``rsp_ready`` fans out to eight gate enables rather than to 480 data selects.
+The gate sits ahead of the early port branch and its enable must settle
+before the gate's own clock, so the clock gates are the kit's LVT cell, whose
+setup time is about 17 ps shorter at SS than the RVT cell's. With the RVT
+cell the routed top missed setup on these enables by 14.8 ps (run T3).
+
 Tree loading
 ============
 

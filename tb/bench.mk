@@ -1,7 +1,7 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := tle_top_tb
 BENCH_RTL := rtl/tle_pkg.sv $(filter-out rtl/tle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_MODELS := $(sort $(wildcard models/*.sv)) models/kit/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS := $(sort $(wildcard models/*.sv)) models/kit/ICGx1_ASAP7_75t_L.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/tle_top_tb.sv
 BENCH_DATA := tests/cases/tree_a.hex tests/cases/tree_b.hex tests/cases/lookups_a.hex
 BENCH_CLK_NS := 0.943

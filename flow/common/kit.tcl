@@ -23,8 +23,8 @@ set corner_tag(ss) SS
 set corner_tag(ff) FF
 set corner_tag(tt) TT
 
-# Logic is LVT. RVT is read only for the kit ICG that the clock-gate wrapper
-# instantiates and for the port driver that the constraints name.
+# Logic and the clock gates are LVT. RVT is read only for the port driver
+# that the constraints name.
 proc kit_liberty {corner} {
   global platform_dir corner_tag
   set lib $platform_dir/lib/NLDM
@@ -36,7 +36,6 @@ proc kit_liberty {corner} {
     OA_LVT_%s_nldm_211120.lib.gz
     SIMPLE_LVT_%s_nldm_211120.lib.gz
     SEQ_LVT_%s_nldm_220123.lib
-    SEQ_RVT_%s_nldm_220123.lib
     INVBUF_RVT_%s_nldm_220122.lib.gz
   } {
     lappend files $lib/asap7sc7p5t_[format $group $tag]
