@@ -14,7 +14,7 @@ foreach lib $libraries {
   read_liberty $lib
 }
 set_dont_use $dont_use
-unset_dont_use ICGx1_ASAP7_75t_R
+unset_dont_use ICGx1_ASAP7_75t_L
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
