@@ -4,3 +4,8 @@ proc drop_tool_notes {text} {
   # and STA-1556 that a mode with several corners applies an unnamed command to the first
   return [join [lsearch -all -inline -not -regexp [split $text "\n"] {STA-(3793|3792|1556)}] "\n"]
 }
+
+# hold repair limited to the endpoints that miss the margin
+proc hold_missed_only {} {
+  return {-hold_missed_only}
+}
