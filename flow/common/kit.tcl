@@ -80,3 +80,19 @@ proc set_kit_rc {} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# Extraction reads each cut layer's resistance from the database in ohms,
+# where the kit's RC script leaves its per-cut figures in kilohms, so vias
+# came out at a thousandth of their resistance. They are set in ohms first.
+proc extract_kit {spef} {
+  global platform_dir
+  set script [open $platform_dir/setRC.tcl]
+  foreach line [split [read $script] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $script
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+}

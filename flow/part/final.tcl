@@ -85,8 +85,7 @@ write_verilog -remove_cells [concat $decaps $fillers $tap_cell] $results/final.v
 
 # extraction
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/tle_part.spef
+extract_kit $results/tle_part.spef
 read_spef $results/tle_part.spef
 
 # reports

@@ -7,7 +7,7 @@ set build $env(TOP_BUILD)
 
 set modes {func shift}
 set corners {ss tt ff}
-read_db $build/routed.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_scenes $modes $corners $env(TOP_SDC)
 propagate_clocks $modes
@@ -94,8 +94,7 @@ write_verilog -remove_cells [concat $decaps $fillers $tap_cell] $build/final.v
 
 # extraction
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/tle_top.spef
+extract_kit $build/tle_top.spef
 read_spef $build/tle_top.spef
 
 # timing and clocks on the extracted wires
