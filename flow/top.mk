@@ -18,7 +18,7 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) 
   PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
 TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl $(ROOT)/tools/pnr_hooks.tcl
 
-.PHONY: top-synth top-floorplan top-grid top-place top-sources top-cts top-route top-final top-gds FORCE
+.PHONY: top-synth top-floorplan top-grid top-place top-sources top-cts top-route top-eco top-final top-gds FORCE
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -26,6 +26,7 @@ top-grid: $(TOP_BUILD)/grid.odb
 top-place: $(TOP_BUILD)/placed.odb $(TOP_BUILD)/placed.png
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/routed.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.png
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -92,8 +93,16 @@ $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/route.tcl,$@ $(TOP_BUILD)/routed.def)
 
+# The timing ECO on the routed database closes what the route stage's
+# estimates left, on its own extraction.
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb FORCE
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/eco.tcl $(TOP_CLOSE) $<
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_stage,eco,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/eco.tcl,$@ $(TOP_BUILD)/eco.def)
+
 # The final stage also writes the netlist and the extracted parasitics.
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/routed.odb FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
 	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(TOP_SOURCES) $<
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp

@@ -315,10 +315,10 @@ proc register_clock_pins {names} {
 # as tiny: one stands for about three buffers, and thousands of buffers
 # beside the ingress buffer left the global route over capacity. Other
 # repairs keep to the general list.
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
   set delay_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $delay_cells
 }
 

@@ -1,0 +1,274 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/kit.tcl
+source $flow_dir/procs.tcl
+source $flow_dir/timing.tcl
+set_thread_count 4
+set build $env(TOP_BUILD)
+
+set modes {func shift}
+set corners {ss ff tt}
+read_db $build/routed.odb
+set ::clock_tree_built 1
+
+# Sign-off times one corner a session, and the port budgets count from the
+# register nearest the mean clock arrival at that corner, on extracted
+# wires. With every corner in one mode the constraints pick the register
+# nearest at all of them, which at SS lay 23 ps later on the rsp_ready
+# paths. Each mode and corner is therefore a mode of its own, the slow
+# corner's constraints are read before any other scene exists, and the
+# parasitics are read before the constraints and again after them.
+proc read_corner_scenes {modes corners sdc spef} {
+  foreach corner $corners {
+    set files($corner) [kit_liberty $corner]
+    lappend files($corner) $::env(PART_LIB_[string toupper $corner])
+    foreach lib $files($corner) {
+      read_liberty $lib
+    }
+  }
+  foreach corner $corners {
+    foreach mode $modes {
+      set scene ${mode}_$corner
+      set_mode $scene
+      define_scene $scene -mode $scene -liberty $files($corner)
+      read_spef $spef
+      set ::env(SIGNOFF_MODE) $mode
+      with_output_to_variable text [list read_sdc -mode $scene $sdc]
+      puts -nonewline $text
+      if {[regexp -line {^.*(WARNING|ERROR).*$} [drop_tool_notes $text] line]} {
+        error "constraints of $scene do not read cleanly: $line"
+      }
+      set_propagated_clock [all_clocks]
+    }
+  }
+  read_spef $spef
+}
+
+proc worst_slacks {modes corners} {
+  set slacks {}
+  foreach mode $modes {
+    foreach corner $corners {
+      dict set slacks ${mode}_$corner [list [worst_slack ${mode}_$corner max] [worst_slack ${mode}_$corner min]]
+    }
+  }
+  return $slacks
+}
+
+# Every signal net by the pins on it, to find the nets that repair rewired.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set names [lmap iterm [$net getITerms] { $iterm getName }]
+    lappend names {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc stop_on {faults} {
+  if {![llength $faults]} return
+  foreach fault $faults {
+    puts "Error: $fault"
+  }
+  exit 1
+}
+
+# timing before
+extract_kit $build/eco_before.spef
+read_corner_scenes $modes $corners $env(TOP_SDC) $build/eco_before.spef
+set_kit_rc
+set_dont_use $dont_use
+set before [worst_slacks $modes $corners]
+dict for {scene slacks} $before {
+  puts [format "before %s: setup %.1f ps, hold %.1f ps" $scene {*}$slacks]
+}
+
+# cells and nets before repair
+set block [ord::get_db_block]
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set wired [net_pins]
+
+# The layers and adjustments are those of the route stage.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M6 0.0
+set_global_routing_layer_adjustment M7 0.10
+global_route -start_incremental
+
+# repair
+# On the T3 layout this extraction read hold at most 3.8 ps better than
+# sign-off's at any endpoint within 40 ps of a miss (median under 1 ps),
+# and setup at most 4.1 ps better, so hold is repaired to 4 ps and setup
+# to 5.
+set hold_margin 4
+set setup_margin 5
+set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 0 }]]
+set worst_hold [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 1 }]]
+
+# Hold repair otherwise also pads endpoints that already meet its margin:
+# on the T3 layout it added 593 delay cells where 66 served, and the
+# padding's coupling put one clock leaf 0.006 ps over the port skew limit.
+# It is limited to the failing endpoints, and runs only if there are any.
+if {$worst_hold < $hold_margin} {
+  repair_hold $hold_margin [hold_missed_only]
+}
+if {$worst_setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# Only new and resized cells move. Repair may shift other cells to make
+# room, so those go back to where they were routed, and all of them are
+# locked while the rows are legalized and placed again afterwards.
+set locked {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} continue
+  lassign [dict get $cells $name] master location status
+  if {$status ne "PLACED" || $master ne [[$inst getMaster] getName]} continue
+  if {$location ne [$inst getLocation]} {
+    $inst setLocation {*}$location
+    incr moved
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# changed cells and their nets
+set added 0
+set resized 0
+set added_masters {}
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+    dict incr added_masters [[$inst getMaster] getName]
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] 1
+    }
+  }
+}
+set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+dict for {name pins} [net_pins] {
+  if {![dict exists $wired $name] || [dict get $wired $name] ne $pins} {
+    dict set changed_nets $name 1
+  }
+}
+puts "repair: $added cells added, $resized resized, $removed removed; $moved others put back in place"
+puts "repair: [dict size $changed_nets] nets to route again"
+
+# reroute
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires [dict keys $changed_nets]
+with_output_to_variable log {global_route -end_incremental -verbose}
+puts -nonewline $log
+set report [open $build/eco_global.rpt w]
+puts -nonewline $report $log
+close $report
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) / +(\d+) / +(\d+)\s*$} $log -> horizontal vertical total]} {
+  stop_on [list "no congestion table in the global route, see eco_global.rpt"]
+}
+if {$total} {
+  stop_on [list "global route overflow of $total tracks, see eco_global.rpt"]
+}
+
+# A routed block's incremental route can stop on a pin without an access
+# point, on a net that repair did not touch. The nets of the pins that the
+# router names then lose their wires too, and the route is run again.
+for {set round 1} {1} {incr round} {
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/eco_drc.rpt \
+      -bottom_routing_layer M2 \
+      -top_routing_layer M7 \
+      -verbose 1
+  } message]
+  if {!$failed} break
+  set names {}
+  foreach word [split $message] {
+    set iterm [$block findITerm [string map {\\ {}} [string trim $word {.,:;'"()}]]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
+  }
+  if {$round == 3 || ![llength $names]} {
+    stop_on [list "detailed route: $message"]
+  }
+  puts "detailed route, round $round: wires of [llength $names] nets at the pins named destroyed"
+  destroy_wires $names
+}
+detailed_route -check_only -output_drc $build/eco_drc_check.rpt
+set report [open $build/eco_drc_check.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "detailed route: $violations violations"
+
+# timing after, on a fresh extraction
+extract_kit $build/eco_after.spef
+read_spef $build/eco_after.spef
+set after [worst_slacks $modes $corners]
+set report [open $build/eco_timing.rpt w]
+puts $report [format "%-10s %12s %12s %12s %12s" scene "setup before" "hold before" "setup after" "hold after"]
+set faults {}
+foreach mode $modes {
+  foreach corner $corners {
+    set scene ${mode}_$corner
+    lassign [dict get $before $scene] setup_before hold_before
+    lassign [dict get $after $scene] setup_after hold_after
+    puts $report [format "%-10s %12.1f %12.1f %12.1f %12.1f" $scene $setup_before $hold_before $setup_after $hold_after]
+    if {$setup_after < 0} {
+      lappend faults [format "setup of %s is missed by %.1f ps, see eco_timing.rpt" $scene [expr {-$setup_after}]]
+    }
+    if {$hold_after < 0} {
+      lappend faults [format "hold of %s is missed by %.1f ps, see eco_timing.rpt" $scene [expr {-$hold_after}]]
+    }
+  }
+}
+puts $report "\ncells added $added, resized $resized, removed $removed; nets routed again [dict size $changed_nets]"
+dict for {master count} $added_masters {
+  puts $report "  $count $master"
+}
+puts $report "hold margin $hold_margin ps, setup margin $setup_margin ps; router violations $violations"
+with_output_to_variable text {
+  foreach mode $modes {
+    report_checks -path_delay max -scenes ${mode}_ss -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout}
+    report_checks -path_delay min -scenes ${mode}_ff -group_path_count 5 -format full_clock_expanded \
+      -fields {slew cap fanout}
+  }
+}
+puts $report $text
+close $report
+if {$violations} {
+  lappend faults "$violations routing violations, see eco_drc_check.rpt"
+}
+
+# The database is written ahead of the verdict, so that a miss can be
+# looked at. The make rule removes it when the stage fails.
+write_db $build/eco.odb
+write_def $build/eco.def
+stop_on $faults
