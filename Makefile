@@ -18,13 +18,14 @@ include flow/top.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 
-# every level to GDS, the partition first because the top reads its views and its verdict
+# Every level to GDS, the partition first because the top reads its views
+# and its verdict. The top's layout runs beside the partition's sign-off.
 SIGNOFF_RUN_JOBS ?= 8
 
 signoff:
 	$(MAKE) part-gds part-views
-	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_part.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_part.log
-	$(MAKE) top-gds
+	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_part.log 2>&1 & part=$$!; \
+	  $(MAKE) top-gds; flow=$$?; wait $$part; tail -n 1 $(BUILD)/signoff_tle_part.log; [ $$flow -eq 0 ]
 	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_top.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_top.log
 	$(MAKE) signoff-scripts
 	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
