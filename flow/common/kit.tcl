@@ -41,9 +41,46 @@ proc kit_liberty {corner} {
     lappend files $lib/asap7sc7p5t_[format $group $tag]
   }
   foreach macro {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64} {
-    lappend files $lib/$macro.lib
+    lappend files [macro_view $lib/$macro.lib $macro]
   }
   return $files
+}
+
+# Sign-off leaves every block out of the mean clock arrival that the port
+# budgets count from. The constraints' helper does the same in this flow's
+# tools only for cells whose Liberty view marks them as macros, which the
+# kit's memory views don't, so it took a register file's clock pin as the
+# reference and read rsp_ready 57 ps better than sign-off. The flow reads
+# run-time copies of those views, marked as macros, from the build folder.
+set kit_cache [file normalize [file join [file dirname [info script]] .. .. build kit]]
+
+proc macro_view {file name} {
+  global kit_cache
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set pattern [string map [list NAME $name] {cell\s*\(\s*"?NAME"?\s*\)\s*\{\s*\n}]
+  if {![regexp -indices $pattern $text head]} {
+    error "no cell $name in $file"
+  }
+  set at [expr {[lindex $head 1] + 1}]
+  set text "[string range $text 0 [expr {$at - 1}]]    is_macro_cell : true ;\n[string range $text $at end]"
+  set copy $kit_cache/$name.lib
+  if {[file exists $copy]} {
+    set existing [open $copy]
+    set same [expr {[read $existing] eq $text}]
+    close $existing
+    if {$same} {
+      return $copy
+    }
+  }
+  file mkdir $kit_cache
+  set temporary $copy.[pid]
+  set out [open $temporary w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $temporary $copy
+  return $copy
 }
 
 # Plain flops are limited to those with an SDFH twin, so that every one can
