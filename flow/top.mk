@@ -102,7 +102,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/eco.tcl,$@ $(TOP_BUILD)/eco.def)
 
 # The final stage also writes the netlist and the extracted parasitics.
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SOURCES) FORCE
 	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(TOP_SOURCES) $<
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
@@ -117,8 +117,12 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_FLOW)/stream.py $(PART_LEF) $(PART_GDS)
 	$(call top_stage,gds,$(PYTHON_EXE) $(TOP_FLOW)/stream.py $(TOP_BUILD)/final.def $(PART_LEF) $(PART_GDS) $@,$@)
 
-# feed points for the sign-off power analysis, kept in the repository with their generator
-top-sources: $(TOP_BUILD)/grid.odb
-	$(call top_stage,bumps,SOURCES=$(TOP_SOURCES) $(PNR) $(TOP_FLOW)/bumps.tcl,)
+# Feed points for the sign-off power analysis, kept in the repository with
+# their generator. They are written again whenever the grid is, so that
+# they always match the layout's bump pins.
+top-sources: $(TOP_SOURCES)
+
+$(TOP_SOURCES): $(TOP_BUILD)/grid.odb $(TOP_FLOW)/bumps.tcl
+	$(call top_stage,bumps,SOURCES=$@ $(PNR) $(TOP_FLOW)/bumps.tcl,)
 
 FORCE:

@@ -143,13 +143,27 @@ proc place_edge_pins {names edge x0 x1 layer_name} {
   set strap_pitch 5.4
   set strap_offset 2.7
   set strap_clearance [expr {0.544 / 2 + 0.6}]
+  # the pair of straps astride each partition's centre, 0.8 um apart
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tle_part"} {
+      set box [$inst getBBox]
+      lappend centres [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    }
+  }
   set free {}
   for {set track [expr {$origin + ceil(($x0 - $origin) / $pitch) * $pitch}]} {$track < $x1} {set track [expr {$track + $pitch}]} {
     set phase [expr {fmod($track - $strap_offset + 10 * $strap_pitch, $strap_pitch)}]
     if {$phase > $strap_pitch / 2} {
       set phase [expr {$phase - $strap_pitch}]
     }
-    if {abs($phase) > $strap_clearance} {
+    set clear [expr {abs($phase) > $strap_clearance}]
+    foreach centre $centres {
+      if {abs($track - $centre) <= 0.4 + $strap_clearance} {
+        set clear 0
+      }
+    }
+    if {$clear} {
       lappend free $track
     }
   }
