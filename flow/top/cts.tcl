@@ -152,6 +152,29 @@ insert_buffer -load_pins [sta_pins $partition_pins] -buffer_cell $root_cell -loc
 propagate_clocks $modes
 estimate_parasitics -placement
 
+# The output register's clock gates stand a subtree ahead of their
+# registers, which left rsp_ready 35 ps short into their enables at SS in
+# sign-off. Each gate is delayed a tree buffer at a time until its registers
+# reach 232 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
+# and registers estimated at 264 ps here came out at 250 ps after routing,
+# so they stay under the port bound of 250 ps.
+set gate_delays 0
+foreach gate [get_cells u_egress.g_output*.u_gate.u_icg] {
+  set gate_name [get_full_name $gate]
+  set registers [register_clock_pins [gated_registers $gate_name]]
+  set clock_pin [[$block findInst $gate_name] findITerm CLK]
+  while {[lindex [arrival_summary $registers func_ss] 3] < 232.0} {
+    if {$gate_delays >= 40} {
+      error "the output register's clock gates take more than 40 delay buffers"
+    }
+    insert_buffer -load_pins [sta_pins [list $clock_pin]] -buffer_cell $tree_cell \
+      -location [centre_of [list $clock_pin]] -buffer_name clk_gate_delay -net_name clk_gate_delay
+    incr gate_delays
+    estimate_parasitics -placement
+  }
+}
+puts "output register clock gates: $gate_delays delay buffers"
+
 # register groups for the balance and the reports
 set partition_facing [partition_cells]
 set groups [dict create port {} fed {} facing {} other {}]
