@@ -27,7 +27,7 @@ signoff:
 	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_part.log 2>&1 & part=$$!; \
 	  $(MAKE) top-gds; flow=$$?; wait $$part; tail -n 1 $(BUILD)/signoff_tle_part.log; [ $$flow -eq 0 ]
 	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) > $(BUILD)/signoff_tle_top.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_top.log
-	$(MAKE) signoff-scripts
+	$(MAKE) signoff-scripts CHECKS_TOP_STAGE=final
 	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
 
 clean:

@@ -2,8 +2,8 @@ CHECKS_DIR := $(BUILD)/signoff_scripts
 CHECKS_LOGS := $(CHECKS_DIR)/logs
 CHECKS_SCRIPTS := $(ROOT)/scripts/signoff
 
-# Layouts under test. The top is judged on its placed layout until the top
-# flow writes a final one.
+# Layouts under test. CI lays the top out only to placement and judges that,
+# and make signoff names the final layout.
 CHECKS_PART_STAGE ?= final
 CHECKS_TOP_STAGE ?= placed
 CHECKS_PART_DEF ?= $(BUILD)/part/$(CHECKS_PART_STAGE).def
