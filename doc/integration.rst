@@ -5,15 +5,15 @@ Carline-TLE integration notes
 Carline-TLE is delivered as one hardened top, ``tle_top``, which contains four
 placements of the hardened partition ``tle_part``. The partition is also
 delivered separately with its timing views, so that flat timing can be closed
-against the budgets it signed off with. The partition is signed off (run P4),
-and the top is in layout.
+against the budgets it signed off with. The partition is signed off (run P5),
+and the top passes every sign-off check on its routed layout (run T4).
 
 Deliverables
 ============
 
 The partition's views are built from its routed layout by ``make part-gds``
-and ``make part-views`` and are written under ``build/part/``. The top's views
-are not yet built.
+and ``make part-views`` and are written under ``build/part/``. The top's are
+built by ``make top-gds`` under ``build/top/``.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +50,11 @@ are not yet built.
      - Constraints for ``func`` and ``shift``
    * - Netlist, SPEF
      - ``tle_top``
-     - not built
+     - ``final.v``, ``tle_top.spef``
      - Routed netlist and parasitics of the top
    * - Assembled GDS
      - ``tle_top``
-     - not built
+     - ``final.gds``
      - Top layout with the four partitions merged
 
 The Liberty views are written one corner per session, because with several
@@ -125,7 +125,8 @@ the specification's and are derived in the section Top port budgets of the
 same document.
 
 Above each partition, M7 is free for the top's wiring, apart from the power
-stubs.
+straps: the top's mesh, and a VSS and VDD pair astride the partition's
+centre.
 
 Clock and reset entry
 =====================

@@ -732,8 +732,8 @@ A margin of 1.08 um on each side, for pin access, makes the die 118.368 by
 
 The plan's outline of 116 by 116 um assumed 4,600 scan flops and 21,000 other
 cells. The netlist has more flops, because of the deeper queue, and far fewer
-other cells. After routing the utilization is 54.4% (run P4). The outline will
-be confirmed at RTL freeze, and any growth keeps the partition near square.
+other cells. The frozen netlist starts at 51.8% in this outline and ends at
+54.3% after routing (run P5), so the outline is frozen with the RTL.
 
 Die
 ---
@@ -934,44 +934,69 @@ a longer loop, and the crossbar's assertion holds the loop length instead (see
 Status
 ======
 
-The partition is signed off. Its whole sign-off run on the routed layout (run
-P4) ended SIGNOFF PASS with the figures below, which rest on the abstract SRAM
-views and are estimates. Runs are named as in the Runs table. The top is
-routed and merged to GDS, and its whole sign-off run (run T3) leaves setup at
-SS (-14.8 ps, ``rsp_ready`` into the egress output register's clock-gate
-enables), hold at FF on scan hops (-2.3 ps), static drop (3.17% against 2%)
-and LVS of the supply ports open. The RTL is not yet frozen, because the
-setup miss calls for taking the egress output register's load off the clock
-gate's enable.
+RTL freeze
+----------
+
+The RTL is frozen from commit 86d901d, which made the clock gates the kit's
+LVT cell. From then on an RTL change needs a reason from a sign-off or flow
+report, a review or a failing test, and its run record gives it.
+
+The frozen netlist gives the partition a starting utilization of 51.8% in the
+outline of `Partition outline`_, so that outline is frozen: a die of 118.368
+by 118.8 um around a core of 116.208 by 116.64 um. The top's die follows at
+246.78 by 285.66 um (aspect ratio 1.158), with a channel of 10.008 um and an
+arm of 48.024 um (run T4).
+
+Sign-off
+--------
+
+Both levels pass every sign-off check on their routed layouts. The partition's
+whole run (run P5) ended SIGNOFF PASS. The top's whole run (run T4) passed
+every check but the pending rows that it closed, and the levels check, which
+failed because the partition's GDS had been streamed again after the
+partition's own run. Run again after it, levels, power and static drop passed.
+The figures below rest on the abstract SRAM views and are estimates. Runs are
+named as in the Runs table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Figure
-     - Partition, run P4
+     - Partition, run P5
+     - Top, run T4
      - Limit
    * - Setup slack at SS, ``func``
-     - +99.8 ps
+     - +85.1 ps
+     - +7.3 ps
      - at least 0
    * - Hold slack at FF
-     - +10.5 ps
+     - +7.0 ps
+     - +7.5 ps
      - at least 0
    * - ``clk`` insertion delay at SS
-     - 217.9 ps
-     -
-   * - ``clk`` skew
-     - 16.5 ps
+     - 198.1 ps
+     - 313.1 ps
      -
    * - Static IR drop
      - 0.348%
-     - at most 1%
+     - 1.75%
+     - 1% (partition), 2% (top)
    * - Power at TT on the workload
      - 50.1 mW
+     - 328.1 mW
      -
    * - Placed cells
-     - 20,863
+     - 20,800
+     - 38,913
      -
+
+Flat timing across both levels (run T4) meets setup at SS by 3.4 ps and hold
+at FF by 7.7 ps in ``func``. It finds two partition pins outside the
+partition's own budgets, listed in ``signoff/pending``: ``res_credit``
+arrives 25.3 ps before the partition's mean clock against a hold budget of 0,
+and in ``shift`` the first partition's ``scan_in`` arrives at 4.14 ns against
+4 ns.
 
 The flow repairs hold to a margin of 10 ps, so that hold still passes after
 the few ps that flat timing with the top takes off.

@@ -93,3 +93,23 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 4,108
      - ``t3_top_signoff.rst``
+   * - P5
+     - db31d51
+     - partition, SIGNOFF PASS
+     - +85.1
+     - 0
+     - +7.0
+     - 1 track, cleared by the router
+     - 0
+     - 3,722
+     - ``p5_partition_lvt_gates.rst``
+   * - T4
+     - fb34a61
+     - top GDS, whole sign-off
+     - +7.3
+     - 0
+     - +7.5
+     - 2 tracks after repair, cleared
+     - 0
+     - 5,015
+     - ``t4_top_closure.rst``

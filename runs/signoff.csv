@@ -34,7 +34,7 @@ tle_top,exceptions,9
 tle_top,hold_slack_ns,0.007536
 tle_top,max_delays_ns,15.943
 tle_top,period_ns,0.943
-tle_top,power_mw,127.57
+tle_top,power_mw,328.135
 tle_top,setup_slack_ns,0.007304
 tle_top,synth_cells,17821
 tle_top,timed_endpoints,27190
