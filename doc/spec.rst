@@ -950,13 +950,10 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Both levels pass every sign-off check on their routed layouts. The partition's
-whole run (run P5) ended SIGNOFF PASS. The top's whole run (run T4) passed
-every check but the pending rows that it closed, and the levels check, which
-failed because the partition's GDS had been streamed again after the
-partition's own run. Run again after it, levels, power and static drop passed.
-The figures below rest on the abstract SRAM views and are estimates. Runs are
-named as in the Runs table.
+Both levels are signed off. ``make signoff`` from a clean checkout (run S1)
+rebuilt them to the layouts of runs P5 and T4, and both whole sign-off runs
+ended SIGNOFF PASS. The figures below rest on the abstract SRAM views and are
+estimates. Runs are named as in the Runs table.
 
 .. list-table::
    :header-rows: 1

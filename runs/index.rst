@@ -113,3 +113,13 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 5,015
      - ``t4_top_closure.rst``
+   * - S1
+     - afe8e95
+     - make signoff from a clean checkout; both levels SIGNOFF PASS
+     - +7.3
+     - 0
+     - +7.5
+     - as T4
+     - 0
+     - 5,015
+     - ``s1_make_signoff.rst``
