@@ -47,10 +47,10 @@ proc kit_liberty {corner} {
 }
 
 # Sign-off leaves every block out of the mean clock arrival that the port
-# budgets count from. The constraints' helper does the same in this flow's
-# tools only for cells whose Liberty view marks them as macros, which the
-# kit's memory views don't, so it took a register file's clock pin as the
-# reference and read rsp_ready 57 ps better than sign-off. The flow reads
+# budgets count from. The constraints' reference procedure does the same in
+# this flow's tools only for cells whose Liberty view marks them as macros,
+# which the kit's memory views don't, so it took a register file's clock pin
+# as the reference and read rsp_ready 57 ps better than sign-off. The flow reads
 # run-time copies of those views, marked as macros, from the build folder.
 set kit_cache [file normalize [file join [file dirname [info script]] .. .. build kit]]
 
