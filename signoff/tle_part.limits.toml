@@ -2,7 +2,8 @@
 
 kind = "block"
 kit = "asap7"
-cells = 52000
+# twice the planned 18,000 cells at QUEUE_DEPTH 32, so that synthesis settings alone cannot fail the size check
+cells = 36000
 
 [limits]
 ir_drop_pct = 1.0
@@ -39,3 +40,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "macro_area_um2"
 min = 3571.0
+
+# outline frozen at RTL freeze: 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 14050.0
+max = 14075.0
