@@ -108,5 +108,9 @@ if errors:
     for error in errors:
         print(f"stream: error: {error}")
     sys.exit(1)
-output.write(gds_file)
+# The writer stamps the library and every cell with the time by default,
+# which makes two streams of one layout differ. Those stamps are left out.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(gds_file, save)
 print(f"stream: wrote {gds_file}, {len(names)} cells")
