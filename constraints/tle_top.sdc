@@ -37,7 +37,14 @@ if {$case_analysis} {
 }
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set port_drivers 1
+if {[info exists ::env(SDC_PORT_DRIVERS)]} {
+    set port_drivers $::env(SDC_PORT_DRIVERS)
+}
+if {$port_drivers} {
+    # the hand-off timing views are written with SDC_PORT_DRIVERS at 0, because the view would count this driver into every arc
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # budgets from the mean clock arrival
