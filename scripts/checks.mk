@@ -16,7 +16,8 @@ TEST_CHECKS := \
   check-flow-top \
   check-early-top \
   check-floorplan-part \
-  check-floorplan-top
+  check-floorplan-top \
+  proofs
 
 FAULT_CHECKS := \
   fault-floorplan-macro \
