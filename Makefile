@@ -16,6 +16,7 @@ include tb/bench.mk
 include flow/part.mk
 include flow/top.mk
 include flow/views.mk
+include scripts/record.mk
 include tests/proofs/proofs.mk
 include scripts/checks.mk
 include scripts/signoff.mk

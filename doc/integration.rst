@@ -3,178 +3,430 @@ Carline-TLE integration notes
 =============================
 
 Carline-TLE is delivered as one hardened top, ``tle_top``, which contains four
-placements of the hardened partition ``tle_part``. The partition is also
-delivered separately with its timing views, so that flat timing can be closed
-against the budgets it signed off with. The partition is signed off (run P5),
-and the top passes every sign-off check on its routed layout (run T4).
+placements of the hardened partition ``tle_part``. The partition is delivered
+beside the top with its own timing views, so that the engine can be timed flat
+against the same port budgets that the partition was signed off with. The
+engine's ports and protocols are specified in the Carline-TLE interface, and
+its floorplan, clocks and budgets are derived in the Carline-TLE
+specification. The positions and sizes of both layouts are measured in
+`Floorplan record`_, which names the run it was taken from.
 
-Deliverables
-============
+.. figure:: images/tle_top.png
+   :width: 480
+   :alt: routed top level with the four partitions and the arm
 
-The partition's views are built from its routed layout by ``make part-gds``
-and ``make part-views`` and are written under ``build/part/``. The top's are
-built by ``make top-gds`` under ``build/top/``.
+   The routed top of run S1, drawn without its supply grid and wiring. The
+   partitions are shown as their abstract, in which the gaps of the M6
+   blockage are the free bands. The arm across the middle holds the 14
+   buffer macros and the top's cells, and the channel between the west and
+   east partitions holds no cells.
+
+Views
+=====
+
+``make views`` copies or writes the hand-off views of both levels from the
+routed layouts into ``build/views/tle_part/`` and ``build/views/tle_top/``,
+each folder with a README of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 30 36
+   :widths: 24 38 38
 
    * - View
-     - Level
-     - File
-     - Contents
+     - ``tle_part``
+     - ``tle_top``
    * - Abstract LEF
-     - ``tle_part``
      - ``tle_part.lef``
-     - Outline, signal pins on M4 and M5, ``VDD`` and ``VSS`` on the M6
-       straps, M1 to M5 blocked, M6 blocked outside the free bands
-   * - Liberty
-     - ``tle_part``
+     - ``tle_top.lef``
+   * - Liberty, SS, TT and FF
      - ``tle_part_ss.lib``, ``tle_part_tt.lib``, ``tle_part_ff.lib``
-     - Timing model of the routed partition, one per corner
+     - ``tle_top_ss.lib``, ``tle_top_tt.lib``, ``tle_top_ff.lib``
    * - Netlist
-     - ``tle_part``
-     - ``final.v``
-     - Routed netlist with the scan chains stitched
-   * - SPEF
-     - ``tle_part``
+     - ``tle_part.v``
+     - ``tle_top.v``, with the partitions as instances
+   * - Parasitics
      - ``tle_part.spef``
-     - Extracted parasitics for flat timing across both levels
+     - ``tle_top.spef``
    * - GDS
-     - ``tle_part``
-     - ``final.gds``
-     - Layout of the partition
-   * - SDC
-     - both
-     - ``constraints/tle_part.sdc``, ``constraints/tle_top.sdc``
-     - Constraints for ``func`` and ``shift``
-   * - Netlist, SPEF
-     - ``tle_top``
-     - ``final.v``, ``tle_top.spef``
-     - Routed netlist and parasitics of the top
-   * - Assembled GDS
-     - ``tle_top``
-     - ``final.gds``
-     - Top layout with the four partitions merged
+     - ``tle_part.gds``
+     - ``tle_top.gds``, with the four partitions merged
+   * - Constraints, ``func`` and ``shift``
+     - ``tle_part_func.sdc``, ``tle_part_shift.sdc``
+     - ``tle_top_func.sdc``, ``tle_top_shift.sdc``
 
-The Liberty views are written one corner per session, because with several
-corners loaded the fast view takes the slow clock-to-output and hides hold at
-the top. They are written from the ``func`` constraints without the driving
-cell on the inputs, whose delay would otherwise enter every arc, and with
-propagated clocks and the extracted parasitics. Earlier views of the placed
-partition, with ideal clocks, are written under ``build/part/early/`` for the
-top's early runs only.
+Flat timing reads both netlists, links ``tle_top`` and reads the top's
+parasitics together with the partition's for each of ``u_part0`` to
+``u_part3``.
 
-Floorplan record
-================
+Clocks
+======
 
-Partition
----------
-
-Positions are in the partition's own R0 frame, with the origin at its
-south-west corner.
+The engine has two clocks, which are asynchronous to each other. The
+``ring_clk`` period must be no shorter than the ``clk`` period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 14 16 14 14 42
 
-   * - Item
-     - Value
-   * - Die
-     - 118.368 by 118.8 um
-   * - Core
-     - 116.208 by 116.64 um, with a margin of 1.08 um on each side
-   * - Key pins (``key_*``, 206)
-     - North edge, M5, x from 97.44 to 117.14 um
-   * - Result pins (``res_*``, 124)
-     - North edge, M5, x from 84.53 to 96.36 um
-   * - Clock, reset, scan and ``part_id`` pins (26)
-     - East edge, M4, y from 112.75 to 117.58 um
-   * - Ring pins (``ring_in``, ``ring_out``, 160)
-     - East edge, M4, y from 96.29 to 111.58 um
-   * - Macro columns
-     - Lane 0 at x 1.08 um and lane 1 at x 28.6 um, levels 7 to 10 from the
-       north end down, pins facing east
-   * - M6 power straps
-     - ``VDD`` and ``VSS`` pairs on a 5.4 um pitch
-   * - Free M6 bands
-     - 21 bands, each 2.016 um high (30 tracks), centred at y = 59.4 + 5.4k um
-       for k from -10 to 10
+   * - Clock
+     - Top pin
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - M7, south edge
+     - 0.943 ns
+     - 10 ns
+     - Lookups, buffers, queues, tree storage and SRAMs
+   * - ``ring_clk``
+     - M7, north edge
+     - 10 ns
+     - 10 ns
+     - Tree-load ring
 
-The bands are symmetric about the partition's horizontal centre line, so every
-placement presents them at the same heights. The top must keep them free on
-M6 across both partitions of a row and the channel between them.
+``clk`` enters at the south end of the channel and runs up it to the clock
+root buffer at the centre of the cross, where the four partition clock pins
+meet. The partitions' insertion delays are balanced from that point, and the
+top's registers that face the partitions, or launch into them, are balanced
+against the partition's clock latency from its timing view. The port
+registers of ``req_`` and ``rsp_`` hang on an earlier branch with at most
+0.25 ns of insertion delay at SS, because the egress budget leaves no room
+for a later clock over the 115 um M7 run to the response pins. The
+``clk`` insertion delay at SS is 198.1 ps inside the partition (run P5) and
+313.1 ps at the top (run T4), both estimates (see `Estimates`_).
 
-Top
----
+``ring_clk`` enters at the north end of the channel and drives a small tree
+of its own. Inside the partition both clocks enter on M4 at the east edge of
+the R0 frame, in the corner that each placement turns toward the centre of
+the cross. The record gives every clock and reset pin at both levels, the
+clock root and its distance to each partition's ``clk`` pin.
 
-The four placements are ``u_part0`` south-west in R0, ``u_part1`` south-east
-in MY, ``u_part2`` north-west in MX and ``u_part3`` north-east in R180. Each
-has its ports at the corner that touches the cross centre. The channel between
-the west and east pairs is planned at 10 um and holds no cells. The top's die
-edges, channel width and pin positions are not yet measured. The planned
-values are given in the Carline-TLE specification, sections Floorplan and Die.
+Resets
+======
+
+Each clock has an active-low reset pin, which is asserted asynchronously.
+Each level has one reset synchronizer per domain, so a reset reaches the top
+and the four partitions through five synchronizers of equal depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Pin
+     - Clock
+     - Effect alone
+   * - ``rst_n``
+     - ``clk``
+     - Clears every lookup in flight, both buffers, the queues and all
+       credits, and leaves the engine paused. The tree, root nodes included,
+       keeps its contents, and the ring goes on running.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - Discards every frame in the ring. ``ring_ready`` stays low during the
+       reset and for 8 ``ring_clk`` cycles after the top's internal ring
+       reset releases. Lookups go on or stay paused as they were.
+
+The internal reset asserts at the second or third edge of its clock after
+the pin falls and releases at the fourth edge after the pin rises. A reset
+pulse must last at least four cycles of its clock, with that clock running.
+
+No order is required between the two resets. Each is defined alone, and a
+load needs both domains out of reset, because it waits for ``ring_ready``
+and for a pause to return done. At power-up both are asserted, because the
+synchronizers' plain flops and the engine's state start at random values.
+The tree has no reset and must be loaded before the first lookup, and
+``req_ready`` stays low after a core reset until a resume frame has crossed
+into ``clk``.
+
+In scan test, ``test_mode`` holds every synchronous reset released, and the
+chains alone set the registers. The reset pins are timed as bounds rather
+than against a clock (see `Port budgets`_).
+
+Tree-load ring
+==============
+
+The tree is loaded through 80-bit frames on ``ring_in``, which pass the top's
+entry stage, the four partitions in the order ``u_part0`` to ``u_part3`` and
+the top's exit stage, and leave on ``ring_out`` ten ``ring_clk`` cycles after
+they were accepted. A frame is accepted at a ``ring_clk`` edge where its
+valid bit and ``ring_ready`` are both high, and a frame offered while
+``ring_ready`` is low is discarded. ``ring_ready`` depends only on the ring
+reset, never on the state of a load.
+
+A load runs in three phases. The host sends pause frames until one returns
+with done, which means that ``req_ready`` is low and every beat accepted
+earlier has been looked up on the old tree. It then sends the write frames
+and sends again any that return without done. When every write has returned
+done it sends a resume frame, and ``req_ready`` rises a few ``clk`` cycles
+after the resume has crossed into ``clk``. A resume must not be sent while a
+write is still in the ring. The frame fields, the operation codes and the
+returned status are given in the Carline-TLE interface, section Tree loading.
 
 Port budgets
 ============
 
-The partition's port budgets are one set for all four placements, and the top
-must meet the same set in each. They are given in the Carline-TLE
-specification, section Partition port budgets. The top's port budgets are
-the specification's and are derived in the section Top port budgets of the
-same document.
+Every input and output delay is counted from the mean clock arrival at the
+level's own registers (``at_mean_arrival`` in the constraints), which is the
+average of the register clock pins' latencies, taken midway between early
+and late, with macros and clock gates left out. Before the clock tree is
+built the reference is the ideal clock edge. The source of the partition's
+budgets is ``constraints/tle_part.sdc`` and of the top's
+``constraints/tle_top.sdc``.
 
-Above each partition, M7 is free for the top's wiring, apart from the power
-straps: the top's mesh, and a VSS and VDD pair astride the partition's
-centre.
+The partition's budgets are one set that holds in all four placements,
+because every orientation presents the same pins to the same centre. Flat
+timing with extracted parasitics across both levels (run S2) checks each
+partition pin of all four placements against them, and shows the top meeting
+them in each.
 
-Clock and reset entry
-=====================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 9 10 7 12 28
 
-``clk``, ``rst_n`` and the scan ports enter at the south end of the channel.
-The ``clk`` tree runs up the channel to the cross centre, where the four
-partition clock pins meet. The top's registers that face the partitions are
-balanced against the partition's own ``clk`` insertion delay, which is given
-at SS in the Carline-TLE specification, section Status.
-``ring_clk`` and ``ring_rst_n`` enter at the north end of the channel and have
-a separate small tree. Both clocks are asynchronous to each other, and the
-``ring_clk`` period must be no shorter than the ``clk`` period. Each reset is
-asserted asynchronously and must be held low for at least four cycles of its
-clock.
+   * - Ports
+     - Level
+     - Mode
+     - Maximum
+     - Minimum
+     - Reference
+     - Reason
+   * - ``key_valid``, ``key_found``, ``key_level``, ``key_data``,
+       ``res_credit`` in, ``key_credit``, ``res_valid``, ``res_data`` out
+     - part
+     - ``func``
+     - 520 ps
+     - 0
+     - ``clk``
+     - The top keeps at least half the period for its launching register,
+       up to about 40 um of wire and the clock skew. The 395 ps left inside
+       covers the short wire to a register beside the pin.
+   * - ``part_id``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
+       0 to 7
+     - part
+     - ``func``
+     - 520 ps
+     - 0
+     - ``clk``
+     - Timed as the key ports.
+   * - Every ``clk`` port above
+     - part
+     - ``shift``
+     - 4 ns
+     - 0
+     - ``clk``
+     - Shift runs at 100 MHz. The scan pins face only the top's head and
+       tail segments or another partition, so the top's own scan budget is
+       never added to them.
+   * - ``ring_in``, ``ring_out``, ``scan_in[8]``, ``scan_out[8]``
+     - part
+     - both
+     - 5 ns
+     - 0
+     - ``ring_clk``
+     - Half the ring period, so that two partitions joined pin to pin share
+       one ring cycle.
+   * - ``rst_n``
+     - part
+     - both
+     - 943 ps (``func``), 5 ns (``shift``)
+     - not timed
+     - none
+     - Asserted asynchronously and released through the partition's own
+       synchronizer, so the pin is bounded instead of timed.
+   * - ``ring_rst_n``
+     - part
+     - both
+     - 5 ns
+     - not timed
+     - none
+     - As ``rst_n``, on the ring clock.
+   * - ``req_valid``, ``req_keep``, ``req_data`` in, ``req_ready`` out
+     - top
+     - ``func``
+     - 380 ps
+     - 0
+     - ``clk``
+     - The specification's, as the request router is adjacent.
+   * - ``rsp_ready`` in, ``rsp_valid``, ``rsp_keep``, ``rsp_data`` out
+     - top
+     - ``func``
+     - 470 ps
+     - 0
+     - ``clk``
+     - The specification's, as the response router is one tile away.
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` 0 to 7,
+       ``rst_n``
+     - top
+     - ``func``
+     - 380 ps
+     - 0
+     - ``clk``
+     - Timed as the request port.
+   * - Every ``clk`` port above
+     - top
+     - ``shift``
+     - 4 ns
+     - 0
+     - ``clk``
+     - Shift runs at 100 MHz.
+   * - ``ring_in``, ``ring_out``, ``ring_ready``, ``scan_in[8]``,
+       ``scan_out[8]``, ``ring_rst_n``
+     - top
+     - both
+     - 4 ns
+     - 0
+     - ``ring_clk``
+     - The specification's ring budget.
+
+At the top, ``rst_n`` and ``ring_rst_n`` are also bounded as in the
+partition (943 ps in ``func`` and 5 ns in ``shift`` for ``rst_n``, 5 ns for
+``ring_rst_n``, hold not checked). They carry the input delays of the table
+as well, because the partitions' timing views give their reset pins setup
+checks, which would otherwise be left without an arrival. Paths between
+``clk`` and ``ring_clk`` are bounded to one ``clk`` period in both
+directions, and their hold is not checked, because the crossings are
+four-phase handshakes through two-flop synchronizers with their data held,
+and the static ``part_id`` strap.
+
+Neighbouring routers
+====================
+
+The routers next to the engine must meet the top's port budgets of the
+table above at the engine's pins. The request router, which is adjacent, may
+take up to 380 ps after the reference edge to drive ``req_valid``,
+``req_keep`` and ``req_data`` to the pins, and has 380 ps from the
+``req_ready`` pin to its capturing register, setup included. The response
+router, one tile away, has 470 ps for ``rsp_valid``, ``rsp_keep`` and
+``rsp_data`` and may take 470 ps to drive ``rsp_ready``. The ring's
+neighbours have 4 ns on each ring port. Every minimum is 0. The engine's
+inputs are timed for hold against data that changes at the reference edge,
+so a router must not change them earlier. The engine's outputs stay stable
+only until the reference edge, so the wire to a router's capturing register
+must cover that register's hold time.
+
+The budgets assume that the routers' registers are clocked at the engine's
+reference, the mean clock arrival at the top's registers. Any skew between
+the chip's clock at a router and that reference comes out of the router's
+share. The request pins lie on M7 along the south edge below ``u_part0``,
+the response pins below ``u_part1``, and the ring pins on M7 along the north
+edge above ``u_part2`` and ``u_part3``, as listed in `Floorplan record`_.
 
 Scan
 ====
 
-The top has nine chains. Chains 0 to 7 shift on ``clk`` and chain 8 on
-``ring_clk``. Chain c runs from ``scan_in[c]`` through the top's segment and
-the chains of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3`` in series
-to ``scan_out[c]``. Within a level the chain order is set by the layout. In
-shift, ``scan_en`` and ``test_mode`` are held at 1 and the clocks run at
-100 MHz. ``scan_en`` is also the test enable of the clock gates, and
-``test_mode`` holds the synchronous resets released so that the chains alone
-set every register.
+The engine has nine scan chains. Chains 0 to 7 shift on ``clk`` and chain 8
+on ``ring_clk``, and no chain mixes the two clocks. In ``shift`` both clocks
+run at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. ``scan_en`` is
+also the test enable of every clock gate.
 
-Power
-=====
+Each chain passes the top's ports, a head and a tail segment of the top's own
+flops of its clock, and the four partitions in series, in this order.
 
-The top carries power on M8 and M9 and drops onto the partitions' M6 power
-pins through M7 stubs and vias. It is fed from a flip-chip bump array with VDD
-and VSS bumps each on a 50 um pitch. The static IR-drop limit of 3% per rail is
-shared as 2% for the top and 1% for the partition. The macro power figures used
-for the analysis are estimates and are listed in the Carline-TLE specification,
-section Power estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
 
-Running the tests and the flow
-==============================
+   * - Step
+     - Chain c, with c from 0 to 8
+   * - 1
+     - Top port ``scan_in[c]``
+   * - 2
+     - Head segment of the top's flops
+   * - 3
+     - ``u_part0``, from its ``scan_in[c]`` to its ``scan_out[c]``
+   * - 4
+     - ``u_part1``, ``u_part2`` and ``u_part3`` in turn, each ``scan_out[c]``
+       wired to the next ``scan_in[c]``
+   * - 5
+     - Tail segment of the top's flops
+   * - 6
+     - Top port ``scan_out[c]``
 
-``make test`` runs the checks that run on each change: the testbench on the
-RTL, the flow through global placement of the partition with its floorplan and
-scan checks, and the equivalence of that netlist with the RTL. ``make
-signoff`` rebuilds every level from a clean checkout to GDS, builds the
-hand-off views and runs the sign-off of the partition and the top, with the
-project's scripts. Results go under ``build/``. The tool that runs each
-step, and its version, are listed in the ``tools/`` folder.
+Within a level the order of the flops is set by the layout. The partition
+holds 5,520 scan flops, 659 or 660 on each of chains 0 to 7 and 243 on chain
+8 (run S1).
 
-The partition's whole sign-off has passed on its own (run P4). ``make
-signoff`` across both levels has not yet produced a result, because the top's
-layout is not complete.
+Power and bumps
+===============
+
+The engine is fed from a flip-chip bump array. The bump pins lie on M9 on a
+25 um lattice with the two nets alternating, so each net repeats every 50 um
+along rows and columns. Each pin covers the M9 straps of its net under a
+16 um pad. The top carries power on M8 and M9 and steps down through M7 onto
+the partitions' supply pins, which are their M6 straps. Over each partition a
+VSS and VDD pair of M7 straps stands astride its centre, where the drop
+analysis joins the partition's supply pins. The integrator connects power
+through the bump pins alone.
+
+The static IR-drop limit of 3% per rail is shared, because the drops of the
+two levels add. The top takes 2% and the partition 1%. The partition's drop
+is 0.348% (run P5) and the top's 1.59% on VDD and 1.75% on VSS (run T4). Both
+rest on the specification's power estimates for the macros and on the
+abstract SRAM views, so they are estimates.
+
+M6 bands for the NoC buses
+==========================
+
+The accelerator's NoC buses cross the engine on M6 in narrow horizontal
+bands, one between each pair of the partition's M6 supply straps. Each
+partition leaves 21 bands of 2.016 um, placed symmetrically about its
+horizontal centre line, so all four placements present them at the same
+heights. A band holds 30 free tracks, or 31 where the track grid falls that
+way, so that at least a third of the partition's M6 tracks are free. The top
+keeps an M6 routing blockage over each band across both partitions of a row
+and the channel between them, so that a bus can run from the west edge of
+the die to the east edge. Over the whole die the free share is lower,
+because the arm carries the top's own M6 straps and wiring. The record lists
+the bands in both frames and the free share at each level.
+
+A bus must stay inside the bands on M6. Above the partitions M7 carries the
+top's request, response and ring wiring and the supply straps, and M8 and M9
+carry power.
+
+What must stay as delivered
+===========================
+
+The following are fixed by the sign-off of both levels and by the budgets,
+and the integrator must not change them:
+
+* the partition's layout and abstract, one for all four placements,
+* the four placements, their orientations and the ``part_id`` strap of each
+  (0 to 3 for ``u_part0`` to ``u_part3``), which together give each
+  partition its quarter of the key range,
+* the port budgets of both levels, which the partition signed off with and
+  flat timing checks,
+* the clock root at the centre of the cross and the early branch of the
+  request and response port registers,
+* the M6 bands and the top's blockages over them,
+* the supply grid on M7 to M9 and the bump pins, on which the drop analysis
+  rests,
+* the scan chain order, which the scan shift simulation of both levels
+  follows.
+
+Estimates
+=========
+
+The SRAMs and register files are abstract views with typical timing only.
+Every timing figure, including slacks, insertion delays and the flat-timing
+results, rests on those views with a 10% derate on the macros, and every
+power and IR-drop figure rests on the specification's estimates of 3 mW per
+``fakeram_256x64``, 2 mW per ``fakeram7_128x64`` and 2 mW per
+``fakeregfile_64x64`` at full rate. These figures are therefore estimates.
+The positions and sizes in `Floorplan record`_ are measured from the layouts
+and are not estimates, though the macro outlines come from the same abstract
+views.
+
+Floorplan record
+================
+
+.. figure:: images/tle_part.png
+   :width: 400
+   :alt: routed partition with its two macro columns
+
+   The routed partition of run S1 in its R0 frame, drawn without its supply
+   grid and wiring. The two lane columns of SRAM macros stand at the west
+   edge, and the cells gather toward the port corner at the north-east, where
+   the key and result pins lie along the north edge and the clock, reset,
+   scan and ring pins along the east edge.
+
+.. include:: floorplan_record.rst
