@@ -78,12 +78,7 @@ set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$clk_reference -max $core_budget $scan_inputs
 set_input_delay {*}$clk_reference -min 0 $scan_inputs
-# in shift the top's own scan_out budget and its wire from u_part3 already take 4 ns, so the partition leaves the top 5 ns
-if {$mode eq "shift"} {
-    set_output_delay {*}$clk_reference -max 5000 $scan_outputs
-} else {
-    set_output_delay {*}$clk_reference -max $core_budget $scan_outputs
-}
+set_output_delay {*}$clk_reference -max $core_budget $scan_outputs
 set_output_delay {*}$clk_reference -min 0 $scan_outputs
 
 # ring

@@ -36,17 +36,6 @@ modes = ["func", "shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# scan chains in shift
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["shift"]
-output_ns = [0.0, 5.0]
-
 # every other port in each mode
 [[timing.port]]
 name = ["*"]
