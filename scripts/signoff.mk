@@ -27,13 +27,13 @@ CHECKS_CELLS := $(CHECKS_DIR)/cells.v
 SCAN_HARNESS := $(ROOT)/tb/scan
 
 .PHONY: signoff-scripts signoff-scripts-fail scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share \
-  utilization m6-reserve top-outline flat-timing flat-timing-placed top-placed-netlist scan-fail reset-x-fail \
-  slvt-fail utilization-fail m6-fail outline-fail flat-fail
+  utilization m6-reserve m6-reserve-top top-outline flat-timing flat-timing-placed top-placed-netlist scan-fail \
+  reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail
 
 signoff-scripts: scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share utilization m6-reserve \
-  top-outline flat-timing
+  m6-reserve-top top-outline flat-timing
 
-signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail outline-fail flat-fail
+signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail
 
 $(CHECKS_LOGS):
 	mkdir -p $@
@@ -116,6 +116,10 @@ m6-reserve: | $(CHECKS_LOGS)
 	$(call run_check,m6_reserve,M6_DEF=$(CHECKS_PART_DEF) M6_ABSTRACT=$(CHECKS_PART_LEF) M6_SHARE=$(M6_FREE_SHARE) \
 	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve.tcl,M6_RESERVE PASS)
 
+m6-reserve-top: | $(CHECKS_LOGS)
+	$(call run_check,m6_reserve_top,M6_DEF=$(CHECKS_TOP_DEF) M6_ABSTRACT=$(CHECKS_PART_LEF) M6_SHARE=$(M6_FREE_SHARE) \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve_top.tcl,M6_RESERVE_TOP PASS)
+
 top-outline: | $(CHECKS_LOGS)
 	$(call run_check,top_outline,OUTLINE_DEF=$(CHECKS_TOP_DEF) OUTLINE_ABSTRACTS=$(CHECKS_PART_LEF) \
 	  OUTLINE_ASPECT=$(ASPECT_LIMIT) OUTLINE_CHANNEL=$(CHANNEL_LIMIT_UM) $(CHECK_PNR) \
@@ -186,6 +190,14 @@ m6-fail: | $(CHECKS_LOGS)
 	sed '/^  OBS/a\    LAYER M6 ;\n      RECT 0 0 10000 10000 ;' $(CHECKS_PART_LEF) > $(CHECKS_DIR)/bad_m6.lef
 	$(call expect_failure,m6_fail,env M6_DEF=$(CHECKS_PART_DEF) M6_ABSTRACT=$(CHECKS_DIR)/bad_m6.lef \
 	  M6_SHARE=$(M6_FREE_SHARE) $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve.tcl,M6_RESERVE FAIL)
+
+# a top wire on M6 across the lowest band of u_part0 and on into the channel
+m6-top-fail: | $(CHECKS_LOGS)
+	FAULT_SOURCE=$(CHECKS_TOP_DEF) FAULT_LEFS=$(CHECKS_PART_LEF) FAULT_TARGET=$(CHECKS_DIR)/bad_m6_top.def \
+	  $(CHECK_PNR) $(ROOT)/tests/faults/damage_m6_top.tcl > $(CHECKS_LOGS)/damage_m6_top.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_LOGS)/damage_m6_top.log; exit 1; }
+	$(call expect_failure,m6_top_fail,env M6_DEF=$(CHECKS_DIR)/bad_m6_top.def M6_ABSTRACT=$(CHECKS_PART_LEF) \
+	  M6_SHARE=$(M6_FREE_SHARE) $(CHECK_PNR) $(CHECKS_SCRIPTS)/m6_reserve_top.tcl,wire of net m6_band_fault)
 
 outline-fail: | $(CHECKS_LOGS)
 	awk '/^DIEAREA/ { $$8 = 2 * $$8 } { print }' $(CHECKS_TOP_DEF) > $(CHECKS_DIR)/bad_outline.def
