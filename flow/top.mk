@@ -14,8 +14,9 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth.v
 TOP_SOURCES := $(TOP_FLOW)/power_sources.toml
 TOP_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
+PART_BUDGETS ?= $(ROOT)/constraints/tle_part.sdc
 TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
-  PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB)
+  PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_SDC=$(PART_BUDGETS)
 TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl $(ROOT)/tools/pnr_hooks.tcl
 
 .PHONY: top-synth top-floorplan top-grid top-place top-sources top-cts top-route top-eco top-final top-gds FORCE
@@ -79,7 +80,7 @@ PART_VIEWS := $(foreach corner,ss tt ff,$(BUILD)/part/tle_part_$(corner).lib)
 PART_GDS ?= $(BUILD)/part/final.gds
 TOP_CORNERS_ENV := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD)/part/tle_part_tt.lib \
   PART_LIB_FF=$(BUILD)/part/tle_part_ff.lib
-TOP_CLOSE := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(PART_VIEWS)
+TOP_CLOSE := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(FLOW_COMMON)/budgets.tcl $(TOP_SDC) $(PART_BUDGETS) $(PART_VIEWS)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
 	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $<

@@ -40,12 +40,44 @@ proc branch_of {iterm} {
   return main
 }
 
-# root at the cross centre, where the four partition clock pins meet
-lassign [inst_box u_part0] sw_x0 sw_y0 sw_x1 sw_y1
-lassign [inst_box u_part3] ne_x0 ne_y0 ne_x1 ne_y1
-set centre [list [expr {($sw_x1 + $ne_x0) / 2}] [expr {($sw_y1 + $ne_y0) / 2}]]
+# root at the cross centre, on the spot that placement kept free
+set centre_box [clock_centre_box]
+set freed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $centre_box} {
+    odb::dbBlockage_destroy $blockage
+    incr freed
+  }
+}
+if {$freed != 1} {
+  error "the clock centre was not kept free by placement ($freed blockages found)"
+}
+set centre [cross_centre]
 set root [sta::sta_to_db_inst [insert_buffer -net clk -buffer_cell $root_cell -location $centre \
   -buffer_name clk_root -net_name clk_root]]
+
+# The root is put on the row's site grid at the centre and locked there,
+# because the builder otherwise moves it with the branch that it builds
+# last: the port branch took it up to 27 um off the centre, towards the
+# arm's south edge, and the partitions and the register tree came up to
+# 22 ps later with it.
+proc lock_on_site {inst} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set width [[$row getSite] getWidth]
+    set column [expr {round(double($x - [$box xMin]) / $width)}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + $column * $width}] [$box yMin]
+    $inst setPlacementStatus LOCKED
+    return
+  }
+  error "no row under [$inst getName]"
+}
+lock_on_site $root
 
 proc root_net {} {
   global root
@@ -356,12 +388,31 @@ repair_hold 8
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# The root and the taps at the centre stay where they are from here on.
+set centre_cells [list $main_tap $fed_tap]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(partitions|regfile_early|regfile_main|delay)} [$inst getName]]} {
+    lappend centre_cells $inst
+  }
+}
+foreach inst $centre_cells {
+  $inst setPlacementStatus FIRM
+}
+lassign [$root getLocation] root_x root_y
+set offset [expr {abs([microns $root_x] - [lindex $centre 0]) + abs([microns $root_y] - [lindex $centre 1])}]
+puts [format "clock root %.1f um from the cross centre, %d other cells held there" $offset [llength $centre_cells]]
+if {$offset > 5.0} {
+  error [format "the clock root stands %.1f um from the cross centre" $offset]
+}
 global_connect
 check_supplies
 check_macros
 
 estimate_parasitics -placement
 stage_report $build/cts_timing.rpt $modes $corners
+set misses [partition_budget_report $build/cts_budgets.rpt $modes $corners]
+puts "partition pin checks over budget after the clock tree: [llength $misses]"
 
 write_db $build/cts.odb
 write_def $build/cts.def

@@ -18,9 +18,11 @@ set ::clock_tree_built 1
 # corner's constraints are read before any other scene exists, and the
 # parasitics are read before the constraints and again after them.
 proc read_corner_scenes {modes corners sdc spef} {
+  global part_liberty
   foreach corner $corners {
     set files($corner) [kit_liberty $corner]
-    lappend files($corner) $::env(PART_LIB_[string toupper $corner])
+    set part_liberty($corner) $::env(PART_LIB_[string toupper $corner])
+    lappend files($corner) $part_liberty($corner)
     foreach lib $files($corner) {
       read_liberty $lib
     }
@@ -117,6 +119,46 @@ if {$worst_hold < $hold_margin} {
 if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+
+# partition budgets
+# The partition's view holds a pin to the partition's own hold, and flat
+# timing holds it to the partition's budget of 0 after its mean register
+# clock, which is stricter where the pin's register is clocked early. A pin
+# that comes within 3 ps of its hold budget gets a delay cell beside it, on
+# its side of the net, and is judged again, for at most three rounds.
+set budget_floor 3.0
+set delay_cell HB1xp67_ASAP7_75t_L
+set budget_cells 0
+for {set round 1} {1} {incr round} {
+  set short {}
+  foreach miss [partition_budget_report $build/eco_budgets_$round.rpt $modes $corners $budget_floor] {
+    lassign $miss scene check pin margin
+    if {$check eq "min"} {
+      dict set short $pin 1
+    }
+  }
+  puts "partition budgets, round $round: [dict size $short] pins within $budget_floor ps of their hold budget"
+  if {![dict size $short]} break
+  if {$round > 3} {
+    stop_on [list "[dict size $short] partition pins stay within $budget_floor ps of their hold budget, see eco_budgets_$round.rpt"]
+  }
+  foreach name [dict keys $short] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "input"} {
+      set loads $pin
+    } else {
+      set loads {}
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $load direction] eq "input"} {
+          lappend loads $load
+        }
+      }
+    }
+    insert_buffer -load_pins $loads -buffer_cell $delay_cell -buffer_name budget_delay -net_name budget_delay
+    incr budget_cells
+  }
+}
+puts "partition budgets: $budget_cells delay cells added"
 
 # Only new and resized cells move. Repair may shift other cells to make
 # room, so those go back to where they were routed, and all of them are

@@ -99,6 +99,12 @@ read_spef $build/tle_top.spef
 
 # timing and clocks on the extracted wires
 stage_report $build/final_timing.rpt $modes $corners
+
+# Flat timing holds the top to the partition's budgets. The views' latency
+# stands in for the partition's registers here, so a miss shows before the
+# flat run.
+set misses [partition_budget_report $build/final_budgets.rpt $modes $corners]
+puts "partition pin checks over budget on the extracted wires: [llength $misses]"
 set report [open $build/final_clock.rpt w]
 set port_pins [register_clock_pins [port_registers]]
 foreach corner $corners {

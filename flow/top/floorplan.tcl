@@ -111,9 +111,16 @@ foreach band $bands {
 }
 
 # ports on M7 in bit order: buses below and above their partitions, clocks at the channel ends
+# The handshake pins stand in the middle of their bus. Every slot's clock
+# gate takes rsp_ready into its enable, and from the end of the bus its wire
+# to the farthest gate was about 200 um, which left those enables 17 ps
+# short at SS.
 proc bus_order {prefix data slots width} {
-  set names [list ${prefix}_valid ${prefix}_ready]
+  set names {}
   for {set slot 0} {$slot < $slots} {incr slot} {
+    if {$slot == $slots / 2} {
+      lappend names ${prefix}_valid ${prefix}_ready
+    }
     lappend names ${prefix}_keep\[$slot\]
     for {set bit 0} {$bit < $width} {incr bit} {
       lappend names ${prefix}_${data}\[[expr {$slot * $width + $bit}]\]

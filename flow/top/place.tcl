@@ -21,15 +21,24 @@ set swapped [scan_swap scan_en]
 global_connect
 puts "scan: $swapped flops swapped for scan flops"
 
+# clock centre
+# The clock root and its taps are inserted at the cross centre once the
+# tree is built. Logic is kept off that spot until then, because with it
+# full the root was placed 20 um away and the whole tree came 20 ps later.
+odb::dbBlockage_create [ord::get_db_block] {*}[clock_centre_box]
+
 # slow corner, ideal clocks
 buffer_ports
 global_placement -timing_driven -density 0.6
 
-# the top's chain segments, behind the partitions
-set clk_segments [scan_stitch_behind clk {0 1 2 3 4 5 6 7} 5.0 u_part3]
-set ring_segment [scan_stitch_behind ring_clk {8} 5.0 u_part3]
+# the top's chain segments
+# The chains run u_part0, u_part1, u_part2, u_part3, and the step from
+# u_part1 to u_part2 crosses the arm diagonally. Without a segment there it
+# took up to 545 ps of the 520 ps that the partition's budget leaves the top.
+set clk_segments [scan_stitch_around clk {0 1 2 3 4 5 6 7} 5.0 u_part0 {{u_part1 u_part2}} u_part3]
+set ring_segment [scan_stitch_around ring_clk {8} 5.0 u_part0 {{u_part1 u_part2}} u_part3]
 global_connect
-puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops"
+puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops, head+gap+tail"
 
 estimate_parasitics -placement
 repair_design

@@ -10,6 +10,25 @@ proc inst_box {name} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# The cross centre, where the four partition clock pins meet, in microns.
+proc cross_centre {} {
+  lassign [inst_box u_part0] sw_x0 sw_y0 sw_x1 sw_y1
+  lassign [inst_box u_part3] ne_x0 ne_y0 ne_x1 ne_y1
+  return [list [expr {($sw_x1 + $ne_x0) / 2}] [expr {($sw_y1 + $ne_y0) / 2}]]
+}
+
+# The spot at the cross centre that holds the clock root and the taps
+# below it, 6 um wide and eight rows high, in database units.
+proc clock_centre_box {} {
+  lassign [cross_centre] x y
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y0 [expr {(round($y * $units) / $row_height - 4) * $row_height}]
+  set x0 [expr {round(($x - 3.0) * $units)}]
+  return [list $x0 $y0 [expr {$x0 + 6 * $units}] [expr {$y0 + 8 * $row_height}]]
+}
+
 # the partition's abstract, and its timing view once the partition flow has written one
 proc read_partition {} {
   global part_timed
@@ -317,66 +336,108 @@ proc arm_usage {} {
     "instances outside the arm: $outside"] \n]
 }
 
-# The top's flops of one clock go behind the last partition in each chain
-# named, from the partition's own scan_out through a serpentine of the arm to
-# the scan_out port or its buffer. Every partition pin then stays wired as the
-# RTL wires it, so the equivalence checks compare the partitions' inputs
-# unchanged. The segment never ends on a synchronizer's first stage.
-proc scan_stitch_behind {clock chains band partition} {
+# The top's flops of one clock are split in each chain named into segments:
+# a head, from the scan_in port (or its buffer) to the first partition's
+# scan_in, one between each pair of partitions named as a gap, and a tail,
+# from the last partition's scan_out through the arm to the scan_out port
+# (or its buffer). The top's port budgets and the partitions' then never
+# add on one path, and no partition pin drives another across the die. Only
+# partition scan pins are rewired, and the equivalence checks compare the
+# partitions' inputs with scan held off. No segment ends on a
+# synchronizer's first stage.
+proc segment_end_fixed {flops chain} {
+  set end [expr {[llength $flops] - 1}]
+  for {set at $end} {$at >= 0 && [lindex $flops $at 1]} {incr at -1} {}
+  if {$at < 0} {
+    error "a segment of chain $chain holds only synchronizer first stages"
+  }
+  set swap [lindex $flops $at]
+  lset flops $at [lindex $flops $end]
+  lset flops $end $swap
+  return $flops
+}
+
+# Threads the flops from a net and returns the last flop's output net.
+proc scan_thread {flops net} {
+  foreach flop $flops {
+    set si [[lindex $flop 0] findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[[lindex $flop 0] findITerm QN] getNet]
+  }
+  return $net
+}
+
+# Moves every load of a net but one, ports included, onto another net.
+proc move_loads {from to keep} {
+  set moved 0
+  foreach iterm [$from getITerms] {
+    if {$iterm eq $keep || [$iterm getIoType] ne "INPUT"} continue
+    $iterm disconnect
+    $iterm connect $to
+    incr moved
+  }
+  foreach port [$from getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    $port disconnect
+    $port connect $to
+    incr moved
+  }
+  return $moved
+}
+
+# Puts a segment in front of a partition's scan_in: the net that fed the
+# pin feeds the segment, and the segment feeds the pin.
+proc segment_before {flops partition chain} {
+  set entry [[[ord::get_db_block] findInst $partition] findITerm "scan_in\[$chain\]"]
+  if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
+    error "$partition/scan_in\[$chain\] is not connected"
+  }
+  set inlet [$entry getNet]
+  $entry disconnect
+  $entry connect [scan_thread $flops $inlet]
+}
+
+proc scan_stitch_around {clock chains band first gaps last} {
   set block [ord::get_db_block]
   set order [serpentine [scan_flops $clock] [expr {round($band * [$block getDbUnitsPerMicron])}]]
   set total [llength $order]
   set count [llength $chains]
-  if {$total < $count} {
-    error "$total flops on $clock for $count chains"
+  set parts [expr {[llength $gaps] + 2}]
+  if {$total < $parts * $count} {
+    error "$total flops on $clock for $count chains of $parts segments"
   }
-  set source [$block findInst $partition]
+  set exit_inst [$block findInst $last]
   set lengths {}
   set index 0
   foreach chain $chains {
     set flops [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     incr index
-    set end [expr {[llength $flops] - 1}]
-    for {set at $end} {$at >= 0 && [lindex $flops $at 1]} {incr at -1} {}
-    if {$at < 0} {
-      error "chain $chain holds only synchronizer first stages"
+    set segments {}
+    for {set part 0} {$part < $parts} {incr part} {
+      set from [expr {$part * [llength $flops] / $parts}]
+      set to [expr {($part + 1) * [llength $flops] / $parts - 1}]
+      lappend segments [segment_end_fixed [lrange $flops $from $to] $chain]
     }
-    set swap [lindex $flops $at]
-    lset flops $at [lindex $flops $end]
-    lset flops $end $swap
 
-    # the port, or its buffer once ports are buffered, moves from the partition to the last flop
-    set exit [$source findITerm "scan_out\[$chain\]"]
+    # head, and one segment ahead of the second partition of each gap
+    segment_before [lindex $segments 0] $first $chain
+    foreach gap $gaps segment [lrange $segments 1 end-1] {
+      segment_before $segment [lindex $gap 1] $chain
+    }
+
+    # tail: the partition's net feeds the first flop, the last flop the port
+    set tail [lindex $segments end]
+    set exit [$exit_inst findITerm "scan_out\[$chain\]"]
     if {$exit eq "NULL" || [$exit getNet] eq "NULL"} {
-      error "$partition/scan_out\[$chain\] is not connected"
+      error "$last/scan_out\[$chain\] is not connected"
     }
     set link [$exit getNet]
-    set loads {}
-    foreach iterm [$link getITerms] {
-      if {$iterm ne $exit} {
-        lappend loads $iterm
-      }
+    set tail_out [scan_thread $tail $link]
+    if {[move_loads $link $tail_out [[lindex $tail 0 0] findITerm SI]] == 0} {
+      error "$last/scan_out\[$chain\] drives nothing"
     }
-    set ports [$link getBTerms]
-    if {[llength $loads] + [llength $ports] == 0} {
-      error "$partition/scan_out\[$chain\] drives nothing"
-    }
-    set previous $link
-    foreach flop $flops {
-      set si [[lindex $flop 0] findITerm SI]
-      $si disconnect
-      $si connect $previous
-      set previous [[[lindex $flop 0] findITerm QN] getNet]
-    }
-    foreach load $loads {
-      $load disconnect
-      $load connect $previous
-    }
-    foreach port $ports {
-      $port disconnect
-      $port connect $previous
-    }
-    lappend lengths [llength $flops]
+    lappend lengths [join [lmap segment $segments { llength $segment }] +]
   }
   return $lengths
 }

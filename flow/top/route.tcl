@@ -81,6 +81,8 @@ global_connect
 route_report route_global.rpt 2
 estimate_parasitics -global_routing
 stage_report $build/route_global_timing.rpt $modes $corners
+set misses [partition_budget_report $build/route_budgets.rpt $modes $corners]
+puts "partition pin checks over budget after global routing: [llength $misses]"
 set setup [worst_slack func_ss max]
 if {$setup < -141.0} {
   stop_on [list [format "setup is missed by %.1f ps after global routing, see route_global_timing.rpt" [expr {-$setup}]]]

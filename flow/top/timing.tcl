@@ -1,3 +1,5 @@
+source [file dirname [file normalize [info script]]]/../common/budgets.tcl
+
 # The database names of the registers and clock gates behind a set of
 # timing pins, leaving out ports and blocks.
 proc cells_of_pins {pins} {
@@ -121,19 +123,19 @@ proc arrival_summary {pins scene {clock clk}} {
 
 # The partition's own clock latency at its clk pin, from the timing view:
 # the mean of the early and late clock tree path at the given slew.
-proc partition_latency {liberty slew} {
+proc partition_latency {liberty slew {clock clk}} {
   set file [open $liberty]
   set text [read $file]
   close $file
-  set pin [string first {pin("clk")} $text]
+  set pin [string first "pin(\"$clock\")" $text]
   if {$pin < 0} {
-    error "$liberty has no clk pin"
+    error "$liberty has no $clock pin"
   }
   set total 0.0
   foreach type {min_clock_tree_path max_clock_tree_path} {
     set at [string first "timing_type : $type;" $text $pin]
     if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-      error "$liberty has no $type on clk"
+      error "$liberty has no $type on $clock"
     }
     set table [string first "lu_table_template($template)" $text]
     if {$table < 0 || ![regexp -start $table {index_1\("([^"]+)"\)} $text -> index]} {
@@ -292,13 +294,27 @@ proc tree_nets {nets {scene func_ss}} {
   return $found
 }
 
-# Registers on the paths of the request and response ports, by database name.
+# Registers on the paths of the request and response ports, by database
+# name. A register that also launches into a partition (the egress credits,
+# which rsp_ready loads) is left out: on the early branch it reached the
+# partitions up to 29 ps ahead of their clock, against a hold budget of 0,
+# so it is clocked with the registers that face the partitions.
 proc port_registers {} {
   set block [ord::get_db_block]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells u_part*]] {
+    if {![get_property $pin is_clock] && [get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    }
+  }
+  set launching [dict create]
+  foreach name [cells_of_pins [get_fanin -to $inputs -startpoints_only]] {
+    dict set launching $name 1
+  }
   set names {}
   foreach name [port_cells {req_valid req_keep* req_data* rsp_ready} {req_ready rsp_valid rsp_keep* rsp_data*}] {
     set master [[$block findInst $name] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![dict exists $launching $name]} {
       lappend names $name
     }
   }
@@ -336,4 +352,96 @@ proc repair_design_free {modes sdc} {
     read_mode_constraints $mode $sdc
   }
   propagate_clocks $modes
+}
+
+# Each partition pin against the partition's own budget, in every scene:
+# inputs by their arrival after the partition's register clock, outputs by
+# how much of the period the top's side takes before its required time, as
+# flat timing judges them. The register clock is the clock pin's arrival
+# plus the view's own latency. Returns the checks with less than the floor
+# of margin, each as scene, check, pin and margin.
+proc partition_budget_report {file modes corners {floor 0.0}} {
+  global part_liberty
+  set checks_of {ss {max} tt {max min} ff {min}}
+  set report [open $file w]
+  set misses {}
+  foreach mode $modes {
+    set budgets [partition_budgets $::env(PART_SDC) $mode]
+    set setup_margin [dict get $budgets uncertainty setup]
+    set hold_margin [dict get $budgets uncertainty hold]
+    foreach corner $corners {
+      set scene ${mode}_$corner
+      set worst {}
+      set judged 0
+      set over {}
+      foreach part [get_cells u_part*] {
+        set part_name [get_full_name $part]
+        foreach pin [get_pins -of_objects $part] {
+          if {[get_property $pin is_clock]} continue
+          set port [get_property $pin lib_pin_name]
+          set direction [get_property $pin direction]
+          set budget [budget_of $budgets $direction $port]
+          if {![llength $budget]} continue
+          set clock [dict get $budget clock]
+          set clock_pin [get_pins $part_name/$clock]
+          set slew [get_property $clock_pin slew_max_rise]
+          set reference [expr {[clock_arrival $clock_pin $scene $clock] + [partition_latency $part_liberty($corner) $slew $clock]}]
+          set period [dict get $budgets period $clock]
+          foreach check [dict get $checks_of $corner] {
+            set through [expr {$direction eq "input" ? "-to" : "-through"}]
+            set ends [find_timing_paths $through $pin -path_delay $check -scenes $scene -group_path_count 1 \
+              -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            set path_end [lindex $ends 0]
+            set slack [get_property $path_end slack]
+            if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+            set arrival ""
+            foreach point [get_property $path_end points] {
+              if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+                set arrival [get_property $point arrival]
+              }
+            }
+            if {$arrival eq ""} {
+              error "no arrival at [get_full_name $pin] on its own path in $scene"
+            }
+            incr judged
+            set limit [dict get $budget $check]
+            if {$direction eq "input"} {
+              set used [expr {$arrival - $reference}]
+              set margin [expr {$check eq "max" ? $limit - $used : $used - $limit}]
+            } elseif {$check eq "max"} {
+              set used [expr {$period + $reference - $setup_margin - ($arrival + $slack)}]
+              set margin [expr {$limit - $used}]
+            } else {
+              set used [expr {$arrival - $slack - $reference - $hold_margin}]
+              set margin [expr {-$limit - $used}]
+            }
+            set key "$direction $check"
+            if {![dict exists $worst $key] || $margin < [lindex [dict get $worst $key] 0]} {
+              dict set worst $key [list $margin $used $limit [get_full_name $pin]]
+            }
+            if {$margin < $floor} {
+              lappend misses [list $scene $check [get_full_name $pin] $margin]
+            }
+            if {$margin < 0} {
+              lappend over [format "  over budget: %s %s, used %.1f of %.1f ps" $check [get_full_name $pin] $used $limit]
+            }
+          }
+        }
+      }
+      if {!$judged} {
+        error "no partition pin judged against its budget in $scene"
+      }
+      puts $report "$scene: $judged pin checks, worst margin of each kind (used against the partition's budget), ps"
+      dict for {key entry} $worst {
+        puts $report [format "  %-12s %8.1f  used %8.1f of %8.1f  at %s" $key {*}$entry]
+      }
+      foreach line $over {
+        puts $report $line
+      }
+    }
+  }
+  puts $report "partition pin checks over budget: [llength $misses]"
+  close $report
+  return $misses
 }

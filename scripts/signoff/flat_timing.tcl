@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/layout.tcl
+source [file dirname [file normalize [info script]]]/../../flow/common/budgets.tcl
 set check_name "FLAT TIMING"
 
 set started [clock seconds]
@@ -57,68 +58,6 @@ if {$clocks eq "propagated"} {
 }
 mark "constraints read"
 
-# The partition's port budgets, read from its own constraints for this mode
-# by an interpreter in which every other SDC command does nothing.
-proc partition_budgets {sdc mode} {
-  set reader [interp create]
-  interp eval $reader [list set ::env(SIGNOFF_MODE) $mode]
-  interp eval $reader {
-    set budgets {}
-    proc unknown {args} { return "" }
-    proc source {args} { return "" }
-    proc get_ports {patterns} { return $patterns }
-    proc at_mean_arrival {clock} { return [list -clock $clock] }
-    proc record {direction arguments} {
-      global budgets
-      set side both
-      set clock ""
-      set values {}
-      for {set index 0} {$index < [llength $arguments]} {incr index} {
-        set word [lindex $arguments $index]
-        switch -- $word {
-          -max - -min { set side [string range $word 1 end] }
-          -clock { set clock [lindex $arguments [incr index]] }
-          -reference_pin { incr index }
-          default { lappend values $word }
-        }
-      }
-      lassign $values delay ports
-      foreach port $ports {
-        foreach which [expr {$side eq "both" ? {max min} : [list $side]}] {
-          dict set budgets $direction $port $which $delay
-        }
-        dict set budgets $direction $port clock $clock
-      }
-    }
-    proc set_clock_uncertainty {args} {
-      global budgets
-      dict set budgets uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
-    }
-    proc set_input_delay {args} { record input $args }
-    proc set_output_delay {args} { record output $args }
-  }
-  set handle [open $sdc]
-  set text [read $handle]
-  close $handle
-  interp eval $reader $text
-  set budgets [interp eval $reader {set budgets}]
-  interp delete $reader
-  return $budgets
-}
-
-proc budget_of {budgets direction port} {
-  regsub {\[[0-9]+\]$} $port {} base
-  if {![dict exists $budgets $direction]} {
-    return {}
-  }
-  foreach key [list $port $base] {
-    if {[dict exists $budgets $direction $key]} {
-      return [dict get $budgets $direction $key]
-    }
-  }
-  return {}
-}
-
 set budgets [partition_budgets [need_file [need_env FLAT_PART_SDC]] $mode]
 if {![dict exists $budgets input] || ![dict exists $budgets output] || ![dict exists $budgets uncertainty setup]
     || ![dict exists $budgets uncertainty hold]} {
@@ -150,6 +89,15 @@ foreach check $checks {
   say [format "worst %s slack %.1f ps" $kind $worst]
   if {$worst < 0} {
     incr failures
+  }
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay $check -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  say "worst $kind paths:"
+  foreach entry [lrange [lsort -real -index 0 $ends] 0 19] {
+    say [format "  %9.1f ps  %s -> %s" {*}$entry]
   }
   path_report [list report_checks -path_delay $check -group_path_count 5 -format end -digits 1]
 }
@@ -270,13 +218,54 @@ if {$clocks eq "ideal"} {
 
   # The request and response port registers hang on an early branch of the
   # tree, because their budget over the long M7 run leaves no room for more.
-  # Clock gates are not port registers, though a gating check ends a path.
+  # Clock gates are not port registers, though a gating check ends a path,
+  # and nor are registers that launch into a partition, which are clocked
+  # with the partitions.
   if {$mode eq "func"} {
+    set launching {}
+    set inputs [lmap pin [get_pins u_part*/*] { expr {[get_property $pin direction] eq "input" ? $pin : [continue]} }]
+    foreach path_end [find_timing_paths -through $inputs -path_delay max -group_path_count 5000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set start [get_property $path_end startpoint]
+      if {![string match u_part* [get_full_name $start]]} {
+        dict set launching [get_full_name [get_cells -quiet -of_objects $start]] 1
+      }
+    }
+    if {![dict size $launching]} {
+      cannot_run "no register launches into a partition"
+    }
+
+    # the top's registers that face the partitions, against the partitions' own
+    set facing $launching
+    set outputs [lmap pin [get_pins u_part*/*] { expr {[get_property $pin direction] eq "output" ? $pin : [continue]} }]
+    foreach path_end [find_timing_paths -through $outputs -path_delay max -group_path_count 5000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set end [get_property $path_end endpoint]
+      if {![string match u_part* [get_full_name $end]]} {
+        dict set facing [get_full_name [get_cells -quiet -of_objects $end]] 1
+      }
+    }
+    set facing_pins {}
+    foreach name [dict keys $facing] {
+      foreach pin [get_pins -quiet $name/CLK] {
+        lappend facing_pins $pin
+      }
+    }
+    set found [arrivals $facing_pins]
+    if {![dict exists $found clk]} {
+      cannot_run "no clk register of the top faces a partition"
+    }
+    lassign [summary [dict get $found clk]] count low mean high
+    set offsets [lmap part $parts { format %.1f [expr {[dict get $means $part clk] - $mean}] }]
+    say [format "registers of the top that face the partitions: %d, clk insertion %.1f to %.1f ps, mean %.1f ps" \
+      $count $low $high $mean]
+    say "  clk mean of each partition less theirs: [join $offsets {, }] ps"
     set port_pins {}
     foreach path_end [find_timing_paths -from [get_ports {req_valid req_keep* req_data* rsp_ready}] -path_delay max \
                         -group_path_count 2000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
       set cell [get_cells -of_objects [get_property $path_end endpoint]]
       if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      if {[dict exists $launching [get_full_name $cell]]} continue
       foreach pin [get_pins -of_objects $cell] {
         if {[get_property $pin is_clock]} {
           dict set port_pins [get_full_name $pin] $pin
@@ -295,8 +284,14 @@ if {$clocks eq "ideal"} {
       cannot_run "no request or response port registers found"
     }
     lassign [summary [dict get $found clk]] count low mean high
-    say [format "request and response port registers: %d, insertion %.1f to %.1f ps, limit %.1f ps at SS" \
-      $count $low $high $insertion_limit]
+    set latest ""
+    dict for {name pin} $port_pins {
+      if {[clock_arrival $pin] == $high} {
+        set latest $name
+      }
+    }
+    say [format "request and response port registers: %d, insertion %.1f to %.1f ps (latest %s), limit %.1f ps at SS" \
+      $count $low $high $latest $insertion_limit]
     if {$corner eq "ss" && $high > $insertion_limit} {
       incr failures
     }
