@@ -214,9 +214,29 @@ module tle_top
     .write_acknowledge   (write_acknowledge)
   );
 
+  // scan chain ends
+  // Each chain enters u_part0 from a register of the top and u_part2 from
+  // another, so that a partition's scan input never faces a port or another
+  // partition across the die. The top's own flops are stitched ahead of each
+  // register and behind u_part3 after placement. Outside scan the registers
+  // only follow their inputs.
+  logic [SCAN_CHAINS-2:0] scan_head_core;
+  logic                   scan_head_ring;
+  logic [SCAN_CHAINS-2:0] scan_gap_core;
+  logic                   scan_gap_ring;
+
+  always_ff @(posedge clk) begin
+    scan_head_core <= scan_in[SCAN_CHAINS-2:0];
+    scan_gap_core <= chain[2][SCAN_CHAINS-2:0];
+  end
+
+  always_ff @(posedge ring_clk) begin
+    scan_head_ring <= scan_in[SCAN_CHAINS-1];
+    scan_gap_ring <= chain[2][SCAN_CHAINS-1];
+  end
+
   // partitions
-  // scan chains run through the partitions in series, and the top segments are stitched in later
-  assign chain[0] = scan_in;
+  assign chain[0] = {scan_head_ring, scan_head_core};
   assign scan_out = chain[PARTS];
 
   tle_part u_part0 (
@@ -281,7 +301,7 @@ module tle_top
     .ring_out   (frame[3]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
-    .scan_in    (chain[2]),
+    .scan_in    ({scan_gap_ring, scan_gap_core}),
     .scan_out   (chain[3])
   );
 
