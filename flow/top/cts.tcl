@@ -383,6 +383,7 @@ estimate_parasitics -placement
 
 # repair at the slow and fast corners
 repair_design_free $modes $env(TOP_SDC)
+bound_reset_release func
 repair_timing -setup -setup_margin 10
 repair_hold 8
 detailed_placement

@@ -80,6 +80,8 @@ extract_kit $build/eco_before.spef
 read_corner_scenes $modes $corners $env(TOP_SDC) $build/eco_before.spef
 set_kit_rc
 set_dont_use $dont_use
+
+bound_reset_release [lmap corner $corners { string cat func_ $corner }]
 set before [worst_slacks $modes $corners]
 dict for {scene slacks} $before {
   puts [format "before %s: setup %.1f ps, hold %.1f ps" $scene {*}$slacks]

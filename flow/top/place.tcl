@@ -31,12 +31,13 @@ odb::dbBlockage_create [ord::get_db_block] {*}[clock_centre_box]
 buffer_ports
 global_placement -timing_driven -density 0.6
 
-# the top's chain segments
-# The chains run u_part0, u_part1, u_part2, u_part3, and the step from
-# u_part1 to u_part2 crosses the arm diagonally. Without a segment there it
-# took up to 545 ps of the 520 ps that the partition's budget leaves the top.
-set clk_segments [scan_stitch_around clk {0 1 2 3 4 5 6 7} 5.0 u_part0 {{u_part1 u_part2}} u_part3]
-set ring_segment [scan_stitch_around ring_clk {8} 5.0 u_part0 {{u_part1 u_part2}} u_part3]
+# the top's chain segments, into the chain registers and behind u_part3
+set registers {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set registers $chain [list "scan_head_core\[$chain\]" "scan_gap_core\[$chain\]"]
+}
+set clk_segments [scan_stitch_around clk {0 1 2 3 4 5 6 7} 5.0 $registers u_part3]
+set ring_segment [scan_stitch_around ring_clk {8} 5.0 {8 {scan_head_ring scan_gap_ring}} u_part3]
 global_connect
 puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops, head+gap+tail"
 

@@ -336,15 +336,15 @@ proc arm_usage {} {
     "instances outside the arm: $outside"] \n]
 }
 
-# The top's flops of one clock are split in each chain named into segments:
-# a head, from the scan_in port (or its buffer) to the first partition's
-# scan_in, one between each pair of partitions named as a gap, and a tail,
-# from the last partition's scan_out through the arm to the scan_out port
-# (or its buffer). The top's port budgets and the partitions' then never
-# add on one path, and no partition pin drives another across the die. Only
-# partition scan pins are rewired, and the equivalence checks compare the
-# partitions' inputs with scan held off. No segment ends on a
-# synchronizer's first stage.
+# The top's flops of one clock are split in each chain named into segments.
+# A head segment runs from the scan_in port (or its buffer) into the chain's
+# head register, which the RTL puts ahead of u_part0, a gap segment from
+# u_part1's scan_out into the gap register ahead of u_part2, and a tail
+# segment from u_part3's scan_out to the scan_out port (or its buffer). A
+# segment joins its register at the register's scan input, and the
+# register's data input keeps its RTL net, so every partition pin stays
+# wired as the RTL wires it. No segment ends on a synchronizer's first
+# stage.
 proc segment_end_fixed {flops chain} {
   set end [expr {[llength $flops] - 1}]
   for {set at $end} {$at >= 0 && [lindex $flops $at 1]} {incr at -1} {}
@@ -386,31 +386,64 @@ proc move_loads {from to keep} {
   return $moved
 }
 
-# Puts a segment in front of a partition's scan_in: the net that fed the
-# pin feeds the segment, and the segment feeds the pin.
-proc segment_before {flops partition chain} {
-  set entry [[[ord::get_db_block] findInst $partition] findITerm "scan_in\[$chain\]"]
-  if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
-    error "$partition/scan_in\[$chain\] is not connected"
+# Threads a segment from the net at a register's data input into its scan
+# input.
+proc segment_into {flops register} {
+  set data [$register findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    error "[$register getName] has no data input net"
   }
-  set inlet [$entry getNet]
-  $entry disconnect
-  $entry connect [scan_thread $flops $inlet]
+  set si [$register findITerm SI]
+  set last [scan_thread $flops [$data getNet]]
+  $si disconnect
+  $si connect $last
 }
 
-proc scan_stitch_around {clock chains band first gaps last} {
+# The scan flop of an RTL register, by its name before the flop suffix.
+proc scan_register {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $name [string map {\\ {}} [$inst getName]]] == 0 && [$inst findITerm SI] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] scan flops found for $name"
+  }
+  return [lindex $found 0]
+}
+
+# The chain registers, each given by chain as a list of RTL names.
+proc scan_stitch_around {clock chains band registers last} {
   set block [ord::get_db_block]
-  set order [serpentine [scan_flops $clock] [expr {round($band * [$block getDbUnitsPerMicron])}]]
+  set ends {}
+  foreach chain $chains {
+    dict set ends $chain [lmap name [dict get $registers $chain] { scan_register $name }]
+  }
+  set pool {}
+  foreach flop [scan_flops $clock] {
+    set held 0
+    dict for {chain insts} $ends {
+      if {[lindex $flop 0] in $insts} {
+        set held 1
+      }
+    }
+    if {!$held} {
+      lappend pool $flop
+    }
+  }
+  set order [serpentine $pool [expr {round($band * [$block getDbUnitsPerMicron])}]]
   set total [llength $order]
   set count [llength $chains]
-  set parts [expr {[llength $gaps] + 2}]
-  if {$total < $parts * $count} {
-    error "$total flops on $clock for $count chains of $parts segments"
-  }
   set exit_inst [$block findInst $last]
   set lengths {}
   set index 0
   foreach chain $chains {
+    set insts [dict get $ends $chain]
+    set parts [expr {[llength $insts] + 1}]
+    if {$total < $parts * $count} {
+      error "$total flops on $clock for $count chains of $parts segments"
+    }
     set flops [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     incr index
     set segments {}
@@ -420,10 +453,9 @@ proc scan_stitch_around {clock chains band first gaps last} {
       lappend segments [segment_end_fixed [lrange $flops $from $to] $chain]
     }
 
-    # head, and one segment ahead of the second partition of each gap
-    segment_before [lindex $segments 0] $first $chain
-    foreach gap $gaps segment [lrange $segments 1 end-1] {
-      segment_before $segment [lindex $gap 1] $chain
+    # head and gap segments, each into its register
+    foreach segment [lrange $segments 0 end-1] register $insts {
+      segment_into $segment $register
     }
 
     # tail: the partition's net feeds the first flop, the last flop the port

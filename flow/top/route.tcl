@@ -67,6 +67,7 @@ proc route_report {name {allowed 0}} {
 route_report route_global.rpt
 estimate_parasitics -global_routing
 repair_design_free $modes $env(TOP_SDC)
+bound_reset_release func
 repair_timing -setup -setup_margin 5
 repair_hold 6
 detailed_placement

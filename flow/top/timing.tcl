@@ -445,3 +445,20 @@ proc partition_budget_report {file modes corners {floor 0.0}} {
   close $report
   return $misses
 }
+
+# Flat timing bounds rst_n from the port to each partition's synchronizer at
+# one period, the port's 380 ps included. The partition's view folds its own
+# clock latency into the pin's check, so the top saw that path with some
+# 200 ps to spare, repair left it on small buffers, and flat timing missed it
+# by 2.2 ps. The layout stages bound the top's side to the period less
+# 40 ps, which leaves the partition's input buffer (30.5 ps), the later
+# reference of flat timing (9 ps) and a little margin. The bound is a
+# setting of the layout stages alone; sign-off and flat timing keep the
+# constraints as they are.
+proc bound_reset_release {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n] 903
+  }
+  set_mode [lindex $modes 0]
+}
