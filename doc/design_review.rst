@@ -13,9 +13,8 @@ are in a third.
 Bench runs are named by their test (``test=workload``, ``test=repeat``,
 ``test=latency``, ``test=backpressure``, ``test=load_busy``,
 ``test=core_reset``, ``test=ring_reset``, ``test=misses``, ``test=drain``).
-Every one of them passes in the partition's whole sign-off run P4. Layout runs
-are named as in the Runs table (P1 to P4). The top's layout is not
-yet complete, so the runs that cover the top's findings have not been made.
+Every one of them passes in the whole sign-off runs of both levels. Layout
+runs are named as in the Runs table (P1 to P6, T1 to T5, S1 and S2).
 
 Architecture
 ============
@@ -262,3 +261,67 @@ Later findings
      - Each band is sized in whole tracks plus one wire width and two
        spacings, 21 bands of 30 tracks.
      - The project's M6 check finds 34.1% free (P3).
+   * - L5
+     - Flat hold at ``u_part1/res_credit``: the egress credit registers,
+       which ``rsp_ready`` loads, hung on the early port branch and reached
+       the partitions 25.3 to 28.6 ps before their mean register clock,
+       against a hold budget of 0 (S1).
+     - high
+     - Registers that launch into a partition are clocked with the
+       registers that face the partitions. The top's flow reports every
+       partition pin against its budget from the clock tree on, and the
+       timing ECO holds each pin to within 3 ps of its hold budget.
+     - Run record C1. The top's budget report on S1's layout finds the
+       same misses (24 checks); flat timing of S2 passes every budget.
+   * - L6
+     - Flat setup in ``shift`` at ``u_part0/scan_in``: the top's 4 ns port
+       budget and its wire reached the pin at 4.14 ns against the
+       partition's 4 ns (S1). In ``func`` the diagonal step from ``u_part1``
+       to ``u_part2`` took up to 545 ps of the 520 ps budget (T5a).
+     - medium
+     - Scan head and gap registers in the top's RTL ahead of ``u_part0`` and
+       ``u_part2``, with the top's flops stitched into them and behind
+       ``u_part3``. The partition takes one 4 ns scan budget in ``shift``
+       and was signed off again (P6).
+     - Run record C2; the floorplan check traces all nine chains; the scan
+       shift simulation and flat timing of S2.
+   * - L7
+     - The port clock branch moved with the partition's views: one rebuild
+       put the port registers at 256.8 ps against the 250 ps bound (T4),
+       because the tree builder moved the clock root with the branch it
+       built last.
+     - medium
+     - The root is locked on the site grid at the cross centre, on a spot
+       that placement keeps free, and the taps below it are held there.
+     - Run record C3: 224.0 to 233.9 ps and 229.7 to 238.1 ps at SS on two
+       sets of partition views.
+   * - L8
+     - The M6 check measured the partition alone, so a top wire in a band
+       would not have been seen.
+     - medium
+     - The top's routed layout is checked for shapes in the bands over the
+       four placements and the channels, with the share of free tracks.
+     - Run record C4: no top shape in any band, 34.0% to 34.1% free over
+       each partition, 28.3% over the whole die; seen to fail on a damaged
+       layout.
+   * - L9
+     - The partition's GDS stream was not repeatable, so a stream written
+       after the partition's sign-off failed the top's levels check (T4).
+     - low
+     - The streams are written without time stamps.
+     - Run record C5: two streams of each level compare equal.
+   * - L10
+     - Two mutants survived: the egress credit reset overridden by a
+       returned credit, and a flop-tree write enable stuck on.
+     - low
+     - Proofs that neither changes anything once a reset has acted, or while
+       no write waits; the design and the draw are unchanged.
+     - Run record C6; ``make proofs``, each also failing on a bad input.
+   * - L11
+     - Thin margins: flat setup at SS was +3.4 ps and hold about 7 ps at
+       FF at both levels (S1).
+     - medium
+     - Partition hold repaired to 15 ps; the handshake pins of each bus
+       moved to its middle; reset release into the partitions bounded in
+       the layout stages.
+     - Run record C7, with the worst paths of every session by class.

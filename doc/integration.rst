@@ -319,8 +319,9 @@ on ``ring_clk``, and no chain mixes the two clocks. In ``shift`` both clocks
 run at 100 MHz with ``scan_en`` and ``test_mode`` held at 1. ``scan_en`` is
 also the test enable of every clock gate.
 
-Each chain passes the top's ports, a head and a tail segment of the top's own
-flops of its clock, and the four partitions in series, in this order.
+Each chain passes the top's ports, three segments of the top's own flops of
+its clock, two registers of the top's RTL and the four partitions, in this
+order.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +334,27 @@ flops of its clock, and the four partitions in series, in this order.
    * - 2
      - Head segment of the top's flops
    * - 3
-     - ``u_part0``, from its ``scan_in[c]`` to its ``scan_out[c]``
+     - Head register (``scan_head_core[c]``, or ``scan_head_ring`` for
+       chain 8), which also samples ``scan_in[c]`` outside scan
    * - 4
-     - ``u_part1``, ``u_part2`` and ``u_part3`` in turn, each ``scan_out[c]``
-       wired to the next ``scan_in[c]``
+     - ``u_part0``, then ``u_part1`` across the channel
    * - 5
-     - Tail segment of the top's flops
+     - Gap segment of the top's flops
    * - 6
+     - Gap register (``scan_gap_core[c]``, or ``scan_gap_ring``), which also
+       samples ``u_part1``'s ``scan_out[c]`` outside scan
+   * - 7
+     - ``u_part2``, then ``u_part3`` across the channel
+   * - 8
+     - Tail segment of the top's flops
+   * - 9
      - Top port ``scan_out[c]``
+
+A partition's scan pins therefore face only a register of the top or the
+neighbouring partition across a 10 um channel, and the top's own scan port
+budgets never add to the partition's. The top's 5,352 scan flops are split
+into 208 or 209 flops a segment on chains 0 to 7 and 107 or 108 on chain 8
+(run T5).
 
 Within a level the order of the flops is set by the layout. The partition
 holds 5,520 scan flops, 659 or 660 on each of chains 0 to 7 and 243 on chain

@@ -649,12 +649,18 @@ Clocks
 
 The ``clk`` root enters at the south end of the channel and runs up it to the
 cross centre, where the four partition clock pins meet, and the partitions'
-insertion delays are balanced from that point. The top's registers that face the
-partitions are balanced against the partition's clock latency from its timing
-view. The port registers of ``req_`` and ``rsp_`` hang on an earlier branch
-with at most 0.25 ns of insertion delay at SS, because a later clock would use
-up the egress budget over the 115 um M7 run. The paths between the buffers and
-the port registers absorb the skew between the two branches. ``ring_clk``
+insertion delays are balanced from that point. Placement keeps a spot at the
+centre free of logic, so that the root and the taps below it always stand
+there. The top's registers that face the partitions are balanced against the
+partition's clock latency from its timing view. The port registers of
+``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
+insertion delay at SS, because a later clock would use up the egress budget
+over the 115 um M7 run. The paths between the buffers and the port registers
+absorb the skew between the two branches. A register that launches into a
+partition is clocked with the registers that face the partitions, even where
+a port loads it (the egress credits, which ``rsp_ready`` loads), because a
+register on the early branch reaches the partition ahead of its clock and
+breaks the partition's hold budget. ``ring_clk``
 enters at the north end of the channel and has a separate small tree.
 
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
@@ -675,7 +681,19 @@ after the clock tree, in the tree's leaf order, so that neighbours on a chain
 share a clock branch and need few hold buffers. Chains never mix clock
 domains. Each level has nine chains, 0 to 7 on ``clk`` and 8 on ``ring_clk``.
 The top connects each chain through ``u_part0``, ``u_part1``, ``u_part2`` and
-``u_part3`` in series with segments of the top. The top ports carry nine
+``u_part3`` in series. A chain enters ``u_part0`` from a head register of the
+top (``scan_head_core``, ``scan_head_ring``), which samples the ``scan_in``
+port, and ``u_part2`` from a gap register (``scan_gap_core``,
+``scan_gap_ring``), which samples ``u_part1``'s ``scan_out``. Outside scan
+they only follow their inputs. After placement a head segment of the top's
+flops is stitched from the ``scan_in`` port into the head register's scan
+input, a gap segment from ``u_part1``'s ``scan_out`` into the gap register's,
+and a tail segment from ``u_part3``'s ``scan_out`` to the ``scan_out`` port. A
+partition's scan pins therefore face only registers of the top or, from
+``u_part0`` to ``u_part1`` and ``u_part2`` to ``u_part3``, the next partition
+across the channel, and the top's port budgets never add to the
+partition's. The registers are in the RTL because sign-off's equivalence
+checks compare every partition input with the RTL's. The top ports carry nine
 chains. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
 Power
@@ -837,21 +855,20 @@ output comes straight from a register.
        chains 0 to 7
      - ``func``
      - 0.52 ns
-   * - ``key_*``, ``res_*``, ``part_id``, ``scan_en``, ``test_mode``,
-       ``scan_in`` 0 to 7
+   * - ``key_*``, ``res_*``, ``part_id``, ``scan_en``, ``test_mode``, scan
+       chains 0 to 7
      - ``shift``
      - 4 ns
-   * - ``scan_out`` 0 to 7
-     - ``shift``
-     - 5 ns
    * - ``ring_in``, ``ring_out``, scan chain 8
      - both
      - 5 ns
 
-The scan outputs leave the top 5 ns in ``shift``, because the top needs its
-own 4 ns port budget at ``scan_out`` and the wire from ``u_part3`` to the port
-as well. Flat timing in ``shift`` measured 4.06 to 4.13 ns for the two
-together.
+Every budget is taken from the mean clock arrival at the partition's
+registers, with a minimum of 0 on every port. The partition's scan pins face
+only the top's head and tail segments or another partition (see `Scan`_), so
+the 4 ns in ``shift`` is not shared with the top's own port budget. An
+earlier layout wired the first partition's ``scan_in`` straight to the top's
+port, and flat timing then measured 4.14 ns there against 4 ns.
 
 Power estimates
 ---------------
@@ -950,7 +967,12 @@ RTL freeze
 
 The RTL is frozen from commit 86d901d, which made the clock gates the kit's
 LVT cell. From then on an RTL change needs a reason from a sign-off or flow
-report, a review or a failing test, and its run record gives it.
+report, a review or a failing test, and its run record gives it. One change
+followed: the top's scan head and gap registers (see `Scan`_), because flat
+timing found the first partition's ``scan_in`` at 4.14 ns against its 4 ns
+budget in ``shift`` (run S1), and segments stitched into the partitions' scan
+inputs by the layout alone failed sign-off's equivalence checks on those
+inputs (run T5e).
 
 The frozen netlist gives the partition a starting utilization of 51.8% in the
 outline of `Partition outline`_, so that outline is frozen: a die of 118.368
