@@ -34,6 +34,8 @@ signoff:
 	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_top.log 2>&1; tail -n 1 $(BUILD)/signoff_tle_top.log
 	$(MAKE) signoff-scripts CHECKS_TOP_STAGE=final
 	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_part.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_top.log \
+	  || { echo "a level is not signed off"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)/*
