@@ -122,8 +122,9 @@ Architecture
      - Partition sized from the trial netlist at 52%, arm 48 um. Utilization
        is defined as placed cells after scan, taps and macros over the core.
      - The trial netlist at 52% gives a core of 116.208 x 116.64 um and a
-       die of 118.368 x 118.8 um at 51.8%, and 54.4% after routing (P3, P4).
-       The arm density is not yet measured.
+       die of 118.368 x 118.8 um at 51.8%, and 54.3% after routing (P6).
+       The top's arm is at 62.9% after placement (T5), below the floorplan
+       check's 70%, and routes without overflow.
    * - R11
      - Port registers balanced to the partitions (about 0.28 to 0.35 ns at
        SS) used up the 0.47 ns egress budget over the 115 um M7 run.
@@ -188,9 +189,9 @@ Resets and the load protocol
      - The reset synchronizer is followed by two plain flops, so both reset
        edges reach the synchronous resets on a clock edge and are timed.
      - The timed reset path from the last plain flop in the sign-off timing
-       of both modes, which passes for the partition (P4). The top's timing
-       is not yet run. RTL simulation cannot show this fault, so no bench run
-       covers it. ``test=core_reset`` covers the function only (pass).
+       of both modes, which passes at both levels (P6, T5). RTL simulation
+       cannot show this fault, so no bench run covers it.
+       ``test=core_reset`` covers the function only (pass).
    * - S4
      - The drain check omitted the ingress port register. A beat accepted at
        the edge where the pause took effect sat in the port register while
@@ -234,8 +235,7 @@ Later findings
      - Test mode holds the synchronous resets released, and each reset pin
        reaches only the first two flops of its synchronizer.
      - Sign-off's crossings check, with the reset pins checked as resets in
-       both modes, passes for the partition (P4). The top's run is not yet
-       made.
+       both modes, passes at both levels (P6, T5).
    * - L2
      - Gate simulation from the all-ones and one random start failed. The
        reset synchronizer's plain flops start released, so the crossbar's
@@ -249,9 +249,10 @@ Later findings
        ``u_part3``'s ``scan_out`` to the top's port, against the 4 ns that
        the partition left the top.
      - medium
-     - The partition's scan outputs carry 5 ns in ``shift``.
-     - The partition signs off with 5 ns (P4, pass). Flat timing in
-       ``shift`` on the top's routed layout is not yet run.
+     - The partition's scan outputs carried 5 ns in ``shift``, and now the
+       top's scan registers and segments stand between the partitions and
+       the top's ports (L6).
+     - Flat timing in ``shift`` passes every budget (T5, S2).
    * - L4
      - The M6 bands left 559 of 1,856 tracks (30.1%) free, below a third,
        because the two edge bands had been dropped and a band one third of

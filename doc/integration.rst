@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run S1, drawn without its supply grid and wiring. The
+   The routed top of run T5, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -92,8 +92,8 @@ against the partition's clock latency from its timing view. The port
 registers of ``req_`` and ``rsp_`` hang on an earlier branch with at most
 0.25 ns of insertion delay at SS, because the egress budget leaves no room
 for a later clock over the 115 um M7 run to the response pins. The
-``clk`` insertion delay at SS is 198.1 ps inside the partition (run P5) and
-313.1 ps at the top (run T4), both estimates (see `Estimates`_).
+``clk`` insertion delay at SS is 198.1 ps inside the partition (run P6) and
+309.8 ps at the top (run T5), both estimates (see `Estimates`_).
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
 of its own. Inside the partition both clocks enter on M4 at the east edge of
@@ -214,9 +214,9 @@ them in each.
      - 4 ns
      - 0
      - ``clk``
-     - Shift runs at 100 MHz. The scan pins face only the top's head and
-       tail segments or another partition, so the top's own scan budget is
-       never added to them.
+     - Shift runs at 100 MHz. The scan pins face only registers of the top
+       or the neighbouring partition across the channel, so the top's own
+       scan budget is never added to them.
    * - ``ring_in``, ``ring_out``, ``scan_in[8]``, ``scan_out[8]``
      - part
      - both
@@ -282,7 +282,10 @@ At the top, ``rst_n`` and ``ring_rst_n`` are also bounded as in the
 partition (943 ps in ``func`` and 5 ns in ``shift`` for ``rst_n``, 5 ns for
 ``ring_rst_n``, hold not checked). They carry the input delays of the table
 as well, because the partitions' timing views give their reset pins setup
-checks, which would otherwise be left without an arrival. Paths between
+checks, which would otherwise be left without an arrival. Flat timing counts
+the partition's own input buffer into the 943 ps, which the views do not
+show, so the top's layout holds its side of ``rst_n`` into each partition
+40 ps inside the bound. Paths between
 ``clk`` and ``ring_clk`` are bounded to one ``clk`` period in both
 directions, and their hold is not checked, because the crossings are
 four-phase handshakes through two-flop synchronizers with their data held,
@@ -358,7 +361,7 @@ into 208 or 209 flops a segment on chains 0 to 7 and 107 or 108 on chain 8
 
 Within a level the order of the flops is set by the layout. The partition
 holds 5,520 scan flops, 659 or 660 on each of chains 0 to 7 and 243 on chain
-8 (run S1).
+8 (runs S1 and P6).
 
 Power and bumps
 ===============
@@ -374,7 +377,7 @@ through the bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 two levels add. The top takes 2% and the partition 1%. The partition's drop
-is 0.348% (run P5) and the top's 1.59% on VDD and 1.75% on VSS (run T4). Both
+is 0.348% (run P6) and the top's 1.59% on VDD and 1.75% on VSS (run T5). Both
 rest on the specification's power estimates for the macros and on the
 abstract SRAM views, so they are estimates.
 
@@ -437,7 +440,7 @@ Floorplan record
    :width: 400
    :alt: routed partition with its two macro columns
 
-   The routed partition of run S1 in its R0 frame, drawn without its supply
+   The routed partition of run P6 in its R0 frame, drawn without its supply
    grid and wiring. The two lane columns of SRAM macros stand at the west
    edge, and the cells gather toward the port corner at the north-east, where
    the key and result pins lie along the north edge and the clock, reset,

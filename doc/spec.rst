@@ -983,30 +983,32 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Both levels are signed off. ``make signoff`` from a clean checkout (run S1)
-rebuilt them to the layouts of runs P5 and T4, and both whole sign-off runs
-ended SIGNOFF PASS. The figures below rest on the abstract SRAM views and are
-estimates. Runs are named as in the Runs table.
+Both levels are signed off on the layouts of runs P6 and T5, and flat timing
+across both levels meets every partition budget in every session. ``make
+signoff`` from a clean checkout (run S2) rebuilds both and runs the sign-off
+command with its release bars, the project's scripts and flat timing. The
+figures below rest on the abstract SRAM views and are estimates. Runs are
+named as in the Runs table.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
-     - Partition, run P5
-     - Top, run T4
+     - Partition, run P6
+     - Top, run T5
      - Limit
    * - Setup slack at SS, ``func``
-     - +85.1 ps
-     - +7.3 ps
+     - +81.1 ps
+     - +38.9 ps
      - at least 0
    * - Hold slack at FF
-     - +7.0 ps
-     - +7.5 ps
+     - +14.7 ps
+     - +7.4 ps
      - at least 0
    * - ``clk`` insertion delay at SS
      - 198.1 ps
-     - 313.1 ps
+     - 309.8 ps
      -
    * - Static IR drop
      - 0.348%
@@ -1014,19 +1016,17 @@ estimates. Runs are named as in the Runs table.
      - 1% (partition), 2% (top)
    * - Power at TT on the workload
      - 50.1 mW
-     - 328.1 mW
+     - 328.2 mW
      -
-   * - Placed cells
-     - 20,800
-     - 38,913
+   * - Placed cells, without fill, decaps and taps
+     - 20,888
+     - 36,786
      -
 
-Flat timing across both levels (run T4) meets setup at SS by 3.4 ps and hold
-at FF by 7.7 ps in ``func``. It finds two partition pins outside the
-partition's own budgets, listed in ``signoff/pending``: ``res_credit``
-arrives 25.3 ps before the partition's mean clock against a hold budget of 0,
-and in ``shift`` the first partition's ``scan_in`` arrives at 4.14 ns against
-4 ns.
+Flat timing across both levels (runs P6 and T5) meets setup at SS by
+41.0 ps and hold at FF by 8.1 ps in ``func``, and setup by 488.3 ps and hold
+by 8.1 ps in ``shift``. Every partition pin of all four placements meets the
+partition's budgets, the nearest by 5.8 ps (hold at ``u_part3/scan_out[0]``).
 
-The flow repairs hold to a margin of 10 ps, so that hold still passes after
-the few ps that flat timing with the top takes off.
+The partition's flow repairs hold to a margin of 15 ps, so that hold still
+passes after the few ps that flat timing with the top takes off.

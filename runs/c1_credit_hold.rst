@@ -52,7 +52,10 @@ misses that flat timing had found, and is thus seen to fail on a bad input:
      - Run S2
    * - ``res_credit`` hold margin to the budget, flat, FF
      - -28.6 ps
-     - see the flat-timing lines of run S2
-   * - Partition pins over budget, top's own report, final stage
-     - 24 checks
+     - more than 21.8 ps, the nearest of any partition input
+   * - Partition pin checks over budget, top's own report, final stage
+     - 24
+     - 0
+   * - Partition pin checks over budget, flat timing, six sessions
+     - misses in 5 of 6 sessions
      - 0

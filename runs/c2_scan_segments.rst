@@ -33,7 +33,7 @@ partition was signed off again on that set (run P6).
      - Run T5
    * - ``u_part0/scan_in`` in ``shift`` at SS, used of the 4 ns budget
      - 4,135 ps (top's own report), 4.14 ns (flat)
-     - see the flat-timing lines of run S2
+     - under 397.8 ps, the most that any partition input uses (flat, S2)
    * - ``u_part1/scan_out`` in ``func`` at SS, used of the 520 ps budget
      - 485.6 ps
      - no longer the worst output pin

@@ -123,3 +123,84 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 5,015
      - ``s1_make_signoff.rst``
+   * - P6
+     - 8e38611
+     - partition, SIGNOFF PASS, record written
+     - +81.1
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 3,729
+     - ``p6_partition_hold.rst``
+   * - T5a
+     - before 3e3ab18
+     - top GDS on P5's views (flow)
+     - +15.0 flow
+     - 0
+     - +4.0 flow
+     - 0
+     - 0
+     - not recorded
+     - ``t5_top_closure.rst``
+   * - T5b
+     - before 3e3ab18
+     - top GDS on P6's views (flow)
+     - +7.0 flow
+     - 0
+     - +7.3 flow
+     - 0
+     - 0
+     - not recorded
+     - ``t5_top_closure.rst``
+   * - T5c
+     - before 3e3ab18
+     - top timing ECO, stopped on setup
+     - -16.6 flow
+     - -71.1
+     - not reached
+     - 0
+     - 0
+     - not recorded
+     - ``t5_top_closure.rst``
+   * - T5d
+     - before 3e3ab18
+     - top GDS (flow)
+     - +7.0 flow
+     - 0
+     - +7.3 flow
+     - 0
+     - 0
+     - not recorded
+     - ``t5_top_closure.rst``
+   * - T5e
+     - 3e3ab18
+     - top GDS, sign-off failed rtl and equiv
+     - +41.4 flow
+     - 0
+     - +5.1 flow
+     - 0
+     - 0
+     - not recorded
+     - ``t5_top_closure.rst``
+   * - T5
+     - bbae83a
+     - top GDS, whole sign-off (rtl and equiv again), record written
+     - +38.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 4,808
+     - ``t5_top_closure.rst``
+   * - S2
+     - 90588c8
+     - make signoff with the release bars and make views from a clean
+       checkout
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0
+     - as P6, T5
+     - ``s2_release.rst``

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 P6: partition hold margin and scan budgets
-=========================================
+==========================================
 
 Run P5 signed the partition off with 7.0 ps of hold at FF, all of it on
 shift hops, and flat timing takes a few ps more off hold inside a block.
