@@ -11,8 +11,9 @@ if {[info exists env(PICTURE_RESOLUTION)]} {
   set resolution $env(PICTURE_RESOLUTION)
 }
 
-# cells, macros and pins, without the grid and the M6 bands
+# cells, macros and pins, without the M6 bands, and the grid only if asked
+set grid [expr {[info exists env(PICTURE_GRID)] && $env(PICTURE_GRID)}]
 save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list Nets/Power $grid] -display_option [list Nets/Ground $grid] \
   -display_option {Blockages/Routing false} -display_option {Tracks/Pref false} \
   $env(PICTURE_PNG)
