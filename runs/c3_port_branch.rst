@@ -59,6 +59,13 @@ SS, leaves 11.9 ps to the bound. The partition clock pins came at 133.1 and
 
 What remains. The port branch below the root is still built by the tree
 builder from the placed port registers, so its own depth and leaves follow
-the placement; the 4 to 6 ps above is that share. The skew between the top's
-registers that face the partitions and the partitions' own registers, across
-both levels, is given in the flat-timing record of run S2.
+the placement; the 4 to 6 ps above is that share.
+
+Skew across both levels, from flat timing at SS on the final layouts (runs
+T5 and S2, which are the same layout): the top's 1,353 registers that launch
+into or capture from the partitions have a mean ``clk`` arrival of 334.5 ps,
+and the mean of each partition's registers is 6.1, 6.6, 5.8 and 6.3 ps
+earlier (``u_part0`` to ``u_part3``). The port registers there are clocked at
+227.2 to 234.8 ps. In the final build (T5) the flow's own report gives the
+port branch at 226.1 to 234.8 ps at SS, 165.7 to 173.3 ps at TT and 133.1 to
+140.2 ps at FF.
