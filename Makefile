@@ -17,6 +17,7 @@ include flow/part.mk
 include flow/top.mk
 include flow/views.mk
 include scripts/record.mk
+include scripts/census.mk
 include tests/proofs/proofs.mk
 include scripts/checks.mk
 include scripts/signoff.mk

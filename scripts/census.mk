@@ -1,0 +1,36 @@
+CENSUS_DB ?= $(BUILD)/top/final.odb
+CENSUS_SPEF ?= $(BUILD)/top/tle_top.spef
+CENSUS_PART ?= $(BUILD)/part
+CENSUS_SDC ?= $(TOP_SDC)
+CENSUS_OUT ?= $(BUILD)/top/cell_census.rst
+CENSUS_FAULTS ?= $(BUILD)/census_faults
+CENSUS_SCRIPT := $(ROOT)/scripts/cell_census.tcl
+
+.PHONY: cell-census cell-census-fail
+
+census_run = CENSUS_DB=$(1) CENSUS_SPEF=$(2) CENSUS_OUT=$(3) CENSUS_SDC=$(CENSUS_SDC) \
+  PART_LIB_TT=$(CENSUS_PART)/tle_part_tt.lib PART_LIB_FF=$(CENSUS_PART)/tle_part_ff.lib \
+  $(CHECK_PNR) $(CENSUS_SCRIPT)
+
+# The layouts are read as they stand and are never prerequisites here, so
+# that the census does not start a layout run. The script stops on a
+# missing file.
+cell-census:
+	mkdir -p $(dir $(CENSUS_OUT))
+	$(call census_run,$(CENSUS_DB),$(CENSUS_SPEF),$(CENSUS_OUT)) > $(CENSUS_OUT).log 2>&1 \
+	  || { tail -n 5 $(CENSUS_OUT).log; echo "cell census failed, see $(CENSUS_OUT).log"; exit 1; }
+	@tail -n 1 $(CENSUS_OUT).log
+
+# seen to fail: a copy of the database without its parasitics, and one with
+# a logic cell renamed out of every class
+cell-census-fail:
+	rm -rf $(CENSUS_FAULTS)
+	mkdir -p $(CENSUS_FAULTS)
+	cp $(CENSUS_DB) $(CENSUS_FAULTS)/final.odb
+	$(EXPECT_FAILURE) 'missing file $(CENSUS_FAULTS)/tle_top.spef' env $(call census_run,$(CENSUS_FAULTS)/final.odb,$(CENSUS_FAULTS)/tle_top.spef,$(CENSUS_FAULTS)/census.rst)
+	printf '%s\n' 'read_db $(CENSUS_FAULTS)/final.odb' \
+	  'foreach inst [[ord::get_db_block] getInsts] { if {[regexp {^_\d+_$$} [$$inst getName]]} { $$inst rename stray_cell; break } }' \
+	  'write_db $(CENSUS_FAULTS)/renamed.odb' > $(CENSUS_FAULTS)/rename.tcl
+	$(CHECK_PNR) $(CENSUS_FAULTS)/rename.tcl > $(CENSUS_FAULTS)/rename.log 2>&1
+	$(EXPECT_FAILURE) 'fits no class' env $(call census_run,$(CENSUS_FAULTS)/renamed.odb,$(CENSUS_SPEF),$(CENSUS_FAULTS)/census.rst)
+	rm -f $(CENSUS_FAULTS)/final.odb $(CENSUS_FAULTS)/renamed.odb
