@@ -17,9 +17,9 @@ census_run = CENSUS_DB=$(1) CENSUS_SPEF=$(2) CENSUS_OUT=$(3) CENSUS_SDC=$(CENSUS
 # missing file.
 cell-census:
 	mkdir -p $(dir $(CENSUS_OUT))
-	$(call census_run,$(CENSUS_DB),$(CENSUS_SPEF),$(CENSUS_OUT)) > $(CENSUS_OUT).log 2>&1 \
-	  || { tail -n 5 $(CENSUS_OUT).log; echo "cell census failed, see $(CENSUS_OUT).log"; exit 1; }
-	@tail -n 1 $(CENSUS_OUT).log
+	$(call census_run,$(CENSUS_DB),$(CENSUS_SPEF),$(CENSUS_OUT)) > $(BUILD)/cell_census.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/cell_census.log; echo "cell census failed, see $(BUILD)/cell_census.log"; exit 1; }
+	@tail -n 1 $(BUILD)/cell_census.log
 
 # seen to fail: a copy of the database without its parasitics, and one with
 # a logic cell renamed out of every class
