@@ -9,3 +9,12 @@ proc drop_tool_notes {text} {
 proc hold_missed_only {} {
   return {-hold_missed_only}
 }
+
+# Repair keeps to the libraries' and the constraints' limits, which sign-off
+# checks. The layout tool's own cures for nets that switching neighbours
+# could disturb (wires over the partitions, resets, block inputs) are left
+# out: at the route stage of run T5 they buffered 3,557 nets that met
+# every limit.
+proc repair_to_limits {} {
+  set_signoff_parts -noise_cures 0
+}
