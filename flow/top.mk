@@ -83,7 +83,7 @@ TOP_CORNERS_ENV := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD
 TOP_CLOSE := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(FLOW_COMMON)/budgets.tcl $(TOP_SDC) $(PART_BUDGETS) $(PART_VIEWS)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $(FLOW_COMMON)/scan.tcl $<
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/cts.tcl,$@ $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_clock.rpt $(TOP_BUILD)/cts_timing.rpt)

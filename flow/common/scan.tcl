@@ -385,9 +385,15 @@ proc scan_restitch {clock chains} {
     lappend lengths [llength $flops]
   }
 
+  return [list $lengths [remove_unloaded_buffers $old_nets]]
+}
+
+# Removes the buffers left without loads on the given nets, and then those
+# that fed only them, and returns how many went.
+proc remove_unloaded_buffers {nets} {
   set removed 0
-  while {[llength $old_nets]} {
-    set old_nets [lassign [lsort -unique $old_nets] net]
+  while {[llength $nets]} {
+    set nets [lassign [lsort -unique $nets] net]
     if {[llength [pins_of_net $net INPUT]] || [llength [$net getBTerms]]} continue
     set drivers [pins_of_net $net OUTPUT]
     if {[llength $drivers] != 1} continue
@@ -397,8 +403,8 @@ proc scan_restitch {clock chains} {
     set feeding [[lindex $inputs 0] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
-    lappend old_nets $feeding
+    lappend nets $feeding
     incr removed
   }
-  return [list $lengths $removed]
+  return $removed
 }

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/scan.tcl
 source $flow_dir/procs.tcl
 source $flow_dir/timing.tcl
 set_thread_count 3
@@ -8,6 +9,7 @@ set build $env(TOP_BUILD)
 set modes {func shift}
 set corners {ss tt ff}
 read_db $build/placed.odb
+repair_to_limits
 read_scenes $modes $corners $env(TOP_SDC)
 set_kit_rc
 set_dont_use $dont_use
@@ -373,6 +375,24 @@ set port_latency [lindex [arrival_summary [dict get $groups port] func_ss] 3]
 puts [format "port registers clocked at most %.1f ps after clk at the slow corner, placement estimate" $port_latency]
 set_dont_touch [lmap inst [list $root $main_tap $fed_tap] { sta_cell $inst }]
 
+# scan chains in the tree's order, later branches first
+set ranks [dict create]
+foreach name $port_fed {
+  dict set ranks $name 1
+}
+foreach name $port_registers {
+  dict set ranks $name 2
+}
+set registers {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  dict set registers $chain [list "scan_head_core\[$chain\]" "scan_gap_core\[$chain\]"]
+}
+lassign [scan_restitch_around clk {0 1 2 3 4 5 6 7} $registers u_part3 $ranks] lengths rises removed
+puts "scan: clk segments [join $lengths {, }] flops, $rises hops into a later branch, $removed buffers removed"
+lassign [scan_restitch_around ring_clk {8} {8 {scan_head_ring scan_gap_ring}} u_part3 {}] lengths rises removed
+puts "scan: ring_clk segment $lengths flops, $removed buffers removed"
+global_connect
+
 # Port budgets follow the tree once the constraints are read again.
 set ::clock_tree_built 1
 foreach mode $modes {
@@ -385,7 +405,7 @@ estimate_parasitics -placement
 repair_design_free $modes $env(TOP_SDC)
 bound_reset_release func
 repair_timing -setup -setup_margin 10
-repair_hold 8
+repair_hold 10 [hold_missed_only]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

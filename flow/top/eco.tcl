@@ -8,6 +8,7 @@ set build $env(TOP_BUILD)
 set modes {func shift}
 set corners {ss ff tt}
 read_db $build/routed.odb
+repair_to_limits
 set ::clock_tree_built 1
 
 # Sign-off times one corner a session, and the port budgets count from the
@@ -104,9 +105,9 @@ global_route -start_incremental
 # repair
 # On the T3 layout this extraction read hold at most 3.8 ps better than
 # sign-off's at any endpoint within 40 ps of a miss (median under 1 ps),
-# and setup at most 4.1 ps better, so hold is repaired to 4 ps and setup
-# to 5.
-set hold_margin 4
+# and setup at most 4.1 ps better. Hold is repaired to 14 ps, which keeps
+# the 10 ps that sign-off and flat timing must show at FF, and setup to 5.
+set hold_margin 14
 set setup_margin 5
 set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 0 }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 1 }]]

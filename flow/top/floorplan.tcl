@@ -66,10 +66,14 @@ set regfile_width [microns [$regfile_master getWidth]]
 set regfile_height [microns [$regfile_master getHeight]]
 set regfile_y [expr {($arm_y0 + $arm_y1 - $regfile_height) / 2}]
 
-proc place_pairs {names x0 x1 y width} {
+# The gap on the centre's side is wider than the others by the factor given.
+# Every net between the two halves crosses the arm beside the centre, and
+# over a macro only M6 runs east to west, so the pairs nearest the centre
+# stand back from it.
+proc place_pairs {names x0 x1 y width centre_side inner} {
   set pairs [expr {[llength $names] / 2}]
-  set gap [expr {($x1 - $x0 - 2 * $width * $pairs) / ($pairs + 1)}]
-  set x [expr {$x0 + $gap}]
+  set gap [expr {($x1 - $x0 - 2 * $width * $pairs) / ($pairs + $inner)}]
+  set x [expr {$x0 + ($centre_side eq "west" ? $inner * $gap : $gap)}]
   foreach {west east} $names {
     place_macro -macro_name $west -location [list $x $y] -orientation R0
     place_macro -macro_name $east -location [list [expr {$x + $width}] $y] -orientation MY
@@ -94,8 +98,9 @@ set egress [macros_under u_egress]
 if {[llength $ingress] != 6 || [llength $egress] != 8} {
   error "expected 6 ingress and 8 egress buffer macros, found [llength $ingress] and [llength $egress]"
 }
-set ingress_gap [place_pairs $ingress 0 $channel_x0 $regfile_y $regfile_width]
-set egress_gap [place_pairs $egress $channel_x1 $die_width $regfile_y $regfile_width]
+set inner_gap 3.0
+set ingress_gap [place_pairs $ingress 0 $channel_x0 $regfile_y $regfile_width east $inner_gap]
+set egress_gap [place_pairs $egress $channel_x1 $die_width $regfile_y $regfile_width west $inner_gap]
 
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.0 -halo_width_y 1.0

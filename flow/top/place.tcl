@@ -6,6 +6,7 @@ set_thread_count 3
 set build $env(TOP_BUILD)
 
 read_db $build/grid.odb
+repair_to_limits
 foreach lib [kit_liberty ss] {
   read_liberty $lib
 }
@@ -20,6 +21,9 @@ check_constrained
 set swapped [scan_swap scan_en]
 global_connect
 puts "scan: $swapped flops swapped for scan flops"
+
+set ties [macro_ties]
+puts "register file ties: $ties"
 
 # clock centre
 # The clock root and its taps are inserted at the cross centre once the
@@ -41,9 +45,11 @@ set ring_segment [scan_stitch_around ring_clk {8} 5.0 {8 {scan_head_ring scan_ga
 global_connect
 puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring_segment flops, head+gap+tail"
 
+# Design repair only. Setup repair waits for the tree: here the clocks are
+# ideal and scan_en is free, so paths would be timed as sign-off never
+# times them.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
 
 detailed_placement
 optimize_mirroring

@@ -473,3 +473,177 @@ proc scan_stitch_around {clock chains band registers last} {
   }
   return $lengths
 }
+
+# The pin that a chain's last flop drives towards a scan_out port, behind
+# the buffers on the way: a buffer's input, or the port itself.
+proc chain_exit {port_name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "no port $port_name"
+  }
+  set load $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set drivers [pins_of_net $net OUTPUT]
+    if {[llength $drivers] != 1} {
+      error "$port_name has [llength $drivers] drivers on [$net getName]"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential]} {
+      return $load
+    }
+    set inputs [pins_of $inst INPUT]
+    if {![regexp {^(BUF|HB)} $master] || [llength $inputs] != 1} {
+      error "$port_name is driven through [$inst getName] ($master), not a buffer"
+    }
+    set load [lindex $inputs 0]
+    set net [$load getNet]
+  }
+  error "no flop found behind $port_name"
+}
+
+# Stitches the top's segments again once the tree is built. The flops are
+# taken in the tree's order, so that consecutive flops mostly share a leaf
+# buffer, and the later branches come first: a shift hop from a flop on the
+# early port branch into one on the register tree needs some 60 ps of delay
+# at FF, while the other way round it needs none. Each segment then changes
+# branch at most where its slice of the order does. The segments and their
+# registers are those of scan_stitch_around.
+proc scan_restitch_around {clock chains registers last ranks} {
+  set block [ord::get_db_block]
+  set held {}
+  set ends {}
+  foreach chain $chains {
+    set insts [lmap name [dict get $registers $chain] { scan_register $name }]
+    dict set ends $chain $insts
+    lappend held {*}$insts
+  }
+  set members [dict create]
+  foreach flop [scan_flops $clock] {
+    if {[lindex $flop 0] ni $held} {
+      dict set members [lindex $flop 0] $flop
+    }
+  }
+  set root [$block findNet $clock]
+  set pin [[lindex [$root getBTerms] 0] getBBox]
+  set walked {}
+  tree_walk $root $members [list [$pin xMin] [$pin yMin]] walked
+  if {[llength $walked] != [dict size $members]} {
+    error "the tree of $clock reaches [llength $walked] of its [dict size $members] scan flops"
+  }
+  set keyed {}
+  foreach flop $walked {
+    set name [[lindex $flop 0] getName]
+    lappend keyed [list [expr {[dict exists $ranks $name] ? [dict get $ranks $name] : 0}] $flop]
+  }
+  set order [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+
+  # old scan nets, for the buffers that they leave behind
+  set old_nets {}
+  foreach flop $order {
+    lappend old_nets [[[lindex $flop 0] findITerm SI] getNet]
+  }
+  foreach inst $held {
+    lappend old_nets [[$inst findITerm SI] getNet]
+  }
+
+  set total [llength $order]
+  set count [llength $chains]
+  set exit_inst [$block findInst $last]
+  set lengths {}
+  set rises 0
+  set index 0
+  foreach chain $chains {
+    set insts [dict get $ends $chain]
+    set parts [expr {[llength $insts] + 1}]
+    set flops [lrange $order [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    incr index
+    set segments {}
+    for {set part 0} {$part < $parts} {incr part} {
+      set from [expr {$part * [llength $flops] / $parts}]
+      set to [expr {($part + 1) * [llength $flops] / $parts - 1}]
+      lappend segments [segment_end_fixed [lrange $flops $from $to] $chain]
+    }
+    foreach segment [lrange $segments 0 end-1] register $insts {
+      segment_into $segment $register
+    }
+
+    # tail: the partition's net feeds the first flop, the last flop the exit
+    set tail [lindex $segments end]
+    set link [[$exit_inst findITerm "scan_out\[$chain\]"] getNet]
+    if {$link eq "NULL"} {
+      error "$last/scan_out\[$chain\] is not connected"
+    }
+    set exit [chain_exit "scan_out\[$chain\]"]
+    set tail_out [scan_thread $tail $link]
+    lappend old_nets [$exit getNet]
+    $exit disconnect
+    $exit connect $tail_out
+
+    # hops from an earlier branch into a later one, up to each segment's
+    # register or port, which stand on the register tree's side
+    foreach segment $segments {
+      set previous 0
+      foreach flop $segment {
+        set name [[lindex $flop 0] getName]
+        set rank [expr {[dict exists $ranks $name] ? [dict get $ranks $name] : 0}]
+        if {$rank < $previous} {
+          incr rises
+        }
+        set previous $rank
+      }
+      if {$previous > 0} {
+        incr rises
+      }
+    }
+    lappend lengths [join [lmap segment $segments { llength $segment }] +]
+  }
+  return [list $lengths $rises [remove_unloaded_buffers $old_nets]]
+}
+
+# A tie cell of its own for each register file's constant pins (the write
+# masks, held at 1), kept out of repair. One tie cell drove all 906 pins of
+# the 14 macros, and repair then put 944 buffers behind it.
+proc macro_ties {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "tle_part"} continue
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver [pins_of_net $net OUTPUT] {
+        set master [[$driver getInst] getMaster]
+        if {[string match TIE* [$master getName]]} {
+          dict lappend groups [$master getName] $iterm
+        }
+      }
+    }
+    dict for {tie_master pins} $groups {
+      set name "tie_[string map {. _ \\ {} [ _ ] _} [$inst getName]]_[string tolower [string range $tie_master 3 4]]"
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm [expr {[string match TIEHI* $tie_master] ? "H" : "L"}]] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set x 0
+      set y 0
+      foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set_dont_touch [get_cells $name]
+      set_dont_touch [get_nets ${name}_net]
+      incr count
+    }
+  }
+  return $count
+}

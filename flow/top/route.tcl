@@ -8,6 +8,7 @@ set build $env(TOP_BUILD)
 set modes {func shift}
 set corners {ss ff}
 read_db $build/cts.odb
+repair_to_limits
 set ::clock_tree_built 1
 read_scenes $modes $corners $env(TOP_SDC)
 propagate_clocks $modes
@@ -69,7 +70,7 @@ estimate_parasitics -global_routing
 repair_design_free $modes $env(TOP_SDC)
 bound_reset_release func
 repair_timing -setup -setup_margin 5
-repair_hold 6
+repair_hold 12 [hold_missed_only]
 detailed_placement
 check_placement
 global_connect
