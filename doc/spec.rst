@@ -696,6 +696,15 @@ partition's. The registers are in the RTL because sign-off's equivalence
 checks compare every partition input with the RTL's. The top ports carry nine
 chains. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
 
+Once the top's clock tree is built its segments are stitched again, in the
+tree's leaf order, with the register tree's flops first, then the slot-valid
+flops, then the port branch's. A shift hop from a later branch into an earlier
+one needs no hold delay, while a hop the other way needs about 60 ps at FF, so
+the order changes branch only downward in clock arrival. The only hops into a
+later clock are those where a segment that holds early flops ends on its head
+or gap register or on the ``scan_out`` port, seven in all. The segment lengths
+and the registers are unchanged.
+
 Power
 -----
 

@@ -54,8 +54,9 @@ proc repair_prefix {name} {
   return ""
 }
 
+# hold repair's cells, and the timing ECO's delay cells at partition pins
 proc is_hold {name} {
-  return [regexp {^hold\d+$} $name]
+  return [regexp {^(hold|budget_delay)\d+$} $name]
 }
 
 proc is_inserted {inst} {
