@@ -163,6 +163,9 @@ for {set round 1} {1} {incr round} {
 }
 puts "partition budgets: $budget_cells delay cells added"
 
+# limits of the new cells' nets
+repair_design
+
 # Only new and resized cells move. Repair may shift other cells to make
 # room, so those go back to where they were routed, and all of them are
 # locked while the rows are legalized and placed again afterwards.

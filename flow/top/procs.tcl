@@ -475,7 +475,10 @@ proc scan_stitch_around {clock chains band registers last} {
 }
 
 # The pin that a chain's last flop drives towards a scan_out port, behind
-# the buffers on the way: a buffer's input, or the port itself.
+# the buffers on the way: a buffer's input, or the port itself. The walk
+# stops at a net with other loads, because repair may have put one buffer
+# on the last flop's output for the port and for its logic both, and that
+# buffer must keep its logic.
 proc chain_exit {port_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -491,7 +494,7 @@ proc chain_exit {port_name} {
     }
     set inst [[lindex $drivers 0] getInst]
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isSequential]} {
+    if {[[$inst getMaster] isSequential] || [llength [pins_of_net $net INPUT]] + [llength [$net getBTerms]] > 1} {
       return $load
     }
     set inputs [pins_of $inst INPUT]
@@ -644,6 +647,20 @@ proc macro_ties {} {
       set_dont_touch [get_nets ${name}_net]
       incr count
     }
+  }
+  return $count
+}
+
+# The nets from the output buffers to the output ports are kept out of
+# repair. Hold repair otherwise put its delay cells at the port, where they
+# drove the wire to the south edge (run T6e: 241 ports at 0.41 ns of slew
+# against 0.32), and the buffer in front now drives that wire alone.
+proc hold_port_nets {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    [$bterm getNet] setDoNotTouch 1
+    incr count
   }
   return $count
 }

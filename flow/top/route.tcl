@@ -71,6 +71,9 @@ repair_design_free $modes $env(TOP_SDC)
 bound_reset_release func
 repair_timing -setup -setup_margin 5
 repair_hold 12 [hold_missed_only]
+
+# limits of the delay cells' nets
+repair_design_free $modes $env(TOP_SDC)
 detailed_placement
 check_placement
 global_connect
