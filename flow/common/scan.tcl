@@ -135,36 +135,33 @@ proc serpentine {flops band} {
 
 # Cuts an order of flops into equal chains, one for each name given. A
 # chain must not end on a synchronizer's first stage, so the nearest flop
-# that is none, before the cut or failing that after it, moves to the end.
+# before the cut that is none moves to the end. The ends are set from the
+# last chain back, because the tree-storage flops, which the ring loads
+# straight from another clock, can fill the whole span of the last chains.
 proc chain_cut {order chains} {
   set total [llength $order]
   set count [llength $chains]
   if {$total < $count} {
     error "$total flops for $count chains"
   }
-  set cuts {}
-  set first 0
-  set index 0
-  foreach chain $chains {
-    incr index
+  for {set index $count} {$index >= 1} {incr index -1} {
     set last [expr {$index * $total / $count - 1}]
     set at $last
-    while {$at >= $first && [lindex $order $at 1]} {
+    while {$at >= 0 && [lindex $order $at 1]} {
       incr at -1
     }
-    if {$at < $first} {
-      set at $last
-      while {$at < $total && [lindex $order $at 1]} {
-        incr at
-      }
-      if {$at == $total} {
-        error "chain $chain can end only on a synchronizer's first stage"
-      }
+    if {$at < 0} {
+      error "chain [lindex $chains [expr {$index - 1}]] can end only on a synchronizer's first stage"
     }
     if {$at != $last} {
       set end [lindex $order $at]
       set order [linsert [lreplace $order $at $at] $last $end]
     }
+  }
+  set cuts {}
+  set first 0
+  for {set index 1} {$index <= $count} {incr index} {
+    set last [expr {$index * $total / $count - 1}]
     lappend cuts [lrange $order $first $last]
     set first [expr {$last + 1}]
   }
