@@ -97,10 +97,12 @@ if {[llength $faults]} {
 # repair at the slow and fast corners
 # Setup is repaired and reported with scan_en and test_mode at 0, as func
 # is signed off, since no mode times a path from them. Hold repair sees
-# them free, so that it also covers the shift paths, and aims at 15 ps on
+# them free, so that it also covers the shift paths, and aims at 18 ps on
 # estimated wires, so that a margin survives extraction and the few ps that
 # flat timing with the top takes off. At 10 ps the routed block kept 5 to
-# 7 ps, its worst path into the first flop of a scan input. The kit's delay
+# 7 ps, its worst path into the first flop of a scan input. At 15 ps it kept
+# 14.7 ps in sign-off (P6), and flat timing read the same block 4.4 ps worse
+# (T6e), against the 10 ps that flat timing must keep. The kit's delay
 # cells are barred with the other small cells and are let into hold repair
 # alone, where one of them replaces several buffers.
 set scan_controls [get_ports {scan_en test_mode}]
@@ -110,7 +112,7 @@ set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 10
 unset_case_analysis $scan_controls
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 18
 set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring

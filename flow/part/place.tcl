@@ -80,7 +80,41 @@ puts "scan: $swapped flops swapped for scan flops"
 # buffers are placed with the rest of the logic.
 buffer_ports -inputs
 
+# output buffers
+# At the top an output drives up to about 170 um of wire, some 31 fF on
+# estimated wires. BUFx6f gives 65 ps into that at SS, a fifth of the kit's
+# 320 ps slew limit, and leaves the rest to the wire, so the top has no slew
+# to repair. The buffers are kept from later repair, which would size them
+# for the constraints' 5 fF or take them out.
+proc buffer_outputs {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  buffer_ports -outputs -buffer_cell BUFx6f_ASAP7_75t_L
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  if {[llength $added]} {
+    set_dont_touch [get_cells [lmap inst $added { $inst getName }]]
+  }
+  return $added
+}
+
+# The buffers stand fixed at their pins through global placement, which
+# would otherwise pull them inward, away from the wire that they drive.
+set port_buffers [buffer_outputs]
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
 global_placement -timing_driven -routability_driven -density 0.62
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains
 # The scan_in ports have no loads until the chains are stitched, so their
@@ -88,8 +122,28 @@ global_placement -timing_driven -routability_driven -density 0.62
 set clk_chains [scan_stitch clk {0 1 2 3 4 5 6 7} 5.0]
 set ring_chains [scan_stitch ring_clk {8} 5.0]
 buffer_ports -inputs
+buffer_outputs
 global_connect
 puts "scan: clk chains [join $clk_chains {, }] flops, ring_clk chain $ring_chains flops"
+
+# every output on a buffer of its own
+set faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+      lappend faults "output [$bterm getName] is driven by [$inst getName], not by a port buffer"
+    }
+  }
+}
+stop_on $faults
+
+# The chains' own scan_out buffers now lie behind the port buffers, where
+# repair would take them out. They are held until the database is written,
+# because the clock tree stage restitches the chains by them.
+set scan_out_buffers [get_cells scan_out_buffer_*]
+set_dont_touch $scan_out_buffers
 
 # repair at the slow corner
 # Setup is repaired and reported with scan_en and test_mode at 0, as func
@@ -104,6 +158,7 @@ detailed_placement
 optimize_mirroring
 check_placement
 global_connect
+unset_dont_touch $scan_out_buffers
 
 write_db $results/placed.odb
 write_def $results/placed.def

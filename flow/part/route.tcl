@@ -76,7 +76,7 @@ set_case_analysis 0 $scan_controls
 repair_timing -setup -setup_margin 5
 unset_case_analysis $scan_controls
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 18
 set_dont_use $hold_cells
 detailed_placement
 check_placement
