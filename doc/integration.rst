@@ -363,6 +363,66 @@ Within a level the order of the flops is set by the layout. The partition
 holds 5,520 scan flops, 659 or 660 on each of chains 0 to 7 and 243 on chain
 8 (runs S1 and P6).
 
+Spare cells
+===========
+
+Both levels carry clusters of spare cells for metal-only ECOs. Every cluster
+holds one cell of each kind below, all LVT, and its instances are named
+``spare_<cluster>_<kind>``, so that an ECO script finds them by name (for
+example ``spare_*_nand2``). The cluster's tie cell drives the net
+``spare_<cluster>_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 62
+
+   * - Kind
+     - Cell
+     - Connections as delivered
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - Drives ``spare_<cluster>_low``
+   * - ``inv_x2``, ``inv_x4``
+     - ``INVx2``, ``INVx4``
+     - Inputs on ``spare_<cluster>_low``, output open
+   * - ``buf_x2``, ``buf_x4``
+     - ``BUFx2``, ``BUFx4``
+     - As the inverters
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - As the inverters
+   * - ``aoi21``, ``oai21``, ``xor2``
+     - ``AOI21x1``, ``OAI21x1``, ``XOR2x2``
+     - As the inverters
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``D`` on ``spare_<cluster>_low``, ``CLK`` on the ``clk`` tree, ``SE``
+       on ``scan_en``, ``SI`` and ``QN`` on a scan chain
+
+The gates, the tie cells and the tie nets are dont_touch in the databases,
+so that repair and the later stages keep them as placed, and an ECO must
+clear the flag on the cells and nets it uses. The flop is not dont_touch, because the clock tree builder
+must reconnect its clock pin. Its clock cannot be tied, since a register
+with a tied clock is an unclocked endpoint that the constraint checks
+refuse, so it is clocked and stitched into a chain like any scan flop. An
+ECO that uses it moves ``D`` off the tie net and takes ``QN``, which stays on
+the chain. The level's scan flop count includes one spare flop per cluster.
+
+The clusters are placed after global placement, on a square lattice over the
+row area that lies within 10 um of a placed cell, with further clusters
+wherever that area is more than 24 um from one. The lattice pitch is chosen
+so that the spares come to about 1.5% of the partition's cells and 1.7% of
+the top's at placement. The top's share is the larger because the top gains
+far more cells than the partition in the later stages, hold buffers mostly.
+The distance
+from a cell to a cluster is the Manhattan distance from the cell's centre to
+the mean of the cluster's cell centres. The placement stage stops if any
+cell of the level is farther than 30 um from its nearest cluster, if a
+cluster lacks a kind, or if the spares fall outside 1% to 2% of the cells.
+The floorplan check holds the placed layouts to the same rules. The
+floorplan record lists the clusters of each level as routed, and it stops
+on a cluster that has lost a cell.
+
 Power and bumps
 ===============
 

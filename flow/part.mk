@@ -89,7 +89,7 @@ $(PART_EARLY)/tle_part.lef: $(PART_EARLY)/abstract.stamp
 
 $(PART_BUILD)/place.stamp: $(PART_BUILD)/grid.odb FORCE
 	@$(STAMP) $@ '$(PART_PLACE_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/place.tcl $(FLOW_COMMON)/kit.tcl \
-	  $(FLOW_COMMON)/scan.tcl $(PART_SDC) $<
+	  $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/spares.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/placed.odb: $(PART_BUILD)/place.stamp
 	$(call part_stage,place,$(PART_PLACE_RUN),$@ $(PART_BUILD)/placed.def)
@@ -120,7 +120,7 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/route.stamp
 
 # The final stage also writes the netlist and the extracted parasitics.
 $(PART_BUILD)/final.stamp: $(PART_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ '$(PART_FINAL_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/final.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
+	@$(STAMP) $@ '$(PART_FINAL_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/final.tcl $(FLOW_COMMON)/kit.tcl $(FLOW_COMMON)/spares.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.stamp
 	$(call part_stage,final,$(PART_FINAL_RUN),$@ $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/tle_part.spef)

@@ -66,7 +66,7 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.stamp
 # sees the shift paths.
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/grid.odb FORCE
 	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(FLOW_COMMON)/scan.tcl \
-	  $(TOP_SDC) $(wildcard $(PART_LIB)) $<
+	  $(FLOW_COMMON)/spares.tcl $(TOP_SDC) $(wildcard $(PART_LIB)) $<
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place,SDC_CASE_ANALYSIS=0 $(PNR) $(TOP_FLOW)/place.tcl,$@ $(TOP_BUILD)/placed.def $(TOP_BUILD)/place_timing.rpt $(TOP_BUILD)/place_area.rpt)
@@ -104,7 +104,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 
 # The final stage also writes the netlist and the extracted parasitics.
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SOURCES) FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(TOP_SOURCES) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(FLOW_COMMON)/spares.tcl $(TOP_SOURCES) $<
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(call top_stage,final,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/finish.tcl,$@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/tle_top.spef)

@@ -31,6 +31,7 @@ proc box_um {box} {
 
 # layout
 source [file dirname [file normalize [info script]]]/../flow/common/kit.tcl
+source [file dirname [file normalize [info script]]]/../flow/common/spares.tcl
 set level [need_env CHECK_LEVEL]
 if {$level ni {part top}} {
   puts "FAIL: CHECK_LEVEL is $level, not part or top"
@@ -726,6 +727,17 @@ if {$level eq "part"} {
   if {[need_env CHECK_CHAINS]} {
     check_chains {u_part0 u_part1 u_part2 u_part3}
   }
+}
+
+# spare clusters, whole and within reach of every cell
+set review [spare_review 0]
+puts [dict get $review summary]
+foreach fault [dict get $review faults] {
+  fail $fault
+}
+if {![llength [dict get $review faults]]} {
+  pass [format "%d spare clusters of %d cells, %.2f%% of the cells, every cell within %.1f um of one" \
+    [dict get $review clusters] [dict get $review cells] [expr {100 * [dict get $review share]}] [dict get $review worst]]
 }
 
 puts "$passes passed, $failures failed"

@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/../flow/common/kit.tcl
+source [file dirname [file normalize [info script]]]/../flow/common/spares.tcl
 
 proc stop {message} {
   puts stderr "floorplan record: $message"
@@ -551,6 +552,29 @@ proc entry_rows {} {
   return $rows
 }
 
+# Spare clusters as routed. A cluster that has lost a cell, or a cell out
+# of reach, stops the record.
+proc spare_text {label} {
+  global spare_kit
+  set review [spare_review 0]
+  if {[llength [dict get $review faults]]} {
+    stop [join [dict get $review faults] "; "]
+  }
+  set rows {}
+  foreach row [dict get $review rows] {
+    lassign $row cluster x y cells served farthest
+    lappend rows [list "``spare_${cluster}_*``" [format "(%.3f, %.3f)" $x $y] $cells $served [format %.1f $farthest]]
+  }
+  set text [table "$label spare clusters" {Cluster Centre Cells {Cells served} {Farthest cell}} $rows]
+  append text \n [paragraph [format "The %d clusters hold %d spare cells (%.1f um2), %.2f%% of the level's %d\
+placed cells without taps and fill. Each holds one cell of every kind (%s). The centre is the mean of the\
+cluster's cell centres. A cell is served by the cluster whose centre is nearest to its own centre in\
+Manhattan distance, and the farthest cell of the level stands %.1f um from it." \
+    [dict get $review clusters] [dict get $review cells] [dict get $review area] [expr {100 * [dict get $review share]}] \
+    [dict get $review total] [join [lmap kind [dict keys $spare_kit] { string cat ``$kind`` }] ", "] [dict get $review worst]]]
+  return $text
+}
+
 set core [$block getCoreArea]
 set die_width [$die dx]
 set die_height [$die dy]
@@ -617,6 +641,8 @@ M6 shape of the partition or of its abstract comes within a wire's spacing of it
   lappend text [table "Partition supply pins" $supply_header [supply_pin_rows shape]]
 
   lappend text [table "Partition clock and reset pins" $entry_header [entry_rows]]
+
+  lappend text [spare_text Partition]
 }
 
 if {$level eq "top"} {
@@ -871,6 +897,8 @@ stands with its centre at [point $root_x $root_y], and the centre of the cross i
     {Instance clk {From the root} ring_clk rst_n ring_rst_n} $rows]
   lappend text [paragraph "The distance from the root is the Manhattan distance from the centre of the clock\
 root buffer to the partition's ``clk`` pin."]
+
+  lappend text [spare_text Top]
 }
 
 set text [join $text \n]

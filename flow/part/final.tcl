@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/../common/kit.tcl
+source [file dirname [file normalize [info script]]]/../common/spares.tcl
 set_thread_count 8
 set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)
@@ -69,6 +70,8 @@ foreach net {VDD VSS} {
     lappend faults "power grid of $net: $message"
   }
 }
+# every spare cluster whole, through every stage
+lappend faults {*}[check_spares $reports/final_spares.rpt]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 49] {
     puts "Error: $fault"

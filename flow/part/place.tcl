@@ -1,6 +1,7 @@
 set common [file dirname [file normalize [info script]]]/../common
 source $common/kit.tcl
 source $common/scan.tcl
+source $common/spares.tcl
 set_thread_count 8
 set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)
@@ -115,6 +116,7 @@ global_placement -timing_driven -routability_driven -density 0.62
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
+insert_spares clk 0.015
 
 # scan chains
 # The scan_in ports have no loads until the chains are stitched, so their
@@ -154,11 +156,15 @@ repair_design
 set_case_analysis 0 $scan_controls
 repair_timing -setup
 unset_case_analysis $scan_controls
+# Rebuffering can move every load off a driver and leave the driver
+# behind, driving nothing.
+eliminate_dead_logic
 detailed_placement
 optimize_mirroring
 check_placement
 global_connect
 unset_dont_touch $scan_out_buffers
+stop_on [check_spares $reports/place_spares.rpt]
 
 write_db $results/placed.odb
 write_def $results/placed.def

@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/kit.tcl
+source $flow_dir/../common/spares.tcl
 source $flow_dir/procs.tcl
 source $flow_dir/timing.tcl
 set_thread_count 3
@@ -84,6 +85,8 @@ foreach net {VDD VSS} {
     lappend faults "power grid of $net: $message"
   }
 }
+# every spare cluster whole, through every stage
+lappend faults {*}[check_spares $build/final_spares.rpt]
 stop_on $faults
 
 # The DEF is written ahead of extraction, which drops the router's patches

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/kit.tcl
 source $flow_dir/../common/scan.tcl
+source $flow_dir/../common/spares.tcl
 source $flow_dir/procs.tcl
 set_thread_count 3
 set build $env(TOP_BUILD)
@@ -35,6 +36,11 @@ odb::dbBlockage_create [ord::get_db_block] {*}[clock_centre_box]
 buffer_ports
 global_placement -timing_driven -density 0.6
 
+# spare cells
+# The top gains far more cells than the partition after placement, hold
+# buffers mostly, so it takes a larger share here.
+insert_spares clk 0.017
+
 # the top's chain segments, into the chain registers and behind u_part3
 set registers {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -59,6 +65,9 @@ global_connect
 check_supplies
 check_macros
 check_constrained
+if {[llength [set faults [check_spares $build/place_spares.rpt]]]} {
+  error [join $faults "\n"]
+}
 
 # timing and area
 estimate_parasitics -placement
