@@ -326,3 +326,44 @@ Later findings
        moved to its middle; reset release into the partitions bounded in
        the layout stages.
      - Run record C7, with the worst paths of every session by class.
+   * - L12
+     - The top's second scan stitch (run record C9) logged its hops into a
+       later branch as the places where a sorted list fell, so the count was
+       0 by construction and left out the hops into the chain registers and
+       ``scan_out``. T6c's log printed 0 while 7 hops captured 36 to 55 ps
+       after launch at FF.
+     - low
+     - Every hop whose launch branch is earlier than its capture's is
+       counted, with the head and gap registers and ``scan_out`` taken as
+       register tree.
+     - T6e's clock-tree log prints 7, the seven hops that the review timed
+       on T6c.
+   * - L13
+     - The top's clock-tree stage reads the scan procedures, but its stamp
+       did not list them, so an edit to the tree walk alone would not
+       rebuild the stage if placement wrote the same database.
+     - low
+     - The scan procedures are an input of the stage's stamp.
+     - The stamp's list of inputs. No edit was made to see the stage
+       rebuild.
+   * - L14
+     - The specification still said that the top's chains are stitched only
+       after global placement.
+     - low
+     - The Carline-TLE specification, section Scan, describes the second
+       stitch in the tree's leaf order.
+     - Documentation only, no run.
+   * - L15
+     - The register files' tie cells and their nets shared one name (T6c's
+       netlist, 22 times). A netlist simulator that declares both stops on
+       it.
+     - medium
+     - Each tie net takes the tie's name with ``_net`` added.
+     - The workload on T6f's final netlist in sign-off's power group
+       (pass). Sign-off's gatesim group was not run on T6e or T6f.
+   * - L16
+     - A comment in the timing ECO gave the reason for a 4 ps hold margin
+       beside a setting of 14 ps.
+     - low
+     - The comment gives the reason for 14 ps.
+     - None, it is a comment.

@@ -204,3 +204,75 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P6, T5
      - ``s2_release.rst``
+   * - T6a
+     - working tree before 81de9ab
+     - top detailed routing, stopped after 15 minutes
+     - +6.0 flow (global route)
+     - 0
+     - +3.7 flow (global route)
+     - 3.8% of the die above 100%
+     - 174 when stopped
+     - not recorded
+     - ``c10_repair_settings.rst``
+   * - T6b
+     - working tree before 81de9ab
+     - top clock tree, stopped
+     - -27.2 flow
+     - -165.0
+     - +8.9 flow
+     - not run
+     - not run
+     - not recorded
+     - ``c10_repair_settings.rst``
+   * - T6c
+     - working tree before 81de9ab
+     - top final stage (flow)
+     - +31.1 flow
+     - 0
+     - +11.1 flow
+     - 1.8% of the die above 100%
+     - 0
+     - 3,704
+     - ``c10_repair_settings.rst``
+   * - T6d
+     - working tree before 81de9ab
+     - top clock tree, stopped
+     - -15.1 flow
+     - -65.9
+     - +9.7 flow
+     - not judged
+     - not judged
+     - not recorded
+     - ``c10_repair_settings.rst``
+   * - T6e
+     - 81de9ab
+     - top GDS, sign-off groups (equiv, rtl and electrical failed, power and
+       ir could not run)
+     - +49.3
+     - 0
+     - +10.4
+     - 0.6% of the die above 100%
+     - 0
+     - 3,759
+     - ``c11_routing_room.rst``, ``c12_output_ports.rst``
+   * - T6e4
+     - 81de9ab with the centre gap four times the others
+     - top final stage (flow)
+     - +34.1 flow
+     - 0
+     - +14.1 flow
+     - 0.5% of the die above 100%
+     - 0
+     - 3,688
+     - ``c11_routing_room.rst``
+   * - T6f
+     - 2bfe225 without the port nets held out of repair
+     - top GDS, sign-off groups structure, equiv, rtl, electrical, slack,
+       power and ir pass
+     - +40.6
+     - 0
+     - +12.8
+     - 0.6% of the die above 100%
+     - 0
+     - 3,759
+     - ``c12_output_ports.rst``

@@ -653,7 +653,7 @@ proc macro_ties {} {
 
 # The nets from the output buffers to the output ports are kept out of
 # repair. Hold repair otherwise put its delay cells at the port, where they
-# drove the wire to the south edge (run T6e: 241 ports at 0.41 ns of slew
+# drove the wire to the south edge (run T6e: 240 ports at 0.41 ns of slew
 # against 0.32), and the buffer in front now drives that wire alone.
 proc hold_port_nets {} {
   set count 0
