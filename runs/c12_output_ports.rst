@@ -96,4 +96,7 @@ gatesim, crossings and clocks among them) and flat timing. On T6e, drc,
 antenna, gatesim and the groups of the bench, coverage and mutants were not
 run either. T6f's power is not set against S2's 328.2 mW. The standard cells'
 internal power is close in the two (88.9 and 90.3 mW), but the macros read
-109.8 mW against 310.5 mW, and that difference was not looked into.
+109.8 mW against 310.5 mW. The cause is the trial's folder: sign-off counts
+each partition copy with the power of the partition's own sign-off run,
+and T6f's folder held none, so the four partitions entered at 0 mW
+(``u_part0`` to ``u_part3`` in its power report).
