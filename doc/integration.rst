@@ -411,9 +411,7 @@ the chain. The level's scan flop count includes one spare flop per cluster.
 The clusters are placed after global placement, on a square lattice over the
 row area that lies within 10 um of a placed cell, with further clusters
 wherever that area is more than 24 um from one. The lattice pitch is chosen
-so that the spares come to about 1.5% of the partition's cells and 1.7% of
-the top's at placement. The top's share is the larger because the top gains
-far more cells than the partition in the later stages, hold buffers mostly.
+so that the spares come to about 1.5% of each level's cells at placement.
 The distance
 from a cell to a cluster is the Manhattan distance from the cell's centre to
 the mean of the cluster's cell centres. The placement stage stops if any

@@ -189,15 +189,17 @@ estimate_parasitics -placement
 # The output register's clock gates stand a subtree ahead of their
 # registers, which left rsp_ready 35 ps short into their enables at SS in
 # sign-off. Each gate is delayed a tree buffer at a time until its registers
-# reach 232 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
+# reach 244 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
 # and registers estimated at 264 ps here came out at 250 ps after routing,
-# so they stay under the port bound of 250 ps.
+# so they stay under the port bound of 250 ps. At 232 ps the gates took no
+# buffer in run T7a, whose partitions were clocked 28 ps later than P6's,
+# and rsp_ready met the enables by 12.3 ps.
 set gate_delays 0
 foreach gate [get_cells u_egress.g_output*.u_gate.u_icg] {
   set gate_name [get_full_name $gate]
   set registers [register_clock_pins [gated_registers $gate_name]]
   set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  while {[lindex [arrival_summary $registers func_ss] 3] < 232.0} {
+  while {[lindex [arrival_summary $registers func_ss] 3] < 244.0} {
     if {$gate_delays >= 40} {
       error "the output register's clock gates take more than 40 delay buffers"
     }
@@ -325,14 +327,18 @@ proc partition_arrival {corner} {
 }
 
 # The registers that face the partitions are delayed to the partitions'
-# registers at the slow corner, one tree buffer ahead of the tap at a time.
+# registers at the slow corner, one tree buffer ahead of the tap at a time,
+# and may stay up to 15 ps ahead of them. Each buffer makes the mean clock
+# arrival, and with it the port budgets, later by about 11 ps, which
+# rsp_ready into the output register's clock gates cannot spare, while the
+# timing ECO holds every partition pin to its hold budget.
 set target [partition_arrival ss]
 set delays 0
 while 1 {
   set facing [lindex [arrival_summary [dict get $groups facing] func_ss] 2]
   set short [expr {$target - $facing}]
   puts [format "balance: partitions %.1f ps, facing registers %.1f ps, %d delay buffers" $target $facing $delays]
-  if {$short < 9.0} break
+  if {$short < 15.0} break
   if {$delays >= 12} {
     error "the register tree stays [format %.1f $short] ps ahead of the partitions"
   }

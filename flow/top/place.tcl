@@ -37,9 +37,7 @@ buffer_ports
 global_placement -timing_driven -density 0.6
 
 # spare cells
-# The top gains far more cells than the partition after placement, hold
-# buffers mostly, so it takes a larger share here.
-insert_spares clk 0.017
+insert_spares clk 0.015
 
 # the top's chain segments, into the chain registers and behind u_part3
 set registers {}

@@ -65,7 +65,9 @@ proc route_report {name {allowed 0}} {
 }
 
 # global route and repair on its wires
-route_report route_global.rpt
+# The first route only gives repair its wires, so it may end as far over as
+# the second.
+route_report route_global.rpt 2
 estimate_parasitics -global_routing
 repair_design_free $modes $env(TOP_SDC)
 bound_reset_release func
