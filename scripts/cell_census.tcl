@@ -55,8 +55,9 @@ proc repair_prefix {name} {
 }
 
 # hold repair's cells, and the timing ECO's delay cells at partition pins
+# and output ports
 proc is_hold {name} {
-  return [regexp {^(hold|budget_delay)\d+$} $name]
+  return [regexp {^(hold|budget_delay|port_delay)\d+$} $name]
 }
 
 proc is_inserted {inst} {

@@ -163,6 +163,34 @@ for {set round 1} {1} {incr round} {
 }
 puts "partition budgets: $budget_cells delay cells added"
 
+# output ports
+# Flat timing counts the partitions' registers into the mean clock arrival
+# that the port budgets count from, so it read hold at the response outputs
+# about 4 ps worse than this stage (T7b: +6.8 ps flat, +10.9 ps in the final
+# stage). An output port under 18 ps of hold here gets a delay cell ahead of
+# its port buffer, whose net to the port stays out of repair.
+set port_floor 18.0
+set port_cells 0
+foreach port [get_ports -filter "direction == output"] {
+  set worst ""
+  foreach mode $modes {
+    foreach path [find_timing_paths -to $port -path_delay min -scenes ${mode}_ff -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq "" || $worst >= $port_floor} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set buffer_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  if {[llength $buffer_input] != 1} continue
+  insert_buffer -load_pins $buffer_input -buffer_cell $delay_cell -buffer_name port_delay -net_name port_delay
+  incr port_cells
+}
+puts "output ports: $port_cells delay cells added"
+
 # limits of the new cells' nets
 repair_design
 
