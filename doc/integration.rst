@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run T5, drawn without its supply grid and wiring. The
+   The routed top of run T7b, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -87,13 +87,14 @@ The engine has two clocks, which are asynchronous to each other. The
 ``clk`` enters at the south end of the channel and runs up it to the clock
 root buffer at the centre of the cross, where the four partition clock pins
 meet. The partitions' insertion delays are balanced from that point, and the
-top's registers that face the partitions, or launch into them, are balanced
-against the partition's clock latency from its timing view. The port
+top's registers that face the partitions, or launch into them, are brought
+to within 15 ps ahead of the partition's clock latency from its timing view
+at SS (10.3 to 10.5 ps ahead in flat timing of runs P7 and T7b). The port
 registers of ``req_`` and ``rsp_`` hang on an earlier branch with at most
 0.25 ns of insertion delay at SS, because the egress budget leaves no room
 for a later clock over the 115 um M7 run to the response pins. The
-``clk`` insertion delay at SS is 198.1 ps inside the partition (run P6) and
-309.8 ps at the top (run T5), both estimates (see `Estimates`_).
+``clk`` insertion delay at SS is 210.8 ps inside the partition (run P7) and
+307.0 ps at the top (run T7b), both estimates (see `Estimates`_).
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
 of its own. Inside the partition both clocks enter on M4 at the east edge of
@@ -175,9 +176,14 @@ budgets is ``constraints/tle_part.sdc`` and of the top's
 
 The partition's budgets are one set that holds in all four placements,
 because every orientation presents the same pins to the same centre. Flat
-timing with extracted parasitics across both levels (run S2) checks each
-partition pin of all four placements against them, and shows the top meeting
-them in each.
+timing with extracted parasitics across both levels (runs P7 and T7b) checks
+each partition pin of all four placements against them, and shows the top
+meeting them in each.
+
+Every output of the partition is driven by a ``BUFx6f`` of its own, held at
+its pin, so the partition's timing views show that buffer as the driver of
+each output, and the top can load an output with its wire across a
+neighbour or along the arm without repair.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +205,8 @@ them in each.
      - ``clk``
      - The top keeps at least half the period for its launching register,
        up to about 40 um of wire and the clock skew. The 395 ps left inside
-       covers the short wire to a register beside the pin.
+       covers the short wire to a register beside the pin, and an output's
+       port buffer.
    * - ``part_id``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``
        0 to 7
      - part
@@ -355,13 +362,15 @@ order.
 
 A partition's scan pins therefore face only a register of the top or the
 neighbouring partition across a 10 um channel, and the top's own scan port
-budgets never add to the partition's. The top's 5,352 scan flops are split
-into 208 or 209 flops a segment on chains 0 to 7 and 107 or 108 on chain 8
-(run T5).
+budgets never add to the partition's. The top has 5,379 scan flops, its 18
+head and gap registers and 27 spare flops among them, and its segments hold
+209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T7b).
 
 Within a level the order of the flops is set by the layout. The partition
-holds 5,520 scan flops, 659 or 660 on each of chains 0 to 7 and 243 on chain
-8 (runs S1 and P6).
+holds 5,548 scan flops, 28 of them spare flops, with 663 or 664 on each of
+chains 0 to 7 and 243 on chain 8 (run P7). A chain through the engine
+therefore holds 3,283 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
+as the scan shift simulation of run T7b counted them.
 
 Spare cells
 ===========
@@ -421,6 +430,36 @@ The floorplan check holds the placed layouts to the same rules. The
 floorplan record lists the clusters of each level as routed, and it stops
 on a cluster that has lost a cell.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level, run
+     - Clusters
+     - Spare cells
+     - Share of placed cells
+     - Farthest cell
+   * - ``tle_part``, P7
+     - 28
+     - 364
+     - 1.55% of 23,531
+     - 23.7 um
+   * - ``tle_top``, T7b
+     - 27
+     - 351
+     - 1.48% of 23,638
+     - 25.0 um
+
+.. figure:: images/tle_top_spares.png
+   :width: 640
+   :alt: the top's arm with its spare clusters highlighted and numbered
+
+   The arm of the routed top of run T7b, with the spare cells highlighted
+   and each cluster labelled with its number at the mean of its cells, as
+   in the record's table of the top's spare clusters. All of the top's
+   spares stand in the arm, and the partitions above and below it are shown
+   as their abstract.
+
 Power and bumps
 ===============
 
@@ -435,7 +474,7 @@ through the bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 two levels add. The top takes 2% and the partition 1%. The partition's drop
-is 0.348% (run P6) and the top's 1.59% on VDD and 1.75% on VSS (run T5). Both
+is 0.348% (run P7) and the top's 1.72% on VDD and 1.86% on VSS (run T7b). Both
 rest on the specification's power estimates for the macros and on the
 abstract SRAM views, so they are estimates.
 
@@ -498,7 +537,7 @@ Floorplan record
    :width: 400
    :alt: routed partition with its two macro columns
 
-   The routed partition of run P6 in its R0 frame, drawn without its supply
+   The routed partition of run P7 in its R0 frame, drawn without its supply
    grid and wiring. The two lane columns of SRAM macros stand at the west
    edge, and the cells gather toward the port corner at the north-east, where
    the key and result pins lie along the north edge and the clock, reset,

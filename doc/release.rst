@@ -1,15 +1,192 @@
-=======================
-Carline-TLE release 1.0
-=======================
+====================
+Carline-TLE releases
+====================
 
-Release 1.0 delivers the lookup engine ``tle_top`` with its hardened
-partition ``tle_part`` and the budgets that the partition signed off with.
-It is taken from commit 90588c8, on which ``make signoff`` with the sign-off
-command's release bars and ``make views`` ran from a clean checkout (run
-S2). The repository tags that commit ``v1.0``.
+Carline-TLE is a pipelined lookup engine, ``tle_top``, that contains four
+placements of one hardened partition, ``tle_part``. Each release delivers
+both layouts with their views and the budgets that the partition signed off
+with, and is taken from a run of ``make signoff`` with the sign-off
+command's release bars and ``make views`` from a clean checkout.
+
+Release 1.1
+===========
+
+Release 1.1 is taken from run S3, on the layouts of runs P7 (commit 4e9b6bf)
+and T7b (commit a2555ce). Its RTL, constraints, testbench and port budgets
+are those of release 1.0, and it delivers the same views (listed under
+Release 1.0, Contents). Its layouts change as below.
+
+What changed
+------------
+
+Cell recovery by cause. Release 1.0's top held 36,786 placed cells, about
+twice its 17,887 synthesized cells. A census of its final database put every
+cell in a class by the step that made it and the path it served (run record
+C8), and the large classes were removed at their causes. The top's scan
+segments are stitched again after the clock tree, in leaf order with the
+later branches first (C9). Placement no longer repairs setup under ideal
+clocks, the layout tool's noise cures are left out, hold is repaired only at
+endpoints that miss the margin, and each register file has tie cells of its
+own (C10). The top of T7b has 23,638 placed cells, 351 of them spares, with
+2,962 repair cells and 1,910 hold cells against T5's 10,916 and 6,470.
+
+Routing room. Every net between the two halves of the arm crosses beside the
+centre, where only M6 runs east to west over the register files. The
+register file pairs nearest the centre now stand back from it, with the gap
+on the centre's side of each half three times the others (C11). T7b's global
+route leaves 0.5% of the die above 100% of what detailed routing can fill
+after the first route and 0.6% after repair, with the tightest area at 119%,
+against 2.1% and 2.8% with 123% and 124% in T5. The release aimed at no area
+above 100% and did not reach it. Detailed routing ends without a violation.
+
+Spare cells. Both levels carry spare cells for metal-only ECOs, in clusters
+of one each of the kit's common gates, a tie cell and a scan flop, placed so
+that no cell is farther than 30 um from a cluster. P7 has 28 clusters with 364 cells
+and T7b 27 with 351. Their names and connections are given in the
+integration notes, section Spare cells.
+
+Testbench lock. The testbench is locked as release 1.0 has it, and the
+project's ``tb/`` equals the locked copy. The locked pending list has the one
+row ``*``, which would let any bench item stand as pending. The project
+delivers no ``tb/pending``, which narrows that row to nothing, so every
+bench item must pass.
+
+Partition port buffers. Every output of the partition is driven by a
+``BUFx6f`` held at its pin (C13), so the top needs no repair on the
+partition's buses (3,287 repair cells in T5, 8 in T7b). The partition's hold
+repair aims at 18 ps instead of 15 ps, because flat timing read P6's block
+4.4 ps worse than its own sign-off. P7 has 23,531 placed cells against P6's
+20,888, and the 213 port buffers and 364 spares are among the 2,643 added.
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.1 come from the sign-off command's whole
+runs on P7 and T7b, without the release bars, and from the project's
+sign-off scripts on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 15 15 15 15 12
+
+   * - Figure
+     - 1.0 partition (P6)
+     - 1.0 top (T5)
+     - 1.1 partition (P7)
+     - 1.1 top (T7b)
+     - Limit
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     -
+   * - Setup slack at SS, ``func``
+     - +81.1 ps
+     - +38.9 ps
+     - +98.8 ps
+     - +39.7 ps
+     - at least 0
+   * - Hold slack at FF
+     - +14.7 ps
+     - +7.4 ps
+     - +13.4 ps
+     - +12.5 ps
+     - at least 0
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +41.0 ps, +8.1 ps
+     -
+     - +31.5 ps, +6.8 ps
+     -
+     - at least 0, every partition budget met
+   * - Static IR drop
+     - 0.35%
+     - 1.59% VDD, 1.75% VSS
+     - 0.35%
+     - 1.72% VDD, 1.86% VSS
+     - 1% and 2%, 3% in all
+   * - Power at TT on the workload
+     - 50.1 mW each
+     - 328.2 mW for the engine
+     - 50.4 mW each
+     - 326.8 mW for the engine
+     -
+   * - Placed cells without fill, decaps and taps
+     - 20,888
+     - 36,786
+     - 23,531 (364 spares)
+     - 23,638 (351 spares)
+     - about 121,000 for the engine
+   * - Repair and hold cells of the top
+     -
+     - 10,916 and 6,470
+     -
+     - 2,962 and 1,910
+     -
+   * - Global route, share of the die above 100% and tightest area,
+       after the first route and after repair
+     - not recorded
+     - 2.1% and 2.8%, 123% and 124%
+     - 0.8% and 0.7%, 118% and 119%
+     - 0.5% and 0.6%, 119%
+     -
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.22 and 2.00
+     -
+     - 7.22 and 2.00
+     -
+     - at least 6 and 2
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     -
+     - 20 cycles
+     -
+     - at most 24
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views, which have a typical view only and carry twice the cells'
+  derate at every corner. They are estimates.
+- The DRC deck runs on a sample of windows at each level, as every sign-off
+  run does (36 of the partition's 144 windows in P7, 145 of 725 at the
+  top in T7b), and the register-file and SRAM macros have no layout, so
+  they are judged by their LEF pins.
+- Two mutants survive sign-off's mutant check, within its bars, the same
+  two as in release 1.0 (mutant 100 of the top's control draw and mutant 28
+  of the partition's). Each is settled by a proof of the project (``make
+  proofs``) that sign-off does not read, and the step from each proof to
+  the ports rests on the host protocol.
+- The top's global route leaves 0.5% to 0.6% of the die above 100% of what
+  detailed routing can fill, with the tightest area at 119% (run record
+  C11). The release's aim of no area above 100% is not met. Detailed routing
+  ends without a violation.
+- Hold at FF in flat timing is +6.8 ps in ``func`` and ``shift``, on the
+  ``rsp_data`` outputs, against the release's aim of 10 ps. The top's own
+  sign-off reads +41.4 ps of hold at FF at the same outputs, and the
+  difference between the two was not traced.
+- The top's reset path into the partitions is held 40 ps inside its bound by
+  a setting of the layout stages, because the partition's timing view does
+  not show the partition's input buffer on that path.
+- The views' read-back now also counts the open output of every spare gate.
+  In a trial build it counted 286 open outputs at the partition and 368 at
+  the top. All but 5 are spare gates. The 5 others are outputs of full-adder
+  cells whose other output is used, left open where repair rebuilt the
+  logic. The partition's 2 cells without loads of release 1.0 are removed at
+  their cause, by a dead-logic sweep after setup repair in the placement
+  stage.
+
+Release 1.0
+===========
+
+Release 1.0 is taken from commit 90588c8, on which ``make signoff`` with the
+release bars and ``make views`` ran from a clean checkout (run S2), on the
+layouts of runs P6 and T5. The repository tags that commit ``v1.0``.
 
 Contents
-========
+--------
 
 ``make views`` writes every hand-off view into ``build/views/tle_part/`` and
 ``build/views/tle_top/``, and ``make check-views`` reads each one back.
@@ -44,7 +221,7 @@ M6 reservation, and the notes for integration are in the integration notes
 bands for the NoC buses).
 
 Figures
-=======
+-------
 
 All timing and power figures rest on the abstract SRAM views and are
 estimates.
@@ -95,7 +272,7 @@ estimates.
      - at most 24
 
 Known limits
-============
+------------
 
 - Every timing and power figure rests on the abstract SRAM and register
   file views, which have a typical view only and carry twice the cells'
@@ -112,6 +289,7 @@ Known limits
 - The top's reset path into the partitions is held 40 ps inside its bound by
   a setting of the layout stages, because the partition's timing view does
   not show the partition's input buffer on that path.
-- The top has 46 nets without loads, mostly unused carry outputs of half
-  adders, and 2 unconnected output pins, and the partition 2 cells whose
-  outputs drive nothing (the view read-back of run S2).
+- The top has 46 nets without loads and 2 unconnected output pins, and the
+  partition 2 cells whose outputs drive nothing (the view read-back of run
+  S2). The 46 nets are 32 register-file read bits (bits 60 to 63 of the
+  eight egress macros) and 14 carry outputs of full adders.

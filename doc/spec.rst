@@ -575,6 +575,17 @@ half, with macro pins facing the logic. The vertical arm is a plain channel
 10 um wide between the west and east pairs (the specification allows 12 um). It
 carries the ring, clock, reset and scan wiring and no cells.
 
+The 14 register files stand in pairs, back to back, three ingress pairs west
+of the channel and four egress pairs east of it. Each file blocks M1 to M4,
+and M5 and M7 run north to south, so over a file only M6 runs east to west,
+and every net between the two halves of the arm crosses beside the centre.
+The gap on the centre's side of each half is therefore three times the other
+gaps of that half: 34.10 um against 11.37 um in the ingress half and
+22.08 um against 7.36 um in the egress half (the macro positions in the
+Carline-TLE integration notes, section Floorplan record). With equal gaps
+the tightest area of the top's global route lay at the inner edge of a
+central pair.
+
 Every partition has its ports at the inner corner that touches the cross
 centre, on its north and east edges in R0, so all four mirrored copies face the
 centre and no key or result bus is longer than about 40 um. All four
@@ -651,8 +662,13 @@ The ``clk`` root enters at the south end of the channel and runs up it to the
 cross centre, where the four partition clock pins meet, and the partitions'
 insertion delays are balanced from that point. Placement keeps a spot at the
 centre free of logic, so that the root and the taps below it always stand
-there. The top's registers that face the partitions are balanced against the
-partition's clock latency from its timing view. The port registers of
+there. The top's registers that face the partitions are delayed toward the
+partition's clock latency from its timing view, one tree buffer at a time at
+SS, and may stay up to 15 ps ahead of it. Each buffer makes the mean clock
+arrival, and with it every port budget, about 11 ps later, which the path
+from ``rsp_ready`` into the output register's clock gates cannot spare. The
+partition's hold budgets at those registers are held by the timing ECO
+instead. The port registers of
 ``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
 insertion delay at SS, because a later clock would use up the egress budget
 over the 115 um M7 run. The paths between the buffers and the port registers
@@ -662,6 +678,14 @@ a port loads it (the egress credits, which ``rsp_ready`` loads), because a
 register on the early branch reaches the partition ahead of its clock and
 breaks the partition's hold budget. ``ring_clk``
 enters at the north end of the channel and has a separate small tree.
+
+Each slot of the egress output register is clocked through a gate that
+stands a subtree ahead of its registers. Each gate is delayed one tree buffer
+at a time until its registers reach 244 ps at SS on the clock-tree stage's
+estimate. A buffer adds up to 20 ps, and registers estimated at 264 ps there
+came out at 250 ps after routing, so they stay within the 250 ps bound. The
+delay gives ``rsp_ready`` the time to settle at the gate enables. In run T7b
+the port registers reach 214.7 to 244.0 ps at SS after routing.
 
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
 the SRAM macros are clocked from the same tree as the registers.
@@ -704,6 +728,19 @@ the order changes branch only downward in clock arrival. The only hops into a
 later clock are those where a segment that holds early flops ends on its head
 or gap register or on the ``scan_out`` port, seven in all. The segment lengths
 and the registers are unchanged.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. They stand in clusters of
+13 cells, one of each of the kit's common gates, a tie cell and a scan flop,
+placed after global placement on a lattice, so that no cell of the level
+is farther than 30 um (Manhattan) from a cluster. The spares make up 1% to
+2% of each level's placed cells. The spare flops are clocked and on the scan
+chains like any other. Run P7 has 28 clusters with 364 spare cells (1.55% of
+its 23,531 placed cells) and run T7b 27 with 351 (1.48% of 23,638). The
+kinds, names and connections, and the rules that the layout stages check,
+are given in the Carline-TLE integration notes, section Spare cells.
 
 Power
 -----
@@ -851,7 +888,15 @@ centre. The top keeps at least half the period for its side of each
 and the clock skew). Those ports therefore carry an external delay of 0.52 ns.
 The 0.943 - 0.028 - 0.52 = 0.395 ns left inside the partition covers only a
 short wire, because each partition input is registered beside its pin and each
-output comes straight from a register.
+output comes from a register through one port buffer.
+
+Every one of the 213 outputs (``res_data`` 120, ``ring_out`` 80,
+``scan_out`` 9, ``key_credit`` 2, ``res_valid`` 2) is driven by a
+``BUFx6f`` of its own, held at its pin and kept out of later repair. Each
+output of the partition then drives the top's wire, up to about 170 um
+across a neighbour or along the arm, with about 65 ps of slew at SS, a fifth
+of the limit, and the top needs no repair on the partition's buses. The
+partition's timing views show that buffer as the driver of every output.
 
 .. list-table::
    :header-rows: 1
@@ -878,6 +923,37 @@ only the top's head and tail segments or another partition (see `Scan`_), so
 the 4 ns in ``shift`` is not shared with the top's own port budget. An
 earlier layout wired the first partition's ``scan_in`` straight to the top's
 port, and flat timing then measured 4.14 ns there against 4 ns.
+
+Hold margins
+------------
+
+Hold repair in the layout stages aims above the 8 ps hold uncertainty,
+because the wires after routing and the timing with the other level take
+some of the margin back. At the top it works only on endpoints that miss the
+margin, so that pins already held are not padded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Partition
+     - Top
+   * - Clock tree
+     - 18 ps
+     - 10 ps
+   * - Route
+     - 18 ps
+     - 12 ps
+   * - Timing ECO
+     -
+     - 14 ps
+
+The partition's 18 ps allows for the 4.4 ps by which flat timing read P6's
+block worse than its own sign-off. The top's 14 ps in the ECO is meant to
+leave 10 ps at FF in its sign-off and in flat timing. Runs P7 and T7b came
+out at +13.4 ps and +12.5 ps at FF in sign-off, and at +6.8 ps in flat
+timing, at the top's ``rsp_data`` outputs, which is short of that aim.
 
 Power estimates
 ---------------
@@ -992,50 +1068,51 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Both levels are signed off on the layouts of runs P6 and T5, and flat timing
+Release 1.1 is signed off on the layouts of runs P7 and T7b, and flat timing
 across both levels meets every partition budget in every session. ``make
-signoff`` from a clean checkout (run S2) rebuilds both and runs the sign-off
-command with its release bars, the project's scripts and flat timing. The
-figures below rest on the abstract SRAM views and are estimates. Runs are
-named as in the Runs table.
+signoff`` from a clean checkout (run S3) rebuilds both and runs the sign-off
+command with its release bars, the project's scripts and flat timing.
+Release 1.0 was signed off in the same way on runs P6 and T5 (run S2). The
+figures below come from the sign-off command's whole runs on P7 and T7b,
+rest on the abstract SRAM views and are estimates. Runs are named as in the
+Runs table.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
-     - Partition, run P6
-     - Top, run T5
+     - Partition, run P7
+     - Top, run T7b
      - Limit
    * - Setup slack at SS, ``func``
-     - +81.1 ps
-     - +38.9 ps
+     - +98.8 ps
+     - +39.7 ps
      - at least 0
    * - Hold slack at FF
-     - +14.7 ps
-     - +7.4 ps
+     - +13.4 ps
+     - +12.5 ps
      - at least 0
    * - ``clk`` insertion delay at SS
-     - 198.1 ps
-     - 309.8 ps
+     - 210.8 ps
+     - 307.0 ps
      -
    * - Static IR drop
      - 0.348%
-     - 1.75%
+     - 1.86%
      - 1% (partition), 2% (top)
    * - Power at TT on the workload
-     - 50.1 mW
-     - 328.2 mW
+     - 50.4 mW
+     - 326.8 mW
      -
    * - Placed cells, without fill, decaps and taps
-     - 20,888
-     - 36,786
+     - 23,531
+     - 23,638
      -
 
-Flat timing across both levels (runs P6 and T5) meets setup at SS by
-41.0 ps and hold at FF by 8.1 ps in ``func``, and setup by 488.3 ps and hold
-by 8.1 ps in ``shift``. Every partition pin of all four placements meets the
-partition's budgets, the nearest by 5.8 ps (hold at ``u_part3/scan_out[0]``).
-
-The partition's flow repairs hold to a margin of 15 ps, so that hold still
-passes after the few ps that flat timing with the top takes off.
+Flat timing across both levels (runs P7 and T7b) meets setup at SS by
+31.5 ps and hold at FF by 6.8 ps in ``func``, and setup by 519.2 ps and hold
+by 6.8 ps in ``shift``. The worst hold is at the ``rsp_data`` outputs. Every
+partition pin of all four placements meets the partition's budgets, the
+nearest by 1.4 ps (the minimum output delay at ``u_part1/res_data[38]``, at
+TT).

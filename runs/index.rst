@@ -276,3 +276,33 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,759
      - ``c12_output_ports.rst``
+   * - P7
+     - 4e9b6bf
+     - partition, SIGNOFF PASS
+     - +98.8
+     - 0
+     - +13.4
+     - 0 (0.8% and 0.7% of the die above 100%)
+     - 0
+     - 3,926
+     - ``r11_release_candidate.rst``
+   * - T7a
+     - working tree before a2555ce, on P7
+     - top final stage (flow), not used
+     - +12.3 flow
+     - 0
+     - +11.3 flow
+     - not recorded
+     - not recorded
+     - not recorded
+     - ``r11_release_candidate.rst``
+   * - T7b
+     - a2555ce
+     - top GDS, SIGNOFF PASS, flat timing passes
+     - +39.7
+     - 0
+     - +12.5
+     - 0.5% and 0.6% of the die above 100%
+     - 0
+     - 3,712
+     - ``r11_release_candidate.rst``

@@ -5,7 +5,7 @@ RECORD_ABSTRACT ?= $(BUILD)/part/tle_part.lef
 RECORD_SCRIPT := $(ROOT)/scripts/floorplan_record.tcl
 DOC_IMAGES := $(ROOT)/doc/images
 
-.PHONY: floorplan-record floorplan-record-fail doc-pictures
+.PHONY: floorplan-record floorplan-record-fail doc-pictures doc-picture-spares
 
 $(RECORD_BUILD) $(DOC_IMAGES):
 	mkdir -p $@
@@ -46,9 +46,17 @@ define doc_picture
 	cp $(RECORD_BUILD)/$(1).png $(DOC_IMAGES)/$(1).png
 endef
 
-doc-pictures: | $(RECORD_BUILD) $(DOC_IMAGES)
+doc-pictures: doc-picture-spares | $(RECORD_BUILD) $(DOC_IMAGES)
 	$(call doc_picture,tle_top,$(RECORD_TOP_DEF) $(RECORD_ABSTRACT),PICTURE_DEF=$(RECORD_TOP_DEF) PICTURE_LEFS=$(RECORD_ABSTRACT) PICTURE_WIDTH=1600)
 	$(call doc_picture,tle_part,$(RECORD_PART_DEF),PICTURE_DEF=$(RECORD_PART_DEF) PICTURE_WIDTH=1600 PICTURE_NAMES=0)
+
+# The top's spare cells all stand in the arm (y 118.8 to 166.8 um in the
+# frozen die), so the picture shows the arm and 6 um of the partitions.
+SPARES_AREA := 0 112.8 246.78 172.8
+
+doc-picture-spares: | $(RECORD_BUILD) $(DOC_IMAGES)
+	$(call doc_picture,tle_top_spares,$(RECORD_TOP_DEF) $(RECORD_ABSTRACT),PICTURE_DEF=$(RECORD_TOP_DEF) PICTURE_LEFS=$(RECORD_ABSTRACT) \
+	  PICTURE_WIDTH=1600 PICTURE_NAMES=0 PICTURE_SPARES=1 PICTURE_AREA="$(SPARES_AREA)")
 
 # seen to fail: a missing layout, and a partition without its M6 bands
 floorplan-record-fail: | $(RECORD_BUILD)

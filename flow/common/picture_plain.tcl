@@ -19,6 +19,39 @@ set names true
 if {[info exists env(PICTURE_NAMES)] && !$env(PICTURE_NAMES)} {
   set names false
 }
+set area {}
+if {[info exists env(PICTURE_AREA)]} {
+  set area [list -area $env(PICTURE_AREA)]
+}
+
+# spare clusters, each labelled with its number at the mean of its cells
+set spare_centres {}
+if {[info exists env(PICTURE_SPARES)] && $env(PICTURE_SPARES)} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_} [$inst getName] -> cluster]} {
+      set box [$inst getBBox]
+      dict lappend members $cluster [list \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  if {[dict size $members] == 0} {
+    error "no spare cells in $env(PICTURE_DEF)"
+  }
+  dict for {cluster centres} $members {
+    set x 0.0
+    set y 0.0
+    foreach centre $centres {
+      set x [expr {$x + [lindex $centre 0]}]
+      set y [expr {$y + [lindex $centre 1]}]
+    }
+    set count [llength $centres]
+    dict set spare_centres $cluster [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
 
 # The supply grid, the wiring and the fill are hidden, so that cells,
 # macros and the partitions show. Macros keep their blockages drawn, and
@@ -43,6 +76,13 @@ set view {
     "Misc/Instances/Names" $::names] {
     gui::set_display_controls $control visible $visible
   }
-  save_image -width $::width $::env(PICTURE_PNG)
+  if {[dict size $::spare_centres] > 0} {
+    select -type Inst -name spare_* -highlight 4
+    dict for {cluster centre} $::spare_centres {
+      lassign $centre x y
+      add_label -position [list $x [expr {$y + 1.0}]] -anchor "bottom center" -color white -size 13 $cluster
+    }
+  }
+  save_image {*}$::area -width $::width $::env(PICTURE_PNG)
 }
 gui::show $view false
