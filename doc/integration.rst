@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run T7b, drawn without its supply grid and wiring. The
+   The routed top of run T7c, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -87,14 +87,14 @@ The engine has two clocks, which are asynchronous to each other. The
 ``clk`` enters at the south end of the channel and runs up it to the clock
 root buffer at the centre of the cross, where the four partition clock pins
 meet. The partitions' insertion delays are balanced from that point, and the
-top's registers that face the partitions, or launch into them, are brought
-to within 15 ps ahead of the partition's clock latency from its timing view
-at SS (10.3 to 10.5 ps ahead in flat timing of runs P7 and T7b). The port
-registers of ``req_`` and ``rsp_`` hang on an earlier branch with at most
-0.25 ns of insertion delay at SS, because the egress budget leaves no room
-for a later clock over the 115 um M7 run to the response pins. The
-``clk`` insertion delay at SS is 210.8 ps inside the partition (run P7) and
-307.0 ps at the top (run T7b), both estimates (see `Estimates`_).
+top's registers that face the partitions, or launch into them, are brought to
+within 15 ps ahead of the partition's clock latency from its timing view at SS
+(10.3 to 10.5 ps ahead in flat timing of run S3). The port registers of
+``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
+insertion delay at SS, because the egress budget leaves no room for a later
+clock over the 115 um M7 run to the response pins. The ``clk`` insertion delay
+at SS is 210.8 ps inside the partition and 307.0 ps at the top (run S3), both
+estimates (see `Estimates`_).
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
 of its own. Inside the partition both clocks enter on M4 at the east edge of
@@ -176,9 +176,9 @@ budgets is ``constraints/tle_part.sdc`` and of the top's
 
 The partition's budgets are one set that holds in all four placements,
 because every orientation presents the same pins to the same centre. Flat
-timing with extracted parasitics across both levels (runs P7 and T7b) checks
-each partition pin of all four placements against them, and shows the top
-meeting them in each.
+timing with extracted parasitics across both levels (run S3, on P7 and T7c)
+checks each partition pin of all four placements against them, and shows the
+top meeting them in each.
 
 Every output of the partition is driven by a ``BUFx6f`` of its own, held at
 its pin, so the partition's timing views show that buffer as the driver of
@@ -364,13 +364,13 @@ A partition's scan pins therefore face only a register of the top or the
 neighbouring partition across a 10 um channel, and the top's own scan port
 budgets never add to the partition's. The top has 5,379 scan flops, its 18
 head and gap registers and 27 spare flops among them, and its segments hold
-209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T7b).
+209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T7c).
 
 Within a level the order of the flops is set by the layout. The partition
 holds 5,548 scan flops, 28 of them spare flops, with 663 or 664 on each of
 chains 0 to 7 and 243 on chain 8 (run P7). A chain through the engine
 therefore holds 3,283 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
-as the scan shift simulation of run T7b counted them.
+as the scan shift simulation of run S3 counted them.
 
 Spare cells
 ===========
@@ -444,17 +444,17 @@ on a cluster that has lost a cell.
      - 364
      - 1.55% of 23,531
      - 23.7 um
-   * - ``tle_top``, T7b
+   * - ``tle_top``, T7c
      - 27
      - 351
-     - 1.48% of 23,638
+     - 1.48% of 23,773
      - 25.0 um
 
 .. figure:: images/tle_top_spares.png
    :width: 640
    :alt: the top's arm with its spare clusters highlighted and numbered
 
-   The arm of the routed top of run T7b, with the spare cells highlighted
+   The arm of the routed top of run T7c, with the spare cells highlighted
    and each cluster labelled with its number at the mean of its cells, as
    in the record's table of the top's spare clusters. All of the top's
    spares stand in the arm, and the partitions above and below it are shown
@@ -473,10 +473,10 @@ analysis joins the partition's supply pins. The integrator connects power
 through the bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
-two levels add. The top takes 2% and the partition 1%. The partition's drop
-is 0.348% (run P7) and the top's 1.72% on VDD and 1.86% on VSS (run T7b). Both
-rest on the specification's power estimates for the macros and on the
-abstract SRAM views, so they are estimates.
+two levels add. The top takes 2% and the partition 1%. The partition's drop is
+0.348% and the top's 1.72% on VDD and 1.86% on VSS (run S3). Both rest on the
+specification's power estimates for the macros and on the abstract SRAM views,
+so they are estimates.
 
 M6 bands for the NoC buses
 ==========================

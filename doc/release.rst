@@ -12,7 +12,8 @@ Release 1.1
 ===========
 
 Release 1.1 is taken from run S3, on the layouts of runs P7 (commit 4e9b6bf)
-and T7b (commit a2555ce). Its RTL, constraints, testbench and port budgets
+and T7c (commit 3ff9b13), which S3 rebuilt byte for byte from a clean
+checkout of commit e97af5c. Its RTL, constraints, testbench and port budgets
 are those of release 1.0, and it delivers the same views (listed under
 Release 1.0, Contents). Its layouts change as below.
 
@@ -27,22 +28,26 @@ segments are stitched again after the clock tree, in leaf order with the
 later branches first (C9). Placement no longer repairs setup under ideal
 clocks, the layout tool's noise cures are left out, hold is repaired only at
 endpoints that miss the margin, and each register file has tie cells of its
-own (C10). The top of T7b has 23,638 placed cells, 351 of them spares, with
-2,962 repair cells and 1,910 hold cells against T5's 10,916 and 6,470.
+own (C10). The top of T7c has 23,773 placed cells, 351 of them spares, with
+2,962 repair cells and 2,045 hold cells against T5's 10,916 and 6,470. With
+these cells recovered, the engine places 117,897 cells (four partitions of P7
+and the top of T7c), below the specification's about 121,000 and release
+1.0's 120,338.
 
 Routing room. Every net between the two halves of the arm crosses beside the
-centre, where only M6 runs east to west over the register files. The
-register file pairs nearest the centre now stand back from it, with the gap
-on the centre's side of each half three times the others (C11). T7b's global
-route leaves 0.5% of the die above 100% of what detailed routing can fill
-after the first route and 0.6% after repair, with the tightest area at 119%,
-against 2.1% and 2.8% with 123% and 124% in T5. The release aimed at no area
-above 100% and did not reach it. Detailed routing ends without a violation.
+centre, where only M6 runs east to west over the register files. The register
+file pairs nearest the centre now stand back from it, with the gap on the
+centre's side of each half three times the others (C11). The global route of
+T7b, which T7c keeps, leaves 0.5% of the die above 100% of what detailed
+routing can fill after the first route and 0.6% after repair, with the
+tightest area at 119%, against 2.1% and 2.8% with 123% and 124% in T5. The
+release aimed at no area above 100% and did not reach it. Detailed routing
+ends without a violation.
 
 Spare cells. Both levels carry spare cells for metal-only ECOs, in clusters
 of one each of the kit's common gates, a tie cell and a scan flop, placed so
-that no cell is farther than 30 um from a cluster. P7 has 28 clusters with 364 cells
-and T7b 27 with 351. Their names and connections are given in the
+that no cell is farther than 30 um from a cluster. P7 has 28 clusters with
+364 cells and T7c 27 with 351. Their names and connections are given in the
 integration notes, section Spare cells.
 
 Testbench lock. The testbench is locked as release 1.0 has it, and the
@@ -53,18 +58,27 @@ bench item must pass.
 
 Partition port buffers. Every output of the partition is driven by a
 ``BUFx6f`` held at its pin (C13), so the top needs no repair on the
-partition's buses (3,287 repair cells in T5, 8 in T7b). The partition's hold
+partition's buses (3,287 repair cells in T5, 8 in T7c). The partition's hold
 repair aims at 18 ps instead of 15 ps, because flat timing read P6's block
 4.4 ps worse than its own sign-off. P7 has 23,531 placed cells against P6's
 20,888, and the 213 port buffers and 364 spares are among the 2,643 added.
+
+Output port hold. Flat timing counts the partitions' registers into the mean
+clock arrival that the top's port budgets are taken from, so it reads hold at
+the response outputs about 4 ps worse than the top's own stages (T7b, +6.8 ps
+flat against +10.9 ps in the final stage). The timing ECO now puts a delay
+cell ahead of the port buffer of every output with less than 18 ps of hold at
+FF. T7c is T7b's routed database taken through the ECO and final stages again,
+with 135 such cells, and its flat hold at FF is +10.6 ps in ``func`` and
+``shift`` (run S3), which meets the release's aim of 10 ps.
 
 Figures
 -------
 
 All timing and power figures rest on the abstract SRAM views and are
-estimates. The figures of release 1.1 come from the sign-off command's whole
-runs on P7 and T7b, without the release bars, and from the project's
-sign-off scripts on the same layouts.
+estimates. The figures of release 1.1 come from run S3, the sign-off
+command's runs with the release bars and the project's sign-off scripts on
+P7 and T7c, and the cell counts from the layouts of P7 and T7c.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +88,7 @@ sign-off scripts on the same layouts.
      - 1.0 partition (P6)
      - 1.0 top (T5)
      - 1.1 partition (P7)
-     - 1.1 top (T7b)
+     - 1.1 top (T7c)
      - Limit
    * - Sign-off
      - SIGNOFF PASS
@@ -97,7 +111,7 @@ sign-off scripts on the same layouts.
    * - Flat timing, ``func``, setup at SS and hold at FF
      - +41.0 ps, +8.1 ps
      -
-     - +31.5 ps, +6.8 ps
+     - +31.5 ps, +10.6 ps
      -
      - at least 0, every partition budget met
    * - Static IR drop
@@ -116,13 +130,13 @@ sign-off scripts on the same layouts.
      - 20,888
      - 36,786
      - 23,531 (364 spares)
-     - 23,638 (351 spares)
-     - about 121,000 for the engine
+     - 23,773 (351 spares)
+     - about 121,000 for the engine (120,338 in 1.0, 117,897 in 1.1)
    * - Repair and hold cells of the top
      -
      - 10,916 and 6,470
      -
-     - 2,962 and 1,910
+     - 2,962 and 2,045
      -
    * - Global route, share of the die above 100% and tightest area,
        after the first route and after repair
@@ -151,32 +165,33 @@ Known limits
   file views, which have a typical view only and carry twice the cells'
   derate at every corner. They are estimates.
 - The DRC deck runs on a sample of windows at each level, as every sign-off
-  run does (36 of the partition's 144 windows in P7, 145 of 725 at the
-  top in T7b), and the register-file and SRAM macros have no layout, so
-  they are judged by their LEF pins.
+  run does (36 of the partition's 144 windows and 145 of the top's 725 in
+  run S3), and the register-file and SRAM macros have no layout, so they
+  are judged by their LEF pins.
 - Two mutants survive sign-off's mutant check, within its bars, the same
   two as in release 1.0 (mutant 100 of the top's control draw and mutant 28
   of the partition's). Each is settled by a proof of the project (``make
   proofs``) that sign-off does not read, and the step from each proof to
   the ports rests on the host protocol.
 - The top's global route leaves 0.5% to 0.6% of the die above 100% of what
-  detailed routing can fill, with the tightest area at 119% (run record
-  C11). The release's aim of no area above 100% is not met. Detailed routing
-  ends without a violation.
-- Hold at FF in flat timing is +6.8 ps in ``func`` and ``shift``, on the
-  ``rsp_data`` outputs, against the release's aim of 10 ps. The top's own
-  sign-off reads +41.4 ps of hold at FF at the same outputs, and the
-  difference between the two was not traced.
+  detailed routing can fill, with the tightest area at 119% (runs T7b and
+  T7c, run record C11). The release's aim of no area above 100% is not met.
+  Detailed routing ends without a violation.
+- The top's own sign-off reads far more hold at FF at the ``rsp_data``
+  outputs than flat timing does (+45.5 ps against +10.6 ps in run S3).
+  Only the 4 ps between flat timing and the layout stages was traced, and
+  the ECO's 18 ps floor at the output ports allows for it.
 - The top's reset path into the partitions is held 40 ps inside its bound by
   a setting of the layout stages, because the partition's timing view does
   not show the partition's input buffer on that path.
 - The views' read-back now also counts the open output of every spare gate.
-  In a trial build it counted 286 open outputs at the partition and 368 at
-  the top. All but 5 are spare gates. The 5 others are outputs of full-adder
-  cells whose other output is used, left open where repair rebuilt the
-  logic. The partition's 2 cells without loads of release 1.0 are removed at
-  their cause, by a dead-logic sweep after setup repair in the placement
-  stage.
+  In run S3 it counted 308 open outputs at the partition and 297 at the top,
+  one for each of the 11 gates of every cluster. The top also has 52 nets
+  without loads, which have no parasitics, against 46 in release 1.0. The
+  read-back names 8 of them (five inverter outputs and three full-adder
+  carry outputs), and the others were not looked at. The partition's 2
+  cells without loads of release 1.0 are removed at their cause, by a
+  dead-logic sweep after setup repair in the placement stage.
 
 Release 1.0
 ===========

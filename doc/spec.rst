@@ -684,7 +684,7 @@ stands a subtree ahead of its registers. Each gate is delayed one tree buffer
 at a time until its registers reach 244 ps at SS on the clock-tree stage's
 estimate. A buffer adds up to 20 ps, and registers estimated at 264 ps there
 came out at 250 ps after routing, so they stay within the 250 ps bound. The
-delay gives ``rsp_ready`` the time to settle at the gate enables. In run T7b
+delay gives ``rsp_ready`` the time to settle at the gate enables. In run T7c
 the port registers reach 214.7 to 244.0 ps at SS after routing.
 
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
@@ -738,7 +738,7 @@ placed after global placement on a lattice, so that no cell of the level
 is farther than 30 um (Manhattan) from a cluster. The spares make up 1% to
 2% of each level's placed cells. The spare flops are clocked and on the scan
 chains like any other. Run P7 has 28 clusters with 364 spare cells (1.55% of
-its 23,531 placed cells) and run T7b 27 with 351 (1.48% of 23,638). The
+its 23,531 placed cells) and run T7c 27 with 351 (1.48% of 23,773). The
 kinds, names and connections, and the rules that the layout stages check,
 are given in the Carline-TLE integration notes, section Spare cells.
 
@@ -948,12 +948,21 @@ margin, so that pins already held are not padded.
    * - Timing ECO
      -
      - 14 ps
+   * - Timing ECO, output ports
+     -
+     - 18 ps
 
 The partition's 18 ps allows for the 4.4 ps by which flat timing read P6's
 block worse than its own sign-off. The top's 14 ps in the ECO is meant to
-leave 10 ps at FF in its sign-off and in flat timing. Runs P7 and T7b came
-out at +13.4 ps and +12.5 ps at FF in sign-off, and at +6.8 ps in flat
-timing, at the top's ``rsp_data`` outputs, which is short of that aim.
+leave 10 ps at FF in its sign-off and in flat timing. Flat timing counts the
+partitions' registers into the mean clock arrival that the top's port
+budgets are taken from, so it reads hold at the top's outputs about 4 ps
+worse than the layout stages do. The ECO therefore puts a delay cell ahead
+of the port buffer of every output port with less than 18 ps of hold at FF.
+Run T7b, without those cells, came out at +6.8 ps in flat timing at the
+``rsp_data`` outputs. Run T7c has 135 of them, and run S3 on P7 and T7c
+came out at +13.4 ps and +12.5 ps at FF in sign-off and at +10.6 ps in flat
+timing.
 
 Power estimates
 ---------------
@@ -1068,14 +1077,13 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Release 1.1 is signed off on the layouts of runs P7 and T7b, and flat timing
+Release 1.1 is signed off on the layouts of runs P7 and T7c, and flat timing
 across both levels meets every partition budget in every session. ``make
-signoff`` from a clean checkout (run S3) rebuilds both and runs the sign-off
-command with its release bars, the project's scripts and flat timing.
-Release 1.0 was signed off in the same way on runs P6 and T5 (run S2). The
-figures below come from the sign-off command's whole runs on P7 and T7b,
-rest on the abstract SRAM views and are estimates. Runs are named as in the
-Runs table.
+signoff`` from a clean checkout (run S3) rebuilt both byte for byte and ran
+the sign-off command with its release bars, the project's scripts and flat
+timing. Release 1.0 was signed off in the same way on runs P6 and T5 (run
+S2). The figures below come from run S3, rest on the abstract SRAM views and
+are estimates. Runs are named as in the Runs table.
 
 .. list-table::
    :header-rows: 1
@@ -1083,7 +1091,7 @@ Runs table.
 
    * - Figure
      - Partition, run P7
-     - Top, run T7b
+     - Top, run T7c
      - Limit
    * - Setup slack at SS, ``func``
      - +98.8 ps
@@ -1107,12 +1115,16 @@ Runs table.
      -
    * - Placed cells, without fill, decaps and taps
      - 23,531
-     - 23,638
+     - 23,773
      -
 
-Flat timing across both levels (runs P7 and T7b) meets setup at SS by
-31.5 ps and hold at FF by 6.8 ps in ``func``, and setup by 519.2 ps and hold
-by 6.8 ps in ``shift``. The worst hold is at the ``rsp_data`` outputs. Every
-partition pin of all four placements meets the partition's budgets, the
-nearest by 1.4 ps (the minimum output delay at ``u_part1/res_data[38]``, at
-TT).
+The engine places 117,897 cells (four partitions of 23,531 and the top's
+23,773), fewer than the specification's about 121,000, because the repair and
+hold cells that the top's layout stages had added were recovered at their
+causes.
+
+Flat timing across both levels (run S3) meets setup at SS by 31.5 ps and hold
+at FF by 10.6 ps in ``func``, and setup by 519.2 ps and hold by 10.6 ps in
+``shift``. The worst hold is at the ``rsp_data`` outputs. Every partition pin
+of all four placements meets the partition's budgets, the nearest by 1.4 ps
+(the minimum output delay at ``u_part1/res_data[38]``, at TT).

@@ -306,3 +306,24 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,712
      - ``r11_release_candidate.rst``
+   * - T7c
+     - 3ff9b13, on T7b's routed database
+     - top GDS (ECO and final stage again), flat timing passes
+     - +31.5 flow
+     - 0
+     - +14.1 flow
+     - as T7b
+     - 0
+     - 3,720
+     - ``r11_release_candidate.rst``
+   * - S3
+     - e97af5c
+     - make signoff with the release bars and make views from a clean
+       checkout; both levels SIGNOFF PASS
+     - +39.7 top, +98.8 partition
+     - 0
+     - +12.5 top, +13.4 partition
+     - as T7b
+     - 0
+     - as P7, T7c
+     - ``s3_release.rst``
