@@ -15,7 +15,9 @@ Release 1.1 is taken from run S3, on the layouts of runs P7 (commit 4e9b6bf)
 and T7c (commit 3ff9b13), which S3 rebuilt byte for byte from a clean
 checkout of commit e97af5c. Its RTL, constraints, testbench and port budgets
 are those of release 1.0, and it delivers the same views (listed under
-Release 1.0, Contents). Its layouts change as below.
+Release 1.0, Contents). Its layouts change as below. The repository tags
+release 1.1 ``v1.1``, on the commit that records run S3, whose flows are
+those of e97af5c. Release 1.0 stays buildable from its tag ``v1.0``.
 
 What changed
 ------------
