@@ -215,6 +215,11 @@ Slot layouts
 Request slot i occupies ``req_data[48i+47:48i]`` and response slot i occupies
 ``rsp_data[60i+59:60i]``.
 
+Keys are two's-complement signed 32-bit integers, from -2,147,483,648
+(``32'h8000_0000``) to 2,147,483,647 (``32'h7FFF_FFFF``), and every compare
+of a lookup is a signed compare. Release 1.1 compared keys unsigned, and is
+otherwise the same at the ports.
+
 .. list-table:: Request slot
    :header-rows: 1
    :widths: 30 20 50
@@ -227,7 +232,7 @@ Request slot i occupies ``req_data[48i+47:48i]`` and response slot i occupies
      - Opaque, returned with the result
    * - 31 to 0
      - key
-     - Search key, compared unsigned
+     - Search key, a two's-complement signed integer
 
 .. list-table:: Response slot
    :header-rows: 1
@@ -263,7 +268,8 @@ Request slot i occupies ``req_data[48i+47:48i]`` and response slot i occupies
      - n
    * - No equal key down to level-10 node m
      - 0
-     - Bit 0 is 1 if the key is above the key of m, other bits 0
+     - Bit 0 is 1 if the key is above the key of m in signed order, other
+       bits 0
      - m
 
 Lookups
@@ -336,7 +342,7 @@ Frames
      - Node index of a write, 0 to 2046
    * - 63 to 32
      - key
-     - Key of a write
+     - Key of a write, a two's-complement signed integer
    * - 31 to 0
      - value
      - Value of a write
@@ -363,7 +369,13 @@ Frames
 
 The host sends the status bits as 0, and the engine overwrites them in each
 frame that it accepts. A frame with valid low is an idle slot and returns with
-valid low. Node, key and value are ignored for pause and resume.
+valid low. Node, key and value are ignored for pause and resume. Every frame,
+idle slots included, returns with the node, key and value bits that the host
+sent.
+
+The host loads node keys so that the tree is ordered by signed value, as the
+lookup rule of the Carline-TLE specification, section Tree and lookup rule,
+gives it.
 
 .. list-table:: Returned status
    :header-rows: 1

@@ -25,8 +25,9 @@ Tree and lookup rule
 
 The tree is stored in heap order. Node 0 is the root, and the children of node
 n are 2n+1 (left) and 2n+2 (right). Level L holds nodes 2^L-1 to
-2^(L+1)-2. Each node holds a 32-bit key and a 32-bit value, and keys compare
-unsigned.
+2^(L+1)-2. Each node holds a 32-bit key and a 32-bit value. Keys are
+two's-complement signed integers and compare by signed value, and the host
+loads the tree in signed order. Release 1.1 compared keys unsigned.
 
 A lookup starts at node 0. When the search key equals the node's key the lookup
 ends as a hit and returns that node's value and index. When the search key is
@@ -35,6 +36,36 @@ to the right child. A lookup that has compared with a level-10 node m without
 finding an equal key ends as a miss. It returns node m, and the value field
 carries the direction taken at m in bit 0 (1 for right, 0 for left) with the
 other bits zero, so that the host does not repeat that compare.
+
+Key order
+---------
+
+Every compare inside the engine is an unsigned compare of 32 bits. Inverting
+bit 31 maps signed order onto unsigned order (-2^31 becomes 0, -1 becomes
+2^31-1, 0 becomes 2^31), so the engine carries each key with bit 31
+inverted and its compares then order keys by signed value. Keys enter the
+engine at two places, both in the top, and are encoded there:
+
+* the ingress buffer's write port inverts bit 31 of each slot's key, so the
+  buffer holds encoded keys and the root levels, the crossbar and the
+  partitions see only encoded keys;
+* the ring's entry stage inverts key bit 31 (frame bit 63) of each frame that
+  it accepts with valid high, and the exit stage inverts it back in each
+  frame with valid high before ``ring_out``. Root and partition writes take
+  the encoded key from the ring.
+
+Idle slots, frames offered while ``ring_ready`` is low and the frames that a
+ring reset clears carry valid low, so they pass both stages unchanged and
+``ring_out`` shows their key bits as they were. Values, tags, node indexes
+and the miss's direction bit are not encoded. The partition compares encoded
+keys exactly as in release 1.1, so its layout, views and budgets are those
+of release 1.1.
+
+Release 1.2 makes this change as a metal-only change of release 1.1's top on
+its spare cells (eight inverters at the ingress buffer's write data and two
+exclusive-OR gates in the ring stages). The RTL change is kept as a patch of
+release 1.1's RTL and applied by the build to a copy, as the integration
+notes describe.
 
 Hierarchy and partitions
 ------------------------
