@@ -15,6 +15,7 @@ include tools/tools.mk
 include tb/bench.mk
 include flow/part.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/views.mk
 include scripts/record.mk
 include scripts/census.mk

@@ -53,6 +53,26 @@ if {[info exists env(PICTURE_SPARES)] && $env(PICTURE_SPARES)} {
   }
 }
 
+# cells and nets of a change, one name a line after 'inst' or 'net'
+set marked_insts {}
+set marked_nets {}
+if {[info exists env(PICTURE_MARK)]} {
+  set file [open $env(PICTURE_MARK)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^inst (\S+)$} $line -> name]} {
+      lappend marked_insts $name
+    } elseif {[regexp {^net (\S+)$} $line -> name]} {
+      lappend marked_nets $name
+    } elseif {[string trim $line] ne ""} {
+      error "unreadable line in $env(PICTURE_MARK): $line"
+    }
+  }
+  close $file
+  if {![llength $marked_insts] && ![llength $marked_nets]} {
+    error "nothing to mark in $env(PICTURE_MARK)"
+  }
+}
+
 # The supply grid, the wiring and the fill are hidden, so that cells,
 # macros and the partitions show. Macros keep their blockages drawn, and
 # a partition's abstract then shows its free M6 bands as gaps in its M6
@@ -82,6 +102,12 @@ set view {
       lassign $centre x y
       add_label -position [list $x [expr {$y + 1.0}]] -anchor "bottom center" -color white -size 13 $cluster
     }
+  }
+  foreach name $::marked_insts {
+    select -type Inst -name $name -highlight 4
+  }
+  foreach name $::marked_nets {
+    select -type Net -name $name -highlight 1
   }
   save_image {*}$::area -width $::width $::env(PICTURE_PNG)
 }

@@ -1,0 +1,237 @@
+# A spare is free while every input of it hangs on its cluster's tie net.
+proc spare_free {inst} {
+  lassign [spare_cluster_of $inst] cluster kind
+  if {$kind in {tie flop}} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Centre of a pin, or of a port's pins, in database units.
+proc pin_point {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+# Manhattan distance from a point to the nearest pin of a net
+proc net_distance {point net} {
+  lassign $point x y
+  set best ""
+  foreach pin [concat [$net getITerms] [$net getBTerms]] {
+    lassign [pin_point $pin] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# The free spare of the given kinds nearest to the nets that it will join,
+# by the sum of the Manhattan distances from its centre to the nearest pin
+# of each. A kind listed earlier wins a tie. Gives the spare and its
+# distance to each net in microns.
+proc nearest_spare {kinds nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set best ""
+  foreach inst [$block getInsts] {
+    set found [spare_cluster_of $inst]
+    if {![llength $found] || [lindex $found 1] ni $kinds || ![spare_free $inst]} continue
+    set centre [spare_centre $inst]
+    set distances [lmap net $nets { net_distance $centre $net }]
+    set sum [tcl::mathop::+ {*}$distances]
+    set rank [lsearch $kinds [lindex $found 1]]
+    if {$best eq "" || $sum < $best_sum || ($sum == $best_sum && $rank < $best_rank)} {
+      set best $inst
+      set best_sum $sum
+      set best_rank $rank
+      set best_distances $distances
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare of kinds $kinds"
+  }
+  list $best [lmap distance $best_distances { expr {$distance / double($dbu)} }]
+}
+
+# Routing levels that a net's wire uses.
+proc wire_levels {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set levels [dict create]
+  while {1} {
+    set step [$decoder next]
+    if {$step == $odb::dbWireDecoder_END_DECODE} break
+    if {$step == $odb::dbWireDecoder_TECH_VIA} {
+      set via [$decoder getTechVia]
+    } elseif {$step == $odb::dbWireDecoder_VIA} {
+      set via [$decoder getVia]
+    } elseif {$step in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      dict set levels [[$decoder getLayer] getRoutingLevel] 1
+      continue
+    } else {
+      continue
+    }
+    dict set levels [[$via getBottomLayer] getRoutingLevel] 1
+    dict set levels [[$via getTopLayer] getRoutingLevel] 1
+  }
+  lsort -integer [dict keys $levels]
+}
+
+# highest routing level of a pin's shapes
+proc pin_level {iterm} {
+  set level 0
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        set level [expr {max($level, [$layer getRoutingLevel])}]
+      }
+    }
+  }
+  return $level
+}
+
+# Places on the way into a pin where an inverter does the same: the pin's
+# own net, and back through buffers and inverters while a net has no other
+# load. Each place is a net with the load pin on the way.
+proc chain_places {iterm} {
+  set places {}
+  while {1} {
+    set net [$iterm getNet]
+    lappend places [list $net $iterm]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} break
+    if {[catch {[net_driver $net] getInst} inst]} break
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} break
+  }
+  return $places
+}
+
+# The place whose net is rerouted on the fewest layers: the levels of its
+# old wire and of the pin that the new net reaches, then the shorter wire.
+proc cheapest_place {places} {
+  set best ""
+  foreach place $places {
+    lassign $place net iterm
+    set level [expr {max(3, [pin_level $iterm], [lindex [concat 0 [wire_levels $net]] end])}]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    if {$best eq "" || $level < $best_level || ($level == $best_level && $length < $best_length)} {
+      set best $place
+      set best_level $level
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+# A gate from the spares ahead of a load pin: the gate's first input joins
+# the pin's net, the other inputs the nets given, and the pin moves to the
+# gate's output on a new net.
+proc gate_ahead {kinds iterm others name} {
+  global eco_nets eco_spares
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: net $name exists"
+  }
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set joined [concat [list $net] $others]
+  lassign [nearest_spare $kinds $joined] inst distances
+  lassign [spare_cluster_of $inst] cluster kind
+  lassign [spare_centre $inst] x y
+  lassign [pin_point $iterm] pin_x pin_y
+  lappend distances [expr {(abs($pin_x - $x) + abs($pin_y - $y)) / double([$block getDbUnitsPerMicron])}]
+  set low [$block findNet spare_${cluster}_low]
+
+  set inputs {}
+  foreach spare_pin [$inst getITerms] {
+    if {[$spare_pin isInputSignal]} {
+      lappend inputs $spare_pin
+    } elseif {[$spare_pin isOutputSignal]} {
+      set output $spare_pin
+    }
+  }
+  if {[llength $inputs] != [llength $others] + 1} {
+    error "eco: [$inst getName] has [llength $inputs] inputs"
+  }
+  $inst setDoNotTouch 0
+  $low setDoNotTouch 0
+  foreach spare_pin $inputs input $joined {
+    $spare_pin disconnect
+    $spare_pin connect $input
+  }
+  set driven [odb::dbNet_create $block $name]
+  $output connect $driven
+  $iterm disconnect
+  $iterm connect $driven
+  foreach touched [concat $joined [list $driven $low]] {
+    dict set eco_nets [$touched getName] 1
+  }
+  lappend eco_spares [list [$inst getName] $cluster $kind $pin [lmap net $joined { $net getName }] $name $distances]
+}
+
+# A register's pin by the register's name in the RTL. The database keeps
+# the escapes of bus brackets in instance names.
+proc register_pin {pattern pin} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] registers match $pattern"
+  }
+  set iterm [[lindex $found 0] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [[lindex $found 0] getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+# Slack at each pin given, late at SS and early at FF.
+proc pin_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    set row [list $pin]
+    foreach scene {func_ss func_ff} side {max min} {
+      with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $side -scenes $scene \
+        -format slack_only]
+      if {![regexp -line {^\S.*\s(-?[0-9.]+)$} $text -> slack]} {
+        error "eco: no $side path to $pin in $scene"
+      }
+      lappend row $slack
+    }
+    lappend slacks $row
+  }
+  return $slacks
+}
