@@ -369,9 +369,10 @@ Frames
 
 The host sends the status bits as 0, and the engine overwrites them in each
 frame that it accepts. A frame with valid low is an idle slot and returns with
-valid low. Node, key and value are ignored for pause and resume. Every frame,
-idle slots included, returns with the node, key and value bits that the host
-sent.
+valid low. Node, key and value are ignored for pause and resume. Every frame
+with valid high returns with the node, key and value bits that the host sent.
+The ring's stages load a frame's node, key and value only when its valid bit
+is high, so an idle slot returns with those of an earlier frame.
 
 The host loads node keys so that the tree is ordered by signed value, as the
 lookup rule of the Carline-TLE specification, section Tree and lookup rule,

@@ -42,30 +42,35 @@ Key order
 
 Every compare inside the engine is an unsigned compare of 32 bits. Inverting
 bit 31 maps signed order onto unsigned order (-2^31 becomes 0, -1 becomes
-2^31-1, 0 becomes 2^31), so the engine carries each key with bit 31
-inverted and its compares then order keys by signed value. Keys enter the
-engine at two places, both in the top, and are encoded there:
+2^31-1, 0 becomes 2^31) and keeps equality, so the engine carries each key
+with bit 31 inverted and its compares then order keys by signed value. Keys
+enter the engine at two places, both in the top, and are encoded there:
 
 * the ingress buffer's write port inverts bit 31 of each slot's key, so the
   buffer holds encoded keys and the root levels, the crossbar and the
   partitions see only encoded keys;
-* the ring's entry stage inverts key bit 31 (frame bit 63) of each frame that
-  it accepts with valid high, and the exit stage inverts it back in each
-  frame with valid high before ``ring_out``. Root and partition writes take
-  the encoded key from the ring.
+* the ring's entry register stores key bit 31 (frame bit 63) of every frame
+  inverted, and the exit register stores it inverted back, so the
+  partitions take and hold encoded keys while the exit stage and
+  ``ring_out`` see each frame as it was sent. The root writes' holding
+  register takes the bit inverted again from the exit register, so that the
+  root levels hold encoded keys like the buffer's.
 
-Idle slots, frames offered while ``ring_ready`` is low and the frames that a
-ring reset clears carry valid low, so they pass both stages unchanged and
-``ring_out`` shows their key bits as they were. Values, tags, node indexes
-and the miss's direction bit are not encoded. The partition compares encoded
-keys exactly as in release 1.1, so its layout, views and budgets are those
-of release 1.1.
+Both ring registers still clear to zero on a ring reset, and every frame is
+encoded and decoded alike, whatever its valid bit, so ``ring_out`` shows
+exactly what release 1.1 shows for every frame, idle slots and the frames
+after a ring reset included. Values, tags, node indexes and the miss's
+direction bit are not encoded. The partition compares encoded keys exactly
+as in release 1.1, so its layout, views and budgets are those of release
+1.1.
 
 Release 1.2 makes this change as a metal-only change of release 1.1's top on
-its spare cells (eight inverters at the ingress buffer's write data and two
-exclusive-OR gates in the ring stages). The RTL change is kept as a patch of
-release 1.1's RTL and applied by the build to a copy, as the integration
-notes describe.
+its spare cells: ten spare inverters and one spare exclusive-OR gate, and one
+pin moved to another net. The exit register takes its reset exclusive-or its
+old input, which is the reset and not the returning bit, so that the long
+return wire from ``u_part3`` keeps its route. The RTL change is kept as a
+patch of release 1.1's RTL and applied by the build to a copy, as the
+integration notes describe.
 
 Hierarchy and partitions
 ------------------------

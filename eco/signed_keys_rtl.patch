@@ -49,29 +49,41 @@ diff -ruN a/rtl/tle_top_ring.sv b/rtl/tle_top_ring.sv
  
    logic                          drained_sync;
    logic                          resume_sync;
-@@ -77,11 +78,14 @@
+@@ -77,11 +78,15 @@
      end
    end
  
-+  // the key's sign bit of a valid frame travels inverted and is restored at the exit, so
-+  // idle and reset frames keep their key bits as they are
++  // Key bit 31 of every frame travels inverted between the entry and the exit
++  // register, so that the partitions' unsigned compares order keys as signed
++  // values.
    always_ff @(posedge ring_clk) begin
      if (!ring_rst_n) begin
        entry_frame <= '0;
      end else begin
 -      entry_frame <= {frame_valid, frame_op, frame_done, frame_allowed, ring_in[FRAME_NODE_HI:0]};
 +      entry_frame <= {frame_valid, frame_op, frame_done, frame_allowed, ring_in[FRAME_NODE_HI:KEY_SIGN+1],
-+                      ring_in[KEY_SIGN] ^ frame_valid, ring_in[KEY_SIGN-1:0]};
++                      !ring_in[KEY_SIGN], ring_in[KEY_SIGN-1:0]};
      end
    end
  
-@@ -123,7 +127,8 @@
+@@ -110,7 +115,7 @@
      if (!ring_rst_n) begin
-       ring_out <= '0;
+       exit_frame <= '0;
      end else begin
--      ring_out <= {exit_frame[FRAME_BITS-1:FRAME_DONE+1], exit_done, exit_frame[FRAME_DONE-1:0]};
-+      ring_out <= {exit_frame[FRAME_BITS-1:FRAME_DONE+1], exit_done, exit_frame[FRAME_DONE-1:KEY_SIGN+1],
-+                   exit_frame[KEY_SIGN] ^ exit_frame[FRAME_VALID], exit_frame[KEY_SIGN-1:0]};
+-      exit_frame <= return_frame;
++      exit_frame <= {return_frame[FRAME_BITS-1:KEY_SIGN+1], !return_frame[KEY_SIGN], return_frame[KEY_SIGN-1:0]};
      end
    end
  
+@@ -146,9 +151,10 @@
+     .gclk    (holding_clk)
+   );
+ 
++  // the root levels hold keys with bit 31 inverted, as the ingress buffer does
+   always_ff @(posedge holding_clk) begin
+     write_node <= exit_frame[FRAME_NODE_LO+1:FRAME_NODE_LO];
+-    write_entry <= exit_frame[KEY_BITS+VALUE_BITS-1:0];
++    write_entry <= {!exit_frame[KEY_SIGN], exit_frame[KEY_SIGN-1:0]};
+   end
+ 
+ endmodule

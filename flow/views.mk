@@ -11,7 +11,9 @@ VIEW_MODES := func shift
 # enter each view's content stamp and are never prerequisites here, so that
 # this target does not start a layout run.
 PART_FINAL := $(BUILD)/part/final
-TOP_FINAL := $(BUILD)/top/final
+# Release 1.2's top is release 1.1's layout with the signed-key change.
+TOP_FINAL := $(BUILD)/eco/final
+TOP_FINAL_SPEF := $(BUILD)/eco/tle_top.spef
 PART_VIEW_LIBS := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD)/part/tle_part_tt.lib \
   PART_LIB_FF=$(BUILD)/part/tle_part_ff.lib
 
@@ -49,7 +51,7 @@ $(eval $(call view_copy,$(PART_HANDOFF)/tle_part.spef,$(BUILD)/part/tle_part.spe
 $(eval $(call view_copy,$(PART_HANDOFF)/tle_part.gds,$(PART_FINAL).gds))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_copy,$(PART_HANDOFF)/tle_part_$(corner).lib,$(BUILD)/part/tle_part_$(corner).lib)))
 $(eval $(call view_copy,$(TOP_HANDOFF)/tle_top.v,$(TOP_FINAL).v))
-$(eval $(call view_copy,$(TOP_HANDOFF)/tle_top.spef,$(BUILD)/top/tle_top.spef))
+$(eval $(call view_copy,$(TOP_HANDOFF)/tle_top.spef,$(TOP_FINAL_SPEF)))
 $(eval $(call view_copy,$(TOP_HANDOFF)/tle_top.gds,$(TOP_FINAL).gds))
 
 $(PART_HANDOFF)/README.rst: $(VIEWS_FLOW)/tle_part.rst | $(PART_HANDOFF)
@@ -61,7 +63,7 @@ $(TOP_HANDOFF)/README.rst: $(VIEWS_FLOW)/tle_top.rst | $(TOP_HANDOFF)
 # constraints as plain SDC
 PART_SDC_VIEW_RUN := VIEW_LAYOUT=$(PART_FINAL).odb VIEW_SPEF=$(BUILD)/part/tle_part.spef VIEW_SDC=$(PART_SDC) \
   $(PNR) $(VIEWS_FLOW)/constraints.tcl
-TOP_SDC_VIEW_RUN := $(PART_VIEW_LIBS) VIEW_LAYOUT=$(TOP_FINAL).odb VIEW_SPEF=$(BUILD)/top/tle_top.spef \
+TOP_SDC_VIEW_RUN := $(PART_VIEW_LIBS) VIEW_LAYOUT=$(TOP_FINAL).odb VIEW_SPEF=$(TOP_FINAL_SPEF) \
   VIEW_SDC=$(TOP_SDC) $(PNR) $(VIEWS_FLOW)/constraints.tcl
 
 $(VIEWS_STAMPS)/tle_part_sdc.stamp: FORCE | $(VIEWS_STAMPS)
@@ -73,7 +75,7 @@ $(PART_HANDOFF)/tle_part_%.sdc: $(VIEWS_STAMPS)/tle_part_sdc.stamp | $(PART_HAND
 
 $(VIEWS_STAMPS)/tle_top_sdc.stamp: FORCE | $(VIEWS_STAMPS)
 	@$(STAMP) $@ '$(TOP_SDC_VIEW_RUN) $(TOOL_VERSIONS)' $(VIEWS_FLOW)/constraints.tcl $(FLOW_COMMON)/kit.tcl \
-	  $(TOP_SDC) $(TOP_FINAL).odb $(BUILD)/top/tle_top.spef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/part/tle_part_$(corner).lib)
+	  $(TOP_SDC) $(TOP_FINAL).odb $(TOP_FINAL_SPEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/part/tle_part_$(corner).lib)
 
 $(TOP_HANDOFF)/tle_top_%.sdc: $(VIEWS_STAMPS)/tle_top_sdc.stamp | $(TOP_HANDOFF) $(VIEWS_LOGS)
 	$(call view_run,tle_top_$*_sdc,SIGNOFF_MODE=$* VIEW_CONSTRAINTS=$@.new $(TOP_SDC_VIEW_RUN),$@)
@@ -90,12 +92,12 @@ $(TOP_HANDOFF)/tle_top.lef: $(VIEWS_STAMPS)/tle_top_lef.stamp | $(TOP_HANDOFF) $
 
 # The top's timing views leave out the port drivers, whose delay would enter
 # every arc; one corner a session.
-TOP_LIBERTY_RUN := VIEW_LAYOUT=$(TOP_FINAL).odb VIEW_SPEF=$(BUILD)/top/tle_top.spef VIEW_SDC=$(TOP_SDC) \
+TOP_LIBERTY_RUN := VIEW_LAYOUT=$(TOP_FINAL).odb VIEW_SPEF=$(TOP_FINAL_SPEF) VIEW_SDC=$(TOP_SDC) \
   SDC_PORT_DRIVERS=0 $(PNR) $(VIEWS_FLOW)/liberty.tcl
 
 $(VIEWS_STAMPS)/tle_top_lib.stamp: FORCE | $(VIEWS_STAMPS)
 	@$(STAMP) $@ '$(TOP_LIBERTY_RUN) $(TOOL_VERSIONS)' $(VIEWS_FLOW)/liberty.tcl $(FLOW_COMMON)/kit.tcl \
-	  $(TOP_SDC) $(TOP_FINAL).odb $(BUILD)/top/tle_top.spef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/part/tle_part_$(corner).lib)
+	  $(TOP_SDC) $(TOP_FINAL).odb $(TOP_FINAL_SPEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/part/tle_part_$(corner).lib)
 
 $(TOP_HANDOFF)/tle_top_%.lib: $(VIEWS_STAMPS)/tle_top_lib.stamp | $(TOP_HANDOFF) $(VIEWS_LOGS)
 	$(call view_run,tle_top_$*_lib,VIEW_CORNER=$* PART_LIB=$(BUILD)/part/tle_part_$*.lib VIEW_LIBERTY=$@.new \

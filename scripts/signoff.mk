@@ -8,6 +8,7 @@ CHECKS_PART_STAGE ?= final
 CHECKS_TOP_STAGE ?= placed
 CHECKS_PART_DEF ?= $(BUILD)/part/$(CHECKS_PART_STAGE).def
 CHECKS_TOP_DEF ?= $(BUILD)/top/$(CHECKS_TOP_STAGE).def
+CHECKS_TOP_SYNTH ?= $(BUILD)/top/synth.v
 CHECKS_PART_LEF ?= $(BUILD)/part/tle_part.lef
 
 # targets of the specification
@@ -92,7 +93,7 @@ reset-x-rtl: | $(CHECKS_LOGS)
 
 reset-x-netlist: $(CHECKS_CELLS) | $(CHECKS_LOGS)
 	$(call run_check,reset_x_netlist,$(SIM_RUN) $(SIM_THREADS) $(SIM_NETLIST_OPTIONS) $(SIM_TOP_OPTION) reset_x_tb \
-	  $(BUILD)/top/synth.v $(BUILD)/part/synth.v $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv, \
+	  $(CHECKS_TOP_SYNTH) $(BUILD)/part/synth.v $(CHECKS_CELLS) $(CHECKS_SIM_MODELS) $(SCAN_HARNESS)/reset_x_tb.sv, \
 	  RESET PASS)
 
 # the stitched layout netlists, whose scan_out follows unreset chain ends

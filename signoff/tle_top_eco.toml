@@ -11,9 +11,9 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-# the layers held as they were: the change's masks are M1 to M4 and V1 to V3
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spare cells are rewired in place on M1 to M4, and no cell is added, removed, moved or resized"
+# the layers held as they were: the change's masks are M1 to M5 and V1 to V4
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spare cells are rewired in place on M1 to M5, and no cell is added, removed, moved or resized"
 
 [[mode]]
 name = "func"

@@ -135,6 +135,66 @@ proc chain_places {iterm} {
   return $places
 }
 
+# What drives a pin, through buffers and pairs of inverters: a port's name,
+# or a pin's as instance/pin, with a mark where an inverter is left over.
+proc pin_source {iterm} {
+  set inverted 0
+  while {1} {
+    set driver [net_driver [$iterm getNet]]
+    if {[catch {$driver getInst} inst]} {
+      set source [$driver getName]
+      break
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      set source [string map {\\ {}} "[$inst getName]/[[$driver getMTerm] getName]"]
+      break
+    }
+    set iterm [$inst findITerm A]
+  }
+  expr {$inverted ? "!$source" : $source}
+}
+
+# The input of the gate that drives a register's pin whose source is the
+# one given.
+proc gate_input {iterm source} {
+  set gate [[net_driver [$iterm getNet]] getInst]
+  set found {}
+  foreach input [$gate getITerms] {
+    if {[$input isInputSignal] && [pin_source $input] eq $source} {
+      lappend found $input
+    }
+  }
+  if {[llength $found] != 1} {
+    error "eco: [llength $found] inputs of [$gate getName] come from $source"
+  }
+  return [lindex $found 0]
+}
+
+# the other input of a two-input gate
+proc other_input {iterm} {
+  foreach input [[$iterm getInst] getITerms] {
+    if {[$input isInputSignal] && $input ne $iterm} {
+      return $input
+    }
+  }
+  error "eco: [[$iterm getInst] getName] has one input"
+}
+
+# A pin moved to another net, with no cell.
+proc rewire {iterm net} {
+  global eco_nets eco_rewires
+  set old [$iterm getNet]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm disconnect
+  $iterm connect $net
+  dict set eco_nets [$old getName] 1
+  dict set eco_nets [$net getName] 1
+  lappend eco_rewires [list $pin [$old getName] [$net getName]]
+}
+
 # The place whose net is rerouted on the fewest layers: the levels of its
 # old wire and of the pin that the new net reaches, then the shorter wire.
 proc cheapest_place {places} {

@@ -21,8 +21,9 @@ set cells_before [llength [$block getInsts]]
 
 # the pins whose drivers change
 # Key bit 31 of request slot s is bit 48s+31 of the beat, which bank
-# (48s+31)/64 of the ingress buffer writes. The ring's entry and exit
-# registers of frame bit 63 take the valid bit of their own frame.
+# (48s+31)/64 of the ingress buffer writes. In the ring it is frame bit 63,
+# inverted into the entry and the exit register, after their resets, and
+# inverted again into the root writes' holding register.
 set ingress_pins {}
 for {set slot 0} {$slot < 8} {incr slot} {
   set bit [expr {48 * $slot + 31}]
@@ -33,10 +34,10 @@ for {set slot 0} {$slot < 8} {incr slot} {
   lappend ingress_pins [$macro findITerm "wdata_in\[[expr {$bit % 64}]\]"]
 }
 set entry_sign [register_pin {u_ring.entry_frame\[63\]*} D]
-set entry_valid [register_pin {u_ring.entry_frame\[79\]*} D]
-set exit_sign [register_pin {u_ring.ring_out\[63\]*} D]
-set exit_valid [register_pin {u_ring.ring_out\[79\]*} D]
-set changed_pins [lmap iterm [concat $ingress_pins [list $entry_sign $exit_sign]] {
+set exit_sign [register_pin {u_ring.exit_frame\[63\]*} D]
+set holding_sign [register_pin {u_ring.write_entry\[63\]*} D]
+set ring_pins [list $entry_sign $exit_sign $holding_sign]
+set changed_pins [lmap iterm [concat $ingress_pins $ring_pins] {
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }]
 set slacks_before [pin_slacks $changed_pins]
@@ -47,6 +48,7 @@ set slacks_before [pin_slacks $changed_pins]
 # masks as it can.
 set eco_nets [dict create]
 set eco_spares {}
+set eco_rewires {}
 global_route -start_incremental
 set index 0
 foreach iterm $ingress_pins {
@@ -54,8 +56,15 @@ foreach iterm $ingress_pins {
   gate_ahead {inv_x2 inv_x4} $load {} eco_ingress_key_sign_$index
   incr index
 }
-gate_ahead {xor2} $entry_sign [list [$entry_valid getNet]] eco_ring_entry_key_sign
-gate_ahead {xor2} $exit_sign [list [$exit_valid getNet]] eco_ring_exit_key_sign
+lassign [cheapest_place [chain_places [gate_input $entry_sign {ring_in[63]}]]] net load
+gate_ahead {inv_x2 inv_x4} $load {} eco_ring_entry_key_sign
+
+# The exit register takes its reset exclusive-or its old input, which is
+# the reset and not the returning bit. The long wire from u_part3 then stays
+# as it is. The holding register takes the exit register's inverted output.
+set exit_reset [other_input [gate_input $exit_sign {u_part3/ring_out[63]}]]
+gate_ahead {xor2} $exit_sign [list [$exit_reset getNet]] eco_ring_exit_key_sign
+rewire $holding_sign [[register_pin {u_ring.exit_frame\[63\]*} QN] getNet]
 
 # The changed nets are routed again from nothing, because the router takes
 # a net with an open pin anew. They keep to M2 and M3, and to M4 where a
@@ -143,6 +152,10 @@ foreach row $eco_spares {
   lassign $row name cluster kind pin joined driven distances
   puts $report [format "%s %s %s %s %s %s %s" $name $cluster $kind $pin [join $joined ,] $driven \
     [join [lmap distance $distances { format %.1f $distance }] ,]]
+}
+puts $report "\npins moved to another net without a cell: pin, old net, new net"
+foreach row $eco_rewires {
+  puts $report [join $row " "]
 }
 puts $report "\nnets routed again: net, layers allowed, routing levels before, routing levels after, wire length in um"
 foreach net $nets {
