@@ -34,3 +34,18 @@ cell-census-fail:
 	$(CHECK_PNR) $(CENSUS_FAULTS)/rename.tcl > $(CENSUS_FAULTS)/rename.log 2>&1
 	$(EXPECT_FAILURE) 'fits no class' env $(call census_run,$(CENSUS_FAULTS)/renamed.odb,$(CENSUS_SPEF),$(CENSUS_FAULTS)/census.rst)
 	rm -f $(CENSUS_FAULTS)/final.odb $(CENSUS_FAULTS)/renamed.odb
+
+# Nets without loads by cause, with the stage that left each (run record
+# C16). The stage databases are read as they stand.
+LOADLESS_OUT ?= $(BUILD)/top/loadless_nets.txt
+LOADLESS_STAGES ?= $(addprefix $(BUILD)/top/,floorplan.odb placed.odb cts.odb routed.odb eco.odb)
+
+.PHONY: loadless-nets
+
+loadless-nets:
+	mkdir -p $(dir $(LOADLESS_OUT))
+	LOADLESS_DB=$(CENSUS_DB) LOADLESS_STAGES="$(LOADLESS_STAGES)" LOADLESS_SPEF=$(CENSUS_SPEF) \
+	  LOADLESS_SDC=$(CENSUS_SDC) PART_LIB_TT=$(CENSUS_PART)/tle_part_tt.lib LOADLESS_OUT=$(LOADLESS_OUT) \
+	  $(CHECK_PNR) $(ROOT)/scripts/loadless_nets.tcl > $(BUILD)/loadless_nets.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/loadless_nets.log; echo "loadless net survey failed, see $(BUILD)/loadless_nets.log"; exit 1; }
+	@tail -n 1 $(BUILD)/loadless_nets.log

@@ -32,9 +32,10 @@ SCAN_HARNESS := $(ROOT)/tb/scan
   reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail
 
 signoff-scripts: scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share utilization m6-reserve \
-  m6-reserve-top top-outline flat-timing
+  m6-reserve-top top-outline flat-timing view-compare
 
-signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail
+signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail \
+  view-compare-fail
 
 $(CHECKS_LOGS):
 	mkdir -p $@
@@ -217,3 +218,60 @@ flat-fail: top-placed-netlist
 	$(call expect_failure,flat_fail_period,env $(call flat_env,func_ss) FLAT_TOP_SDC=$(CHECKS_DIR)/bad_period.sdc \
 	  FLAT_CLOCKS=ideal FLAT_TOP_NETLIST=$(CHECKS_DIR)/top_placed.v FLAT_TOP_SPEF=$(BUILD)/top/placed.spef \
 	  FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,worst setup slack -)
+
+# The partition's timing view against flat timing at every pin group, each
+# session on one side, mode and corner, then the table of all of them.
+VIEW_COMPARE_DIR = $(CHECKS_DIR)/view_compare
+VIEW_COMPARE_SESSIONS := func_ss func_ff shift_ss shift_ff
+# The view's tables differ from flat timing by up to 1.7 ps either way (run
+# C15), so a pin counts as kinder only past 2 ps.
+VIEW_COMPARE_TOLERANCE_PS := 2
+# The checks of rst_n and ring_rst_n carry the synchronizers' clock latency,
+# which the top's latency-free bounds on the resets must not count. The view
+# is corrected in the next base-layer release, and until then both groups
+# are listed and do not fail the target.
+VIEW_COMPARE_KNOWN := rst_n ring_rst_n
+view_compare_env = COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
+  COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
+view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
+  COMPARE_PART_LIB=$(BUILD)/part/tle_part_$(3).lib COMPARE_SLACKS=$(4).slacks COMPARE_PATHS=$(4)_paths.rpt
+view_compare_table = COMPARE_STEP=table COMPARE_DIR=$(1) COMPARE_SESSIONS="$(VIEW_COMPARE_SESSIONS)" \
+  COMPARE_TABLE=$(1)/table.txt COMPARE_TOLERANCE_PS=$(VIEW_COMPARE_TOLERANCE_PS) COMPARE_KNOWN="$(VIEW_COMPARE_KNOWN)"
+VIEW_COMPARE_RUN = $(PNR) $(ROOT)/scripts/view_compare.tcl
+
+.PHONY: view-compare view-compare-fail
+
+view-compare:
+	@mkdir -p $(VIEW_COMPARE_DIR)
+	@for session in $(VIEW_COMPARE_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  for side in view layout flat; do \
+	    name=$(VIEW_COMPARE_DIR)/$${side}_$$session; \
+	    env $(view_compare_env) $(call view_compare_time,$$side,$$mode,$$corner,$${name}) $(VIEW_COMPARE_RUN) \
+	      > $$name.log 2>&1 || { tail -n 5 $$name.log; echo "view comparison $$side $$session failed"; exit 1; }; \
+	  done; \
+	done
+	@env $(view_compare_env) $(call view_compare_table,$(VIEW_COMPARE_DIR)) $(VIEW_COMPARE_RUN) \
+	  > $(VIEW_COMPARE_DIR)/table.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|pin checks|VIEW COMPARE)' $(VIEW_COMPARE_DIR)/table.log; \
+	  [ $$status -eq 0 ] && grep -q '^VIEW COMPARE PASS$$' $(VIEW_COMPARE_DIR)/table.log \
+	  || { echo "view comparison failed, see $(VIEW_COMPARE_DIR)/table.txt"; exit 1; }
+
+# seen to fail: a missing SPEF, a pin group that matches nothing, and a
+# session file with a line that the table step cannot read
+VIEW_COMPARE_FAULTS = $(CHECKS_DIR)/faults/view_compare
+
+view-compare-fail: view-compare
+	rm -rf $(VIEW_COMPARE_FAULTS) && mkdir -p $(VIEW_COMPARE_FAULTS)
+	$(EXPECT_FAILURE) 'ERROR: missing file $(VIEW_COMPARE_FAULTS)/missing.spef' env $(view_compare_env) \
+	  $(call view_compare_time,flat,func,ss,$(VIEW_COMPARE_FAULTS)/missing) COMPARE_PART_SPEF=$(VIEW_COMPARE_FAULTS)/missing.spef \
+	  $(VIEW_COMPARE_RUN)
+	$(EXPECT_FAILURE) 'ERROR: pin group key_address matches no pin of u_part0' env $(view_compare_env) \
+	  $(call view_compare_time,view,func,ss,$(VIEW_COMPARE_FAULTS)/group) COMPARE_GROUPS=key_address $(VIEW_COMPARE_RUN)
+	cp $(VIEW_COMPARE_DIR)/*.slacks $(VIEW_COMPARE_FAULTS)/
+	sed '/^slack u_part0 key_data\[0\] input max /s/[-0-9.]*$$/12,5/' $(VIEW_COMPARE_DIR)/flat_func_ss.slacks \
+	  > $(VIEW_COMPARE_FAULTS)/flat_func_ss.slacks
+	! cmp -s $(VIEW_COMPARE_DIR)/flat_func_ss.slacks $(VIEW_COMPARE_FAULTS)/flat_func_ss.slacks \
+	  || { echo "the session file was not damaged"; exit 1; }
+	$(EXPECT_FAILURE) 'flat_func_ss.slacks: unparsed line' env $(view_compare_env) \
+	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)) $(VIEW_COMPARE_RUN)
