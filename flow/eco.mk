@@ -1,11 +1,11 @@
 ECO_BUILD := $(BUILD)/eco
 ECO_FLOW := $(ROOT)/flow/eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(ROOT)/eco/signed_keys_rtl.patch
+ECO_PATCHES := $(ROOT)/eco/signed_keys_rtl.patch $(ROOT)/eco/signed_keys_bench.patch
 ECO_RTL := $(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
 ECO_ENV := $(TOP_ENV) $(TOP_CORNERS_ENV) ECO_BUILD=$(ECO_BUILD) PART_GDS=$(PART_GDS)
 
-.PHONY: eco-sources eco-synth eco-final eco-gds eco-changes eco-picture
+.PHONY: eco-sources eco-bench eco-bench-sim eco-synth eco-final eco-gds eco-changes eco-picture
 
 eco-sources: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/synth.v
@@ -26,14 +26,21 @@ endef
 # Release 1.1's RTL and bench stay as they are, so that its layout is built
 # from them. The change is a patch applied to a copy.
 $(ECO_BUILD)/src.stamp: FORCE | $(ECO_BUILD)/logs
-	@$(STAMP) $@ "sources" $(ECO_PATCHES) $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/bench.mk
+	@$(STAMP) $@ "sources" $(ECO_PATCHES) $(wildcard $(ROOT)/rtl/*.sv) $(wildcard $(ROOT)/tb/*.sv) $(ROOT)/tb/bench.mk \
+	  $(wildcard $(ROOT)/models/*.sv) $(wildcard $(ROOT)/tests/cases/*)
 
 $(ECO_SRC)/applied: $(ECO_BUILD)/src.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ROOT)/rtl $(ROOT)/tb $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests
+	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/models $(ECO_SRC)/
+	cp -r $(ROOT)/tests/cases $(ECO_SRC)/tests/
 	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do patch -p1 --quiet --forward --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
+
+# release 1.2's bench on its RTL, in the copy, with its listed misses
+eco-bench eco-bench-sim: eco-%: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(MAKE) --no-print-directory -f tb/bench.mk $* BUILD=$(ECO_BUILD) SIM_RUN="$(SIM_RUN)"
 
 # the resynthesised release 1.2 RTL, which equivalence compares against
 $(ECO_BUILD)/synth.stamp: $(ECO_SRC)/applied FORCE | $(ECO_BUILD)/logs
