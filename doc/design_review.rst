@@ -367,3 +367,75 @@ Later findings
      - low
      - The comment gives the reason for 14 ps.
      - None, it is a comment.
+
+Signed keys (release 1.2)
+=========================
+
+The change to signed keys was reviewed on the Carline-TLE specification
+alone, sections Tree and lookup rule and Key order, and the interface
+document, without the RTL or the testbench. The review worked through the
+root levels and the crossbar's steering, the partition's flop and SRAM
+levels and the miss's direction bit at the ends of the key range, repeated
+keys, every kind of ring frame with both signs, idle slots, frames offered
+while ``ring_ready`` is low, both resets alone in mid-traffic and in
+mid-load, pause in mid-load, and the encoding's order and equality at -2^31,
+-1, 0 and 2^31-1. It found the four faults below and none elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The first plan inverted key bit 31 only in frames with valid high.
+       A write accepted at ring edge R and cleared by a ring reset while in
+       ``u_part1`` keeps its inverted body, because the ring's data
+       registers have no reset, and leaves with valid low and key
+       ``32'h8000_0005`` where release 1.1 shows ``32'h0000_0005``.
+     - low
+     - Every frame is encoded at the entry register and decoded at the
+       exit register, whatever its valid bit, and both registers keep
+       their reset to zero. ``ring_out`` then equals release 1.1's for
+       every slot. The partitions load a frame's body only when its valid
+       bit is high, so an idle slot returns an earlier frame's body in both
+       releases; the specification now says so.
+     - ``test=ring_keys``: every valid frame's bits as sent and every idle
+       slot's as the specification gives them, on releases 1.1 and 1.2.
+       ``test=idle_keys``, which asks for idle slots as sent, fails on both
+       releases and is listed in ``tb/pending``.
+   * - S2
+     - The plan did not say whether the root writes' holding register takes
+       the key before or after the exit stage decodes it. Taken after, node
+       0 written with key 0 holds ``32'h0000_0000`` against encoded lookup
+       keys, so every key but -2^31 turns right at the root and half of the
+       tree cannot be reached.
+     - medium
+     - The exit register holds the decoded frame and the holding register
+       takes bit 63 inverted again, so the root levels hold encoded keys
+       like the ingress buffer's. The specification states the order.
+     - ``test=signed``: writes of a negative key to nodes 0 to 2 and to
+       one node of each lower level in each partition, each checked by a
+       lookup.
+   * - S3
+     - A tree whose keys all share bit 31 orders alike signed and unsigned,
+       so release 1.1 would pass a bench on it.
+     - medium
+     - The reference model and the bench compare signed, and the bench
+       loads trees across zero with -2^31, -1, 0 and 2^31-1 among the node
+       keys, through every partition and lane, with the miss's direction bit
+       on both sides of zero.
+     - ``test=signed`` and every other run on the signed tree. Eleven of
+       the twelve runs fail on release 1.1's RTL. ``test=ring_keys``, whose
+       lookups use negative keys only, passes on both releases.
+   * - S4
+     - The plan named no sign-off of the changed top.
+     - low
+     - The changed top has a sign-off configuration of its own with the
+       top's limits, a frozen table against release 1.1's layout,
+       equivalence with the resynthesised release 1.2 RTL, and flat timing
+       with the unchanged partition.
+     - Run record E1 and run S4.

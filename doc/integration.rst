@@ -26,7 +26,10 @@ Views
 
 ``make views`` copies or writes the hand-off views of both levels from the
 routed layouts into ``build/views/tle_part/`` and ``build/views/tle_top/``,
-each folder with a README of its own.
+each folder with a README of its own. The top's views are those of release
+1.2, which is release 1.1's routed top with the signed-key change on its
+spare cells (``build/eco/final``), and the partition's are release 1.1's,
+which release 1.2 keeps.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +60,15 @@ each folder with a README of its own.
 Flat timing reads both netlists, links ``tle_top`` and reads the top's
 parasitics together with the partition's for each of ``u_part0`` to
 ``u_part3``.
+
+The partition's Liberty views agree with flat timing within 1.7 ps at every
+pin group, setup and hold, at SS and FF, except at ``rst_n`` and
+``ring_rst_n`` (run record C15). There the view's setup check carries the
+reset synchronizers' clock latency, so the view reads 200.4 ps more slack
+than flat timing at ``rst_n`` and 91.9 ps more at ``ring_rst_n`` at SS. No
+path fails: flat timing has +98.8 ps and +590.9 ps. Integration should time
+the resets in flat timing. The next base-layer release corrects the two
+checks in the written views.
 
 Clocks
 ======
@@ -179,6 +191,28 @@ because every orientation presents the same pins to the same centre. Flat
 timing with extracted parasitics across both levels (run S3, on P7 and T7c)
 checks each partition pin of all four placements against them, and shows the
 top meeting them in each.
+
+Hold at the engine's outputs is taken from flat timing, which reads +10.6 ps
+at FF at ``rsp_data[126]`` in ``func`` and ``shift`` (runs S3 and S4, an
+estimate on the abstract SRAM views). Flat timing places each output delay
+at the register nearest the mean clock arrival of the registers of both
+levels, about 20 ps after the mean of the top's own registers at FF, takes
+that register's late clock arrival for hold and its early one for setup, and
+credits their common path. The top's own sign-off reads +45.5 ps at
+``rsp_data[188]``. Of the difference, 21.6 ps comes from the sign-off timer,
+which times an output delay against the early arrival at its reference pin
+for hold and the late one for setup without that credit, 11.7 ps from the
+partitions' registers in flat timing's mean, and 1.5 ps from the two
+extractions (run record C14). The top's sign-off figures at its outputs are
+therefore not margins for integration. It also reads more slack than flat
+timing at the setup of the ``req_`` inputs, ``rsp_ready``, the scan inputs
+and the resets' recovery (4 to 40 ps), at every output (11 to 40 ps) and at
+the ring ports (2 to 15 ps), and flat timing, which passes at each, is the
+figure to use there. At the hold of the ``clk`` inputs the top's own sign-off
+is the lower figure (``rsp_ready`` +42.6 ps, scan inputs +16.4 ps at FF) and
+is the one to use. In the next base-layer release the timing ECO reads the
+outputs with both levels and gives a delay cell to every output under 14 ps
+in that reading.
 
 Every output of the partition is driven by a ``BUFx6f`` of its own, held at
 its pin, so the partition's timing views show that buffer as the driver of
@@ -459,6 +493,44 @@ on a cluster that has lost a cell.
    in the record's table of the top's spare clusters. All of the top's
    spares stand in the arm, and the partitions above and below it are shown
    as their abstract.
+
+Release 1.2 uses ten of the top's spare gates, found by the ECO stage as
+the nearest free gate of the kind to the nets it joins (run record E1), and
+none of the partition's. The clusters below lost gates, and every other
+cluster of the top keeps all eleven of its gates and its flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Cluster
+     - Used by release 1.2
+     - Gates left
+   * - ``spare_1``
+     - ``inv_x4``
+     - 10: ``inv_x2`` and every gate but ``inv_x4``
+   * - ``spare_2``
+     - ``inv_x2``, ``inv_x4``
+     - 9, no inverter
+   * - ``spare_3``
+     - ``inv_x2``, ``inv_x4``
+     - 9, no inverter
+   * - ``spare_10``
+     - ``xor2``
+     - 10, no exclusive-OR
+   * - ``spare_13``
+     - ``inv_x2``
+     - 10: ``inv_x4`` and every gate but ``inv_x2``
+   * - ``spare_18``
+     - ``inv_x4``
+     - 10: ``inv_x2`` and every gate but ``inv_x4``
+   * - ``spare_24``
+     - ``inv_x2``, ``inv_x4``
+     - 9, no inverter
+
+The top keeps 287 of its 297 spare gates and all 27 spare flops. The used
+gates' outputs are now loaded, so the read-back counts 287 open spare
+outputs at the top.
 
 Power and bumps
 ===============

@@ -58,14 +58,16 @@ enter the engine at two places, both in the top, and are encoded there:
 
 Both ring registers still clear to zero on a ring reset, and every frame is
 encoded and decoded alike, whatever its valid bit, so ``ring_out`` shows
-exactly what release 1.1 shows for every frame, idle slots and the frames
-after a ring reset included. Values, tags, node indexes and the miss's
+what release 1.1 shows for every frame, idle slots and the frames after a
+ring reset included. The one exception is an idle slot before any frame
+with valid high has passed the ring since power-up, whose bits are unknown
+in both releases. Values, tags, node indexes and the miss's
 direction bit are not encoded. The partition compares encoded keys exactly
 as in release 1.1, so its layout, views and budgets are those of release
 1.1.
 
 Release 1.2 makes this change as a metal-only change of release 1.1's top on
-its spare cells: ten spare inverters and one spare exclusive-OR gate, and one
+its spare cells: nine spare inverters and one spare exclusive-OR gate, and one
 pin moved to another net. The exit register takes its reset exclusive-or its
 old input, which is the reset and not the returning bit, so that the long
 return wire from ``u_part3`` keeps its route. The RTL change is kept as a

@@ -278,12 +278,12 @@ proc register_pin {pattern pin} {
   return $iterm
 }
 
-# Slack at each pin given, late at SS and early at FF.
+# Slack at each pin given, late and early at SS and at FF.
 proc pin_slacks {pins} {
   set slacks {}
   foreach pin $pins {
     set row [list $pin]
-    foreach scene {func_ss func_ff} side {max min} {
+    foreach scene {func_ss func_ss func_ff func_ff} side {max min max min} {
       with_output_to_variable text [list report_checks -to [get_pins $pin] -path_delay $side -scenes $scene \
         -format slack_only]
       if {![regexp -line {^\S.*\s(-?[0-9.]+)$} $text -> slack]} {

@@ -163,10 +163,9 @@ foreach net $nets {
   puts $report [format "%s %s %s %s %.1f" $name [dict get $net_layers $name] \
     [join [concat [dict get $old_levels $name] -] ,] [join [wire_levels $net] ,] [ord::dbu_to_microns [[$net getWire] getLength]]]
 }
-puts $report "\nslack in ps: pin, setup at SS before, hold at FF before, setup at SS after, hold at FF after"
+puts $report "\nslack in ps, before and after: pin, setup at SS, hold at SS, setup at FF, hold at FF"
 foreach before $slacks_before after $slacks_after {
-  puts $report [format "%s %s %s %s %s" [lindex $before 0] [lindex $before 1] [lindex $before 2] [lindex $after 1] \
-    [lindex $after 2]]
+  puts $report "[lindex $before 0] before [lrange $before 1 end] after [lrange $after 1 end]"
 }
 close $report
 
