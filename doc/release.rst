@@ -8,6 +8,170 @@ both layouts with their views and the budgets that the partition signed off
 with, and is taken from a run of ``make signoff`` with the sign-off
 command's release bars and ``make views`` from a clean checkout.
 
+Release 1.2
+===========
+
+Release 1.2 makes keys two's-complement signed and orders the tree by signed
+value, as a metal-only change of release 1.1's top on its spare cells. It is
+taken from run S4, a clean checkout of commit 0584a07 with ``make signoff`` and
+the release bars, and ``make views``. Its partition is release 1.1's (run
+P7), unchanged, and its top is release 1.1's (run T7c) with the change of
+run E1. The repository tags release 1.2 ``v1.2``, on the commit that records
+run S4. Release 1.1 is built from the same tree: ``make top-gds`` builds its
+top from release 1.1's RTL and scripts, which stay as they are, and ``make
+eco-gds`` makes release 1.2's top from it.
+
+What changed
+------------
+
+Signed keys. The request key and the key of a tree write are two's-complement
+signed, and every compare of a lookup is a signed compare (the Carline-TLE
+specification, sections Tree and lookup rule and Key order). Everything
+else seen at the ports is as in release 1.1: results, the miss's direction
+bit (now in signed order), latency, rates, ports, resets, pause and resume,
+and the budgets. ``ring_out`` shows exactly what release 1.1 shows for every
+frame. The engine carries each key with bit 31 inverted, which maps signed
+order onto unsigned order, so the partition's compares are unchanged: the
+ingress buffer's write port and the ring's entry register encode the key,
+the ring's exit register decodes it, and the root writes' holding register
+encodes it again.
+
+The change in the layout. The RTL change is a patch of release 1.1's RTL
+(``eco/signed_keys_rtl.patch``), and the bench change one of its bench
+(``eco/signed_keys_bench.patch``), which the build applies to a copy. The ECO
+stage rewires nine spare inverters and one spare exclusive-OR gate of the
+top, moves one pin to another net, and routes the 30 changed nets again on
+M2 and M3 (M4 at one buffer pin). No cell is added, removed, moved or
+resized, and fill, decaps and taps are as they were. The masks changed are
+M1 to M5 and V1 to V4, V4 and M5 only where one old wire goes. Run record
+E1 has the spares, the nets, the layers and the slack of each changed path
+before and after.
+
+Testbench. The bench compares signed and loads trees whose keys cross zero,
+with -2^31, -1, 0 and 2^31-1 among them, through every partition and lane.
+New runs check every such key, its neighbours and the extremes, the miss's
+direction bit on both sides of zero, negative-key writes at every level in
+the top and each partition (``test=signed``), and every kind of ring frame
+with keys of both signs (``test=ring_keys``). Run once on release 1.1's RTL,
+eleven of the twelve runs fail on their lookup results (for example ``key
+80000000 tag 0: got hit 0 value 00000001 node 2046, expected hit 1 value
+300d28fe node 1023``). ``test=ring_keys``, whose lookups use negative keys
+only and whose ring checks hold in both releases, passes there too. The
+strict check that idle slots return their bits as sent is kept as a listed
+miss (``test=idle_keys``), which fails on both releases.
+
+Sign-off of the changed top. The changed top has a sign-off configuration of
+its own (``signoff/tle_top_eco.toml``) with the top's locked limits, a frozen
+table against release 1.1's final layout, equivalence with the resynthesised
+release 1.2 RTL and the ``rtl`` check with that RTL, and goals that no cell
+is added, removed, moved or resized.
+
+Review findings. The response outputs' hold in the top's sign-off and in
+flat timing is traced term by term (run record C14), and the integration
+notes say which figure to use. The partition's timing view is compared with
+flat timing at every pin group (C15, ``make view-compare`` in the sign-off
+scripts). The top's nets without loads are classified (C16, ``make
+loadless-nets``).
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.2 come from run S4 (the sign-off
+command's runs with the release bars and the project's sign-off scripts on
+P7 and E1) and those of release 1.1 from run S3. The partition is the same
+in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 top (T7c)
+     - 1.2 top (E1)
+     - Limit
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks with the frozen check
+     -
+   * - Setup slack at SS, ``func``
+     - +39.7 ps
+     - +39.8 ps
+     - at least 0
+   * - Hold slack at FF
+     - +12.5 ps
+     - +12.5 ps
+     - at least 0
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +31.5 ps, +10.6 ps
+     - +31.5 ps, +10.6 ps
+     - at least 0, every partition budget met
+   * - Static IR drop at the top, worse rail
+     - 1.86%
+     - 1.86%
+     - 2%
+   * - Power at TT on the workload, the engine
+     - 326.8 mW
+     - 326.8 mW
+     -
+   * - Synthesized cells of the top
+     - 17,866
+     - 17,847 (the resynthesised 1.2 RTL, which equivalence compares with)
+     - 34,000
+   * - Placed cells of the top without fill, decaps and taps
+     - 23,773 (351 spares)
+     - 23,773 (351 spares, 10 in use)
+     -
+   * - Cells added, removed, resized and moved by the change
+     -
+     - 0, 0, 0 and 0; 33 nets with other wires
+     - 0 (the change's goals)
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.22 and 2.00
+     - 7.20 and 2.00, keys over the signed range
+     - at least 6 and 2
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     - 20 cycles
+     - at most 24
+
+Spares. Of the top's 27 clusters, 7 gave gates to the change: nine of the
+54 inverters and one of the 27 exclusive-OR gates. The top keeps 287 of its
+297 spare gates and all 27 spare flops, and clusters 2, 3 and 24 have no
+inverter left (the integration notes, section Spare cells). The partition's
+364 spares are all free.
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views and is an estimate.
+- Idle ring slots. The release 1.2 request asks that the ring return the key
+  bits of every frame as the host sent them, idle slots included. The
+  partitions' ring stages load a frame's node, key and value only when its
+  valid bit is high, so an idle slot returns an earlier frame's body, in
+  release 1.1 as in release 1.2, and the specification says so. The strict
+  check (``test=idle_keys``) fails on both releases and stays in the bench
+  as a listed miss, outside the twelve runs that sign-off takes. Meeting the
+  request needs the partition's ring stages to load every frame, in a
+  base-layer release.
+- The frozen check's ``layers`` names the layers that must stay as they
+  were, so the configuration lists V5 to M9, and the masks of the change
+  (M1 to M5 and V1 to V4) are the others. V4 and M5 change only where the
+  old wire of one net is removed. The router moved the wires of three nets
+  that the change did not touch, one of them a clock leaf net, on M1 to M4.
+- The base layers are release 1.1's, so its limits stand: the top's global
+  route leaves 0.5% to 0.6% of the die above 100% of what detailed routing
+  can fill; the DRC deck samples windows; the two surviving mutants are
+  settled by the project's proofs.
+- The top's own sign-off reads its outputs more kindly than flat timing
+  (+45.5 ps of hold at FF against +10.6 ps), by the sign-off timer's
+  reading of output delays and by the partitions' registers in flat timing's
+  mean (C14). The partition's timing view reads the resets' setup 92 to
+  200 ps more kindly than flat timing (C15). Six inverters without loads
+  remain at the top (C16). The fixes are planned for the next base-layer
+  release.
+
 Release 1.1
 ===========
 

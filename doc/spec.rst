@@ -1115,11 +1115,15 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Release 1.1 is signed off on the layouts of runs P7 and T7c, and flat timing
-across both levels meets every partition budget in every session. ``make
-signoff`` from a clean checkout (run S3) rebuilt both byte for byte and ran
-the sign-off command with its release bars, the project's scripts and flat
-timing. Release 1.0 was signed off in the same way on runs P6 and T5 (run
+Release 1.2 is signed off on the layouts of runs P7 and E1, the changed top
+with its own configuration, whose frozen table holds it to release 1.1's
+layout of run T7c, and flat timing across both levels meets every partition
+budget in every session. ``make signoff`` from a clean checkout (run S4)
+rebuilt every level and ran the sign-off command with its release bars, the
+project's scripts and flat timing, and its figures are those of release
+1.1 below, but for setup at the top (+39.8 ps) and the top's synthesized
+cells (17,847, from the release 1.2 RTL). Release 1.1 was signed off on the
+layouts of runs P7 and T7c (run S3), and release 1.0 on runs P6 and T5 (run
 S2). The figures below come from run S3, rest on the abstract SRAM views and
 are estimates. Runs are named as in the Runs table.
 

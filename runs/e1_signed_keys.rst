@@ -303,7 +303,44 @@ release 1.2 RTL and with that RTL, and holds the layout to release 1.1's by
 its frozen table. In the frozen check ``layers`` names the layers that must
 not change, as the check reads them, so it lists V5 to M9: a first setting
 that listed the changed layers failed on each of them with every change of
-the ECO. The frozen figures of the whole run are in S4's record.
+the ECO.
+
+A whole run on this layout, without the release bars and with ``--record``,
+ended ``SIGNOFF PASS tle_top_eco: 30 passed`` (excerpt in
+``runs/excerpts/e1_tle_top_eco_signoff.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       15 of 15 items passed, 144 s
+   PASS  equiv        6 of 6 items passed, 227 s
+   PASS  rtl          6 of 6 items passed, 184 s
+   PASS  slack        42 of 42 items passed, 178 s
+   PASS  drc          3 of 3 items passed, 1425 s
+   PASS  mutants      2 of 2 items passed, 1441 s
+   frozen figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=33
+
+Setup is +39.8 ps at SS and hold +12.5 ps at FF, the static drop 1.86% on
+the worse rail and the engine's power 326.8 mW at TT on the workload, all
+as in T7c within 0.1 ps and 0.1 mW. The sign-off's count of rerouted nets
+(33) is the comparison's count of nets with other wires: the 30 changed nets
+and the three that the router moved.
+
+Tried and not kept
+==================
+
+- The first stage put each inverter ahead of the buffer's pin and rerouted
+  the nets from nothing. The old wires of three of them reached M6 and M7,
+  so the change touched M1 to M6 and V1 to V5, eleven masks, and the router
+  moved two neighbours. Choosing the net of each buffer chain with the
+  fewest wire layers took it to M1 to M4.
+- Keeping the old wires and cutting them only where a pin left them (the
+  DEF written, the pieces at the pin removed, the rest routed from that DEF)
+  did not keep them: the router takes a net with an open pin anew, and the
+  old nets came back on up to M7, with about 30 neighbours moved.
+- The exit register decoded from the returning bit through an inverter on
+  its 33 um wire from ``u_part3``, whose old route reaches M6. Building the
+  decode from the register's reset with the exclusive-OR left that wire as
+  it was and took the masks to M1 to M5 and V1 to V4.
 
 Not checked here: the change on a layout with the partition changed, which
 release 1.2 does not make; a reroute with other nets held as special wires,

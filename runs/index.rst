@@ -327,3 +327,14 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P7, T7c
      - ``s3_release.rst``
+   * - E1
+     - 6654736, on T7c's final database
+     - top GDS, metal-only change on spare cells; SIGNOFF PASS in a whole
+       run with the frozen check; flat timing passes
+     - +39.8
+     - 0
+     - +12.5
+     - none on the 30 changed nets
+     - 0
+     - 3,720
+     - ``e1_signed_keys.rst``
