@@ -92,7 +92,7 @@ in both.
      - Limit
    * - Sign-off
      - SIGNOFF PASS, 30 checks
-     - SIGNOFF PASS, 30 checks with the frozen check
+     - SIGNOFF PASS, 31 checks with the frozen check
      -
    * - Setup slack at SS, ``func``
      - +39.7 ps

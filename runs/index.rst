@@ -338,3 +338,14 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,720
      - ``e1_signed_keys.rst``
+   * - S4
+     - 0584a07
+     - make signoff with the release bars and make views from a clean
+       checkout; partition and changed top SIGNOFF PASS
+     - +39.8 top, +98.8 partition
+     - 0
+     - +12.5 top, +13.4 partition
+     - as T7b
+     - 0
+     - as P7, E1
+     - ``s4_release.rst``
