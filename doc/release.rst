@@ -58,7 +58,7 @@ eleven of the twelve runs fail on their lookup results (for example ``key
 300d28fe node 1023``). ``test=ring_keys``, whose lookups use negative keys
 only and whose ring checks hold in both releases, passes there too. The
 strict check that idle slots return their bits as sent is kept as a listed
-miss (``test=idle_keys``), which fails on both releases.
+miss (``test=idle_keys``), which fails on both releases (run record B1).
 
 Sign-off of the changed top. The changed top has a sign-off configuration of
 its own (``signoff/tle_top_eco.toml``) with the top's locked limits, a frozen
