@@ -159,7 +159,7 @@ Known limits
   were, so the configuration lists V5 to M9, and the masks of the change
   (M1 to M5 and V1 to V4) are the others. V4 and M5 change only where the
   old wire of one net is removed. The router moved the wires of three nets
-  that the change did not touch, one of them a clock leaf net, on M1 to M4.
+  that the change did not touch, one of them a clock leaf net, on M2 to M4.
 - The base layers are release 1.1's, so its limits stand: the top's global
   route leaves 0.5% to 0.6% of the die above 100% of what detailed routing
   can fill; the DRC deck samples windows; the two surviving mutants are

@@ -160,8 +160,8 @@ with the start (``make eco-changes``, ``flow/eco/compare_def.py``) reads:
 The masks changed are M1 to M5 and V1 to V4. V4 and M5 change only where
 the old wire of ``_15274_`` is removed. V5 and above, the M6 bands, M7 and
 the supply layers are unchanged. Three nets that the ECO did not touch had
-their wires moved by the router to make way, on M1 to M4: ``_00618_``,
-``_11593_`` and the clock leaf net ``clknet_leaf_5__07104_``.
+their wires moved by the router to make way, on M2 to M4: ``_00205_``,
+``_11593_`` and the clock leaf net ``clknet_leaf_4__07104_``.
 
 The incremental global route of the 30 nets ended with no overflow, with
 0.16% of M2's, 0.07% of M3's and 0.01% of M4's capacity used by them, and
