@@ -57,6 +57,7 @@ module tle_part (
     .rst_n_in     (rst_n),
     .test_mode    (test_mode),
     .rst_n_out    (core_rst_n),
+    .ready_rst_n  (),
     .check_enable (core_check_enable)
   );
 
@@ -65,6 +66,7 @@ module tle_part (
     .rst_n_in     (ring_rst_n),
     .test_mode    (test_mode),
     .rst_n_out    (ring_sync_rst_n),
+    .ready_rst_n  (),
     .check_enable ()
   );
 

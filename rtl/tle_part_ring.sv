@@ -15,13 +15,14 @@ module tle_part_ring
   output logic [63:0] write_data
 );
 
+  // an all-zero slot as the ring carries it, with key bit 31 inverted
+  localparam logic [74:0] ZERO_BODY = 75'(1) << (FRAME_NODE_LO - 1);
+
   logic [1:0]  ring_part_id;
   logic [4:0]  frame_control;
   logic [74:0] frame_body;
-  logic        frame_clk;
   logic [4:0]  out_control;
   logic [74:0] out_body;
-  logic        out_clk;
   logic [10:0] node_plus_one;
   logic [3:0]  frame_level;
   logic [1:0]  frame_owner;
@@ -40,23 +41,15 @@ module tle_part_ring
   end
 
   // input register
+  // every slot's body moves on, valid or not, so that idle slots return as sent
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       frame_control <= '0;
+      frame_body <= ZERO_BODY;
     end else begin
       frame_control <= ring_in[FRAME_VALID:FRAME_ALLOWED];
+      frame_body <= ring_in[FRAME_NODE_HI:0];
     end
-  end
-
-  tle_clock_gate u_frame_gate (
-    .clk     (ring_clk),
-    .en      (ring_in[FRAME_VALID]),
-    .test_en (scan_en),
-    .gclk    (frame_clk)
-  );
-
-  always_ff @(posedge frame_clk) begin
-    frame_body <= ring_in[FRAME_NODE_HI:0];
   end
 
   // level, owner and row of the node
@@ -82,20 +75,11 @@ module tle_part_ring
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       out_control <= '0;
+      out_body <= ZERO_BODY;
     end else begin
       out_control <= {frame_control[4:2], frame_control[1] || take, frame_control[0]};
+      out_body <= frame_body;
     end
-  end
-
-  tle_clock_gate u_out_gate (
-    .clk     (ring_clk),
-    .en      (frame_control[4]),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_body <= frame_body;
   end
 
   assign ring_out = {out_control, out_body};

@@ -3,6 +3,7 @@ module tle_reset_sync (
   input  logic rst_n_in,
   input  logic test_mode,
   output logic rst_n_out,
+  output logic ready_rst_n,
   output logic check_enable
 );
 
@@ -24,6 +25,10 @@ module tle_reset_sync (
 
   // test mode holds the synchronous resets released, so scan patterns alone set every register
   assign rst_n_out = align_q[1] | test_mode;
+
+  // One edge ahead of rst_n_out, so that a port's ready register is already low
+  // at the edge where the registers behind the port clear.
+  assign ready_rst_n = align_q[0] | test_mode;
 
   // Simulation assertions use this and synthesis removes it. The plain flops start at random values,
   // so the pin and the cleared flops hold the checks off until the reset has reached the registers.

@@ -30,8 +30,10 @@ module tle_top
   localparam int RESULT_BUS_BITS = LANES * RSP_SLOT_BITS;
 
   logic                                                core_rst_n;
+  logic                                                core_ready_rst_n;
   logic                                                core_check_enable;
   logic                                                ring_core_rst_n;
+  logic                                                ring_ready_rst_n;
 
   logic                                                paused;
   logic                                                advance;
@@ -84,6 +86,7 @@ module tle_top
     .rst_n_in     (rst_n),
     .test_mode    (test_mode),
     .rst_n_out    (core_rst_n),
+    .ready_rst_n  (core_ready_rst_n),
     .check_enable (core_check_enable)
   );
 
@@ -92,6 +95,7 @@ module tle_top
     .rst_n_in     (ring_rst_n),
     .test_mode    (test_mode),
     .rst_n_out    (ring_core_rst_n),
+    .ready_rst_n  (ring_ready_rst_n),
     .check_enable ()
   );
 
@@ -99,6 +103,7 @@ module tle_top
   tle_top_ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .ready_rst_n  (core_ready_rst_n),
     .check_enable (core_check_enable),
     .scan_en      (scan_en),
     .req_valid    (req_valid),
@@ -198,6 +203,7 @@ module tle_top
   tle_top_ring u_ring (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_core_rst_n),
+    .ready_rst_n         (ring_ready_rst_n),
     .scan_en             (scan_en),
     .ring_in             (ring_in),
     .ring_ready          (ring_ready),

@@ -3,6 +3,7 @@ module tle_top_ingress
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                ready_rst_n,
   input  logic                                check_enable,
   input  logic                                scan_en,
 
@@ -24,12 +25,14 @@ module tle_top_ingress
   localparam int ROW_BITS = 6;
   localparam int BEAT_BITS = SLOTS * REQ_SLOT_BITS;
   localparam int BANKS = BEAT_BITS / 64;
+  localparam logic [REQ_SLOT_BITS-1:0] KEY_SIGN = REQ_SLOT_BITS'(1) << (KEY_BITS - 1);
 
   logic                   accept;
   logic                   port_clk;
   logic                   port_valid;
   logic [SLOTS-1:0]       port_keep;
   logic [BEAT_BITS-1:0]   port_data;
+  logic [BEAT_BITS-1:0]   write_data;
 
   logic [ROW_BITS:0]      write_pointer;
   logic [ROW_BITS:0]      read_pointer;
@@ -74,6 +77,12 @@ module tle_top_ingress
   end
 
   // buffer write
+  // the key's sign bit is stored inverted, so that the unsigned compares behind the
+  // buffer order keys as signed values
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_order
+    assign write_data[REQ_SLOT_BITS*slot +: REQ_SLOT_BITS] = port_data[REQ_SLOT_BITS*slot +: REQ_SLOT_BITS] ^ KEY_SIGN;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -87,7 +96,7 @@ module tle_top_ingress
       .clk   (clk),
       .wen   (port_valid),
       .waddr (write_pointer[ROW_BITS-1:0]),
-      .wdata (port_data[64*bank +: 64]),
+      .wdata (write_data[64*bank +: 64]),
       .ren   (read_enable),
       .raddr (read_address),
       .rdata (read_data[64*bank +: 64])
@@ -174,7 +183,7 @@ module tle_top_ingress
   assign committed = {1'b0, occupancy} + {{(ROW_BITS+1){1'b0}}, port_valid} + {{(ROW_BITS+1){1'b0}}, req_ready};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !ready_rst_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= !paused && committed < (ROW_BITS+2)'(INGRESS_DEPTH);

@@ -3,6 +3,7 @@ module tle_top_ring
 (
   input  logic                             ring_clk,
   input  logic                             ring_rst_n,
+  input  logic                             ready_rst_n,
   input  logic                             scan_en,
 
   input  logic [FRAME_BITS-1:0]            ring_in,
@@ -24,6 +25,8 @@ module tle_top_ring
 );
 
   localparam int DELAY_BITS = 4;
+  localparam int KEY_SIGN = FRAME_NODE_LO - 1;
+  localparam logic [FRAME_BITS-1:0] ZERO_FRAME = FRAME_BITS'(1) << KEY_SIGN;
 
   logic                          drained_sync;
   logic                          resume_sync;
@@ -50,7 +53,7 @@ module tle_top_ring
 
   // ready after reset
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !ready_rst_n) begin
       ready_delay <= '0;
       ring_ready <= 1'b0;
     end else if (!ring_ready) begin
@@ -77,11 +80,14 @@ module tle_top_ring
     end
   end
 
+  // key bit 31 of every frame travels inverted between the entry and exit registers,
+  // so that the partitions' unsigned compares order keys as signed values
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      entry_frame <= '0;
+      entry_frame <= ZERO_FRAME;
     end else begin
-      entry_frame <= {frame_valid, frame_op, frame_done, frame_allowed, ring_in[FRAME_NODE_HI:0]};
+      entry_frame <= {frame_valid, frame_op, frame_done, frame_allowed, ring_in[FRAME_NODE_HI:KEY_SIGN+1],
+                      !ring_in[KEY_SIGN], ring_in[KEY_SIGN-1:0]};
     end
   end
 
@@ -110,7 +116,7 @@ module tle_top_ring
     if (!ring_rst_n) begin
       exit_frame <= '0;
     end else begin
-      exit_frame <= return_frame;
+      exit_frame <= {return_frame[FRAME_BITS-1:KEY_SIGN+1], !return_frame[KEY_SIGN], return_frame[KEY_SIGN-1:0]};
     end
   end
 
@@ -146,9 +152,10 @@ module tle_top_ring
     .gclk    (holding_clk)
   );
 
+  // the root levels hold keys with bit 31 inverted, as the ingress buffer does
   always_ff @(posedge holding_clk) begin
     write_node <= exit_frame[FRAME_NODE_LO+1:FRAME_NODE_LO];
-    write_entry <= exit_frame[KEY_BITS+VALUE_BITS-1:0];
+    write_entry <= {!exit_frame[KEY_SIGN], exit_frame[KEY_SIGN-1:0]};
   end
 
 endmodule
