@@ -367,12 +367,14 @@ Frames
      - resume
      - Accept beats again
 
-The host sends the status bits as 0, and the engine overwrites them in each
-frame that it accepts. A frame with valid low is an idle slot and returns with
-valid low. Node, key and value are ignored for pause and resume. Every frame
-with valid high returns with the node, key and value bits that the host sent.
-The ring's stages load a frame's node, key and value only when its valid bit
-is high, so an idle slot returns with those of an earlier frame.
+The ring takes in the slot on ``ring_in`` at every rising ``ring_clk`` edge,
+and every slot returns on ``ring_out`` with the op, node, key and value bits
+that the host sent. A frame is accepted when its valid bit and ``ring_ready``
+are both high. The host sends the status bits as 0, and the engine overwrites
+them in each frame that it accepts, as below. Any other slot is an idle slot
+and has no effect. It returns with valid, done and allowed low, whether the
+host sent it with valid low or sent a frame while ``ring_ready`` was low.
+Node, key and value are ignored for pause and resume.
 
 The host loads node keys so that the tree is ordered by signed value, as the
 lookup rule of the Carline-TLE specification, section Tree and lookup rule,
@@ -426,12 +428,14 @@ A frame is accepted at a rising ``ring_clk`` edge where ``ring_in[79]`` and
 ``ring_ready`` are both high. A frame accepted at edge R is on ``ring_out``
 after edge R+10, and frames leave in the order they were accepted. Frames may
 be sent back to back, one per ring cycle. A frame offered while ``ring_ready``
-is low is discarded and never returns.
+is low is not accepted and returns as an idle slot.
 
-``ring_ready`` is a register. It is low during a ring reset and for 8
-``ring_clk`` cycles after the top's internal ring reset releases, which is at
-the fourth ring edge after ``ring_rst_n`` rises. It is high at all other times
-and does not depend on the state of a load.
+``ring_ready`` is a register. It falls at the edge where the top's internal
+ring reset asserts and stays low for 8 ``ring_clk`` cycles after that reset
+releases at the fourth ring edge after ``ring_rst_n`` rises. It is first high
+after the twelfth edge, so the first frame that can be accepted after a ring
+reset is the one at the thirteenth edge. It is high at all other times and
+does not depend on the state of a load.
 
 Host protocol
 -------------
@@ -442,7 +446,9 @@ A tree load runs as follows:
 2. Send pause frames until one returns with done. ``req_ready`` is then low
    and every beat accepted earlier has been looked up on the old tree, though
    its results may still wait in the egress buffer.
-3. Send each write frame. Send again any write that returns without done.
+3. Send each write frame. Send again any write that returns without done,
+   except a write to node 2047, which names no node, is never taken and must
+   not be sent again.
 4. When every write has returned done, send a resume frame. It returns with
    done, and ``req_ready`` rises a few ``clk`` cycles after the resume crosses
    into ``clk``.
@@ -457,8 +463,13 @@ Resets
 
 Each reset pin must be held low for at least four cycles of its clock. The
 internal reset asserts at the second or third clock edge after the pin falls
-and releases at the fourth edge after it rises. A transfer made before the
-internal reset asserts is lost with the rest of the domain's state.
+and releases at the fourth edge after it rises. Edges after a rise are counted
+from the first edge at which the level's synchronizer sees the pin high, so a
+pin that rises close to an edge moves every count below by one. ``req_ready``
+and ``ring_ready`` fall at the edge where their domain's internal reset
+asserts, one edge before the registers behind them clear, so no transfer is
+accepted into a domain in reset. A transfer accepted at that edge or earlier
+is lost with the rest of the domain's state.
 
 A core reset alone ends all lookups in flight without a result. ``req_ready``
 and ``rsp_valid`` are low during the reset. Afterwards the engine is paused,
@@ -468,10 +479,28 @@ side, writes are refused (allowed and done low) and no pause is granted until
 the reset ends and the engine reports drained again. A write that a stage had
 already taken is applied after the reset.
 
-A ring reset alone discards all frames in the ring, and ``ring_out`` shows
-valid low. ``ring_ready`` stays low as given above. Lookups go on or stay
-paused as they were. After a ring reset the host restarts the load at step 1
-and sends again each frame whose return it has not seen.
+A ring reset alone discards all slots in the ring. From the edge after the
+top's internal ring reset asserts, ``ring_out`` shows slots with every bit
+zero. The first slot taken after the reset is the one on ``ring_in`` at the
+fifth ``ring_clk`` edge after ``ring_rst_n`` rises, the first edge after the
+internal reset releases. It is on ``ring_out`` after the fifteenth edge, and
+``ring_out`` shows all-zero slots until then. ``ring_ready`` stays low as
+given above.
+
+A frame accepted before the ring reset does not return, but its action can
+still take place, because a request that it raised can cross into ``clk``
+before the reset clears it. A pause can leave lookups paused, a resume can
+release them, and a write that a stage had taken can be applied. Otherwise
+lookups go on or stay paused as they were. After any ring reset the host
+therefore restarts the load at step 1 and ends it with a resume, even if no
+load was running.
+
+The host drives every bit of ``ring_in`` to 0 or 1 at every edge from the ring
+reset on. A slot's op, node, key and value bits return exactly as sent, so a
+bit that the host leaves unknown returns unknown. The status bits are defined
+once both resets have been applied after power-up, because the pause grant
+reads acknowledges from the ``clk`` side. Before the first ring reset after
+power-up, ``ring_out`` is undefined.
 
 Where requests meet
 ===================
@@ -510,8 +539,8 @@ Where requests meet
    * - A resume while the engine runs
      - Returns done and has no effect on lookups.
    * - A frame in the first ring cycle after a ring reset
-     - Not accepted while ``ring_ready`` is low. It is discarded and does not
-       return.
+     - Not accepted while ``ring_ready`` is low. It returns as an idle slot
+       and has no effect.
    * - A beat in the first cycle after a core reset
      - Not accepted, because ``req_ready`` stays low until a resume.
    * - A write frame whose owning stage is busy

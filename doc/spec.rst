@@ -56,23 +56,15 @@ enter the engine at two places, both in the top, and are encoded there:
   register takes the bit inverted again from the exit register, so that the
   root levels hold encoded keys like the buffer's.
 
-Both ring registers still clear to zero on a ring reset, and every frame is
-encoded and decoded alike, whatever its valid bit, so ``ring_out`` shows
-what release 1.1 shows for every frame, idle slots and the frames after a
-ring reset included. The one exception is an idle slot before any frame
-with valid high has passed the ring since power-up, whose bits are unknown
-in both releases. Values, tags, node indexes and the miss's
-direction bit are not encoded. The partition compares encoded keys exactly
-as in release 1.1, so its layout, views and budgets are those of release
-1.1.
+Every slot is encoded and decoded alike, whatever its valid bit, so
+``ring_out`` shows every slot with the bits that the host sent
+(`Tree loading`_). A ring reset clears the slot registers to an all-zero
+slot, which inside the ring has key bit 31 set, its encoded form. Values, tags, node
+indexes and the miss's direction bit are not encoded.
 
-Release 1.2 makes this change as a metal-only change of release 1.1's top on
-its spare cells: nine spare inverters and one spare exclusive-OR gate, and one
-pin moved to another net. The exit register takes its reset exclusive-or its
-old input, which is the reset and not the returning bit, so that the long
-return wire from ``u_part3`` keeps its route. The RTL change is kept as a
-patch of release 1.1's RTL and applied by the build to a copy, as the
-integration notes describe.
+Release 1.2 made this change as a metal-only change of release 1.1's top on
+its spare cells, with the RTL change kept as a patch. Release 1.3 holds it
+in the RTL, at the same two places.
 
 Hierarchy and partitions
 ------------------------
@@ -191,6 +183,12 @@ version did that, and synthesis merged the mux into a complex gate whose
 redundant term let the raw ring reset reach ``ring_clk`` registers in
 ``func`` mode, where case analysis could not cut it.
 
+Each reset synchronizer also gives a ready reset, taken from the first plain
+flop, one edge ahead of the internal reset. It clears ``req_ready`` and
+``ring_ready``, so that each falls at the edge where its domain's internal
+reset asserts and no transfer is accepted at the following edge, where the
+registers behind the port clear.
+
 Each reset synchronizer also gives a check enable, made from the pin, the
 cleared flops and the last plain flop. Only simulation assertions read it, and
 synthesis removes it. The plain flops power up at random values and may start
@@ -225,11 +223,14 @@ A ring reset clears the ring registers, the frames in flight and the ring side
 of each handshake, and all ring requests fall. It leaves the ``clk``-side pause
 state as it was. A load cut short by a ring reset therefore never releases
 lookups on a half-written tree, and a running engine goes on with its lookups.
+A request raised by a frame just before the reset is high for at least one
+ring cycle, long enough to cross into ``clk``, so that frame's pause, resume
+or write can still take effect although the frame never returns.
 A write holding register keeps its data through the reset, so that a write
 already seen by the ``clk`` side completes with stable data.
 
-``ring_ready`` is low during the ring reset and for 8 ``ring_clk`` cycles after
-the top's internal ring reset releases. The delay covers the partitions'
+``ring_ready`` falls at the edge where the top's internal ring reset asserts
+and stays low for 8 ``ring_clk`` cycles after that reset releases. The delay covers the partitions'
 synchronizers and lets the acknowledges that were high before the reset fall
 on the ring side. No frame is accepted while ``ring_ready`` is low, and in
 particular none in the first ring cycle after the reset.
@@ -456,6 +457,17 @@ edge R passes the entry stage register, the input and output registers of
 stage register and the output register, and is on ``ring_out`` after edge
 R+10. The operations are pause, write and resume. The frame layout and the
 host protocol are given in the Carline-TLE interface, section Tree loading.
+
+The ring takes in a slot at every edge, and every register of the ring loads
+the whole slot at every edge, valid or not, so each slot leaves the ring with
+the op, node, key and value bits that it entered with. Only the valid and
+status bits are changed by the stages. Every register of the slot path (the
+entry, partition input and output, exit and ``ring_out`` registers), bodies
+included, clears to an all-zero slot on a ring reset, so ``ring_out`` carries
+known bits from the reset on while the host drives ``ring_in`` to known
+values. The write holding registers keep their data through a ring reset. Release 1.2 and earlier loaded a slot's node, key and value only
+when its valid bit was high, so an idle slot returned an earlier frame's
+bits.
 
 Lookups read the single-port SRAMs, so the ring writes tree storage only while
 the engine is paused and drained. The pause is held on the ``clk`` side, and
