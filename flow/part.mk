@@ -100,7 +100,8 @@ $(PART_BUILD)/placed.png: $(PART_BUILD)/placed.odb
 # Timing views of the placed block, with ideal clocks, for the top's early
 # runs; one corner a session.
 $(PART_EARLY)/views.stamp: $(PART_BUILD)/placed.odb FORCE | $(PART_EARLY)
-	@$(STAMP) $@ '$(PART_EARLY_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
+	@$(STAMP) $@ '$(PART_EARLY_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
+	  $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
 
 $(PART_EARLY)/tle_part_%.lib: $(PART_EARLY)/views.stamp
 	$(call part_stage,early_views_$*,VIEW_CORNER=$* $(PART_EARLY_VIEWS_RUN),$@)
@@ -141,8 +142,8 @@ $(PART_BUILD)/tle_part.lef: $(PART_BUILD)/abstract.stamp
 	$(call part_stage,abstract,$(PART_ABSTRACT_RUN),$@)
 
 $(PART_BUILD)/views.stamp: $(PART_BUILD)/final.odb $(PART_BUILD)/tle_part.spef FORCE
-	@$(STAMP) $@ '$(PART_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) \
-	  $(PART_BUILD)/final.odb $(PART_BUILD)/tle_part.spef
+	@$(STAMP) $@ '$(PART_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
+	  $(FLOW_COMMON)/kit.tcl $(PART_SDC) $(PART_BUILD)/final.odb $(PART_BUILD)/tle_part.spef
 
 $(PART_BUILD)/tle_part_%.lib: $(PART_BUILD)/views.stamp
 	$(call part_stage,views_$*,VIEW_CORNER=$* $(PART_VIEWS_RUN),$@)

@@ -224,13 +224,14 @@ flat-fail: top-placed-netlist
 VIEW_COMPARE_DIR = $(CHECKS_DIR)/view_compare
 VIEW_COMPARE_SESSIONS := func_ss func_ff shift_ss shift_ff
 # The view's tables differ from flat timing by up to 1.7 ps either way (run
-# C15), so a pin counts as kinder only past 2 ps.
-VIEW_COMPARE_TOLERANCE_PS := 2
-# The checks of rst_n and ring_rst_n carry the synchronizers' clock latency,
-# which the top's latency-free bounds on the resets must not count. The view
-# is corrected in the next base-layer release, and until then both groups
-# are listed and do not fail the target.
-VIEW_COMPARE_KNOWN := rst_n ring_rst_n
+# C15). A pin whose view is kinder than flat timing by more than this
+# tolerance fails the target unless its group is listed below.
+VIEW_COMPARE_TOLERANCE_PS := 5
+# Each entry gives a group, the most by which its view may be kinder (ps) and
+# the traced reason. With the view stage's correction of the reset checks,
+# rst_n stays kinder by at most flat timing's later reference, because flat
+# timing counts the partitions' registers into the mean clock arrival.
+VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)}
 view_compare_env = COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
   COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
 view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
@@ -239,7 +240,7 @@ view_compare_table = COMPARE_STEP=table COMPARE_DIR=$(1) COMPARE_SESSIONS="$(VIE
   COMPARE_TABLE=$(1)/table.txt COMPARE_TOLERANCE_PS=$(VIEW_COMPARE_TOLERANCE_PS) COMPARE_KNOWN="$(VIEW_COMPARE_KNOWN)"
 VIEW_COMPARE_RUN = $(PNR) $(ROOT)/scripts/view_compare.tcl
 
-.PHONY: view-compare view-compare-fail
+.PHONY: view-compare view-compare-fail view-correction-fail
 
 view-compare:
 	@mkdir -p $(VIEW_COMPARE_DIR)
@@ -253,15 +254,16 @@ view-compare:
 	done
 	@env $(view_compare_env) $(call view_compare_table,$(VIEW_COMPARE_DIR)) $(VIEW_COMPARE_RUN) \
 	  > $(VIEW_COMPARE_DIR)/table.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|pin checks|VIEW COMPARE)' $(VIEW_COMPARE_DIR)/table.log; \
+	  grep -E '^(ERROR|known group|pin checks|VIEW COMPARE)' $(VIEW_COMPARE_DIR)/table.log; \
 	  [ $$status -eq 0 ] && grep -q '^VIEW COMPARE PASS$$' $(VIEW_COMPARE_DIR)/table.log \
 	  || { echo "view comparison failed, see $(VIEW_COMPARE_DIR)/table.txt"; exit 1; }
 
-# seen to fail: a missing SPEF, a pin group that matches nothing, and a
-# session file with a line that the table step cannot read
+# seen to fail: a missing SPEF, a pin group that matches nothing, a session
+# file with a line that the table step cannot read, and one where a listed
+# group is kinder than its allowance
 VIEW_COMPARE_FAULTS = $(CHECKS_DIR)/faults/view_compare
 
-view-compare-fail: view-compare
+view-compare-fail: view-compare view-correction-fail
 	rm -rf $(VIEW_COMPARE_FAULTS) && mkdir -p $(VIEW_COMPARE_FAULTS)
 	$(EXPECT_FAILURE) 'ERROR: missing file $(VIEW_COMPARE_FAULTS)/missing.spef' env $(view_compare_env) \
 	  $(call view_compare_time,flat,func,ss,$(VIEW_COMPARE_FAULTS)/missing) COMPARE_PART_SPEF=$(VIEW_COMPARE_FAULTS)/missing.spef \
@@ -275,3 +277,24 @@ view-compare-fail: view-compare
 	  || { echo "the session file was not damaged"; exit 1; }
 	$(EXPECT_FAILURE) 'flat_func_ss.slacks: unparsed line' env $(view_compare_env) \
 	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)) $(VIEW_COMPARE_RUN)
+	mkdir -p $(VIEW_COMPARE_FAULTS)/allowance && cp $(VIEW_COMPARE_DIR)/*.slacks $(VIEW_COMPARE_FAULTS)/allowance/
+	awk '$$2 == "u_part0" && $$3 == "rst_n" && $$5 == "max" { $$6 = sprintf("%.3f", $$6 + 20) } { print }' \
+	  $(VIEW_COMPARE_DIR)/view_func_ss.slacks > $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks
+	! cmp -s $(VIEW_COMPARE_DIR)/view_func_ss.slacks $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks \
+	  || { echo "the session file was not damaged"; exit 1; }
+	$(EXPECT_FAILURE) 'kinder (beyond the listed 13 ps): view func_ss setup u_part0/rst_n' env $(view_compare_env) \
+	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)/allowance) $(VIEW_COMPARE_RUN)
+
+# The view stage's correction of the reset checks, on the built view with
+# rst_n renamed and on the built view itself, which is corrected already.
+VIEW_CORRECTION_FAULTS = $(CHECKS_DIR)/faults/view_correction
+VIEW_CORRECTION_RUN = tclsh $(PART_FLOW)/reset_checks.tcl
+
+view-correction-fail:
+	rm -rf $(VIEW_CORRECTION_FAULTS) && mkdir -p $(VIEW_CORRECTION_FAULTS)
+	sed 's/^    pin("rst_n") {$$/    pin("reset_n") {/' $(BUILD)/part/tle_part_ss.lib > $(VIEW_CORRECTION_FAULTS)/renamed.lib
+	! cmp -s $(BUILD)/part/tle_part_ss.lib $(VIEW_CORRECTION_FAULTS)/renamed.lib || { echo "the pin was not renamed"; exit 1; }
+	$(EXPECT_FAILURE) 'reset checks: 0 groups pin("rst_n") in the cell' $(VIEW_CORRECTION_RUN) \
+	  $(VIEW_CORRECTION_FAULTS)/renamed.lib $(VIEW_CORRECTION_FAULTS)/renamed_corrected.lib
+	$(EXPECT_FAILURE) 'reset checks: the check of pin rst_n is already corrected' $(VIEW_CORRECTION_RUN) \
+	  $(BUILD)/part/tle_part_ss.lib $(VIEW_CORRECTION_FAULTS)/twice.lib

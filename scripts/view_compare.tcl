@@ -279,9 +279,28 @@ proc compare_sessions {} {
   set folder [need_env COMPARE_DIR]
   set table_file [need_env COMPARE_TABLE]
   set tolerance [need_env COMPARE_TOLERANCE_PS]
+  if {![string is double -strict $tolerance]} {
+    cannot_run "tolerance $tolerance is not a number"
+  }
+
+  # A listed group may be kinder by up to its allowance, for its reason.
   set known {}
   if {[info exists env(COMPARE_KNOWN)]} {
-    set known $env(COMPARE_KNOWN)
+    if {[catch {llength $env(COMPARE_KNOWN)} count] || $count % 3} {
+      cannot_run "COMPARE_KNOWN must give a group, an allowance in ps and a reason for each entry"
+    }
+    foreach {group allowance reason} $env(COMPARE_KNOWN) {
+      if {$group ni $groups} {
+        cannot_run "known group $group is no pin group"
+      }
+      if {![string is double -strict $allowance] || $allowance <= $tolerance} {
+        cannot_run "known group $group needs an allowance in ps above the tolerance, not $allowance"
+      }
+      if {[string trim $reason] eq ""} {
+        cannot_run "known group $group has no reason"
+      }
+      dict set known $group [list $allowance $reason]
+    }
   }
   set sessions {func_ss func_ff shift_ss shift_ff}
   if {[info exists env(COMPARE_SESSIONS)] && $env(COMPARE_SESSIONS) ne ""} {
@@ -332,28 +351,30 @@ proc compare_sessions {} {
             foreach side {view layout} {
               set timed [string is double -strict $value($side)]
               set timed_flat [string is double -strict $value(flat)]
-              set listed [expr {$group in $known ? "known" : "new"}]
+              set listed [expr {[dict exists $known $group] ? "known" : "new"}]
               if {$timed && $timed_flat} {
                 set amount [expr {$value($side) - $value(flat)}]
                 if {$side eq "view" && ($largest eq "" || $amount > $largest)} {
                   set largest $amount
+                }
+                if {$listed eq "known" && $amount > [lindex [dict get $known $group] 0]} {
+                  set listed "beyond the listed [lindex [dict get $known $group] 0] ps"
                 }
                 if {$amount > $tolerance} {
                   incr kinder($side)
                   dict set kinder_groups $group 1
                   lappend notes [format "kinder (%s): %s %s %s %s, %.1f ps against %.1f ps flat, by %.1f ps" $listed \
                     $side $session $kind $part/$port $value($side) $value(flat) $amount]
-                  if {$listed eq "new"} {
+                  if {$listed ne "known"} {
                     incr new
                   }
                 }
               } elseif {$timed_flat} {
+                # untimed there, which no allowance covers
                 incr kinder($side)
                 dict set kinder_groups $group 1
-                lappend notes "kinder ($listed): $side $session $kind $part/$port, $value($side) there, $value(flat) ps flat"
-                if {$listed eq "new"} {
-                  incr new
-                }
+                lappend notes "kinder (untimed): $side $session $kind $part/$port, $value($side) there, $value(flat) ps flat"
+                incr new
               } elseif {$timed || $value($side) ne $value(flat)} {
                 incr one_sided
                 lappend notes "one-sided: $side $session $kind $part/$port, $value($side) there, $value(flat) flat"
@@ -387,7 +408,11 @@ proc compare_sessions {} {
   }
 
   set table [open $table_file w]
-  puts $table "case analysis [dict keys $cases], tolerance $tolerance ps, known: [expr {[llength $known] ? $known : "none"}]"
+  set listed none
+  if {[dict size $known]} {
+    set listed [join [lmap group [dict keys $known] { format "%s up to %s ps" $group [lindex [dict get $known $group] 0] }] {, }]
+  }
+  puts $table "case analysis [dict keys $cases], tolerance $tolerance ps, known: $listed"
   puts $table [format "%-6s %-3s %-5s %-10s %-6s %9s %9s %9s %9s %11s %9s %11s %13s  %s" mode cor check group dir view \
     layout flat view-flat layout-flat largest view>flat layout>flat "worst pins, view and flat"]
   foreach line [concat $rows $notes] {
@@ -397,10 +422,13 @@ proc compare_sessions {} {
   set handle [open $table_file]
   say [string trimright [read $handle]]
   close $handle
-  say "pin checks kinder than flat timing, in no known group: $new"
+  dict for {group entry} $known {
+    say "known group $group, kinder by up to [lindex $entry 0] ps: [lindex $entry 1]"
+  }
+  say "pin checks kinder than flat timing, in no known group or beyond its allowance: $new"
   say "pin checks timed on one side only: $one_sided"
   set stale 0
-  foreach group $known {
+  foreach group [dict keys $known] {
     if {![dict exists $kinder_groups $group]} {
       say "known group $group is kinder nowhere, so it must come off the list"
       incr stale

@@ -22,4 +22,12 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name tle_part_$corner $env(VIEW_DIR)/tle_part_$corner.lib
+set view $env(VIEW_DIR)/tle_part_$corner.lib
+write_timing_model -library_name tle_part_$corner $view.written
+
+# The clock pin's minimum tree path is added back into the checks of rst_n
+# and ring_rst_n, because the writer subtracts the release flops' latency
+# there and cannot express the latency-free check that the top's bounds on
+# the resets need.
+puts [exec tclsh [file dirname [file normalize [info script]]]/reset_checks.tcl $view.written $view 2>@1]
+file delete $view.written
