@@ -24,25 +24,20 @@ include scripts/checks.mk
 include scripts/signoff.mk
 
 # Every level to GDS, the partition first because the top reads its views
-# and its verdict. The top's layout and its signed-key change run beside the
-# partition's sign-off. Release 1.2's top is that change on release 1.1's
-# layout, and the project's own checks judge it with the 1.2 RTL.
+# and its verdict. The top's layout runs beside the partition's sign-off.
 SIGNOFF_RUN_JOBS ?= 8
 # a release run adds --release here, which bars any open item
 SIGNOFF_RUN_FLAGS ?=
-RELEASE_CHECKS = CHECKS_TOP_STAGE=final CHECKS_TOP_DEF=$(ECO_BUILD)/final.def CHECKS_TOP_SYNTH=$(ECO_BUILD)/synth.v \
-  FLAT_TOP_NETLIST=$(ECO_BUILD)/final.v FLAT_TOP_SPEF=$(ECO_BUILD)/tle_top.spef \
-  CHECKS_RTL="$(patsubst $(ROOT)/rtl/%,$(ECO_SRC)/rtl/%,$(CHECKS_RTL))"
 
 signoff:
 	$(MAKE) part-gds part-views
 	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_part.log 2>&1 & part=$$!; \
-	  $(MAKE) top-gds eco-gds eco-synth eco-sources; flow=$$?; wait $$part; tail -n 1 $(BUILD)/signoff_tle_part.log; [ $$flow -eq 0 ]
-	signoff run signoff/tle_top_eco.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_top_eco.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff_tle_top_eco.log
-	$(MAKE) signoff-scripts $(RELEASE_CHECKS)
-	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top_eco.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_part.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_top_eco.log \
+	  $(MAKE) top-gds; flow=$$?; wait $$part; tail -n 1 $(BUILD)/signoff_tle_part.log; [ $$flow -eq 0 ]
+	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_top.log 2>&1; \
+	  tail -n 1 $(BUILD)/signoff_tle_top.log
+	$(MAKE) signoff-scripts CHECKS_TOP_STAGE=final
+	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_part.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_top.log \
 	  || { echo "a level is not signed off"; exit 1; }
 
 clean:

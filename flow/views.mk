@@ -11,9 +11,8 @@ VIEW_MODES := func shift
 # enter each view's content stamp and are never prerequisites here, so that
 # this target does not start a layout run.
 PART_FINAL := $(BUILD)/part/final
-# Release 1.2's top is release 1.1's layout with the signed-key change.
-TOP_FINAL := $(BUILD)/eco/final
-TOP_FINAL_SPEF := $(BUILD)/eco/tle_top.spef
+TOP_FINAL := $(BUILD)/top/final
+TOP_FINAL_SPEF := $(BUILD)/top/tle_top.spef
 PART_VIEW_LIBS := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD)/part/tle_part_tt.lib \
   PART_LIB_FF=$(BUILD)/part/tle_part_ff.lib
 

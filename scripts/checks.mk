@@ -15,8 +15,6 @@ TEST_CHECKS := \
   check-early-part \
   check-flow-top \
   check-early-top \
-  check-function-eco \
-  check-early-eco \
   check-floorplan-part \
   check-floorplan-top \
   proofs
@@ -57,19 +55,6 @@ check-function-part:
 check-function-top:
 	mkdir -p $(CHECKS)/signoff
 	$(call signoff_run,signoff/tle_top.toml --only $(SIGNOFF_FUNCTION),$(CHECKS)/signoff/top_function)
-
-# release 1.2's RTL and bench, a patch applied to a copy of release 1.1's
-check-function-eco:
-	mkdir -p $(CHECKS)/signoff
-	$(MAKE) --no-print-directory eco-sources
-	$(call signoff_run,signoff/tle_top_eco.toml --only $(SIGNOFF_FUNCTION),$(CHECKS)/signoff/eco_function)
-
-# The changed top is never placed in CI, so its constraints are held to
-# their limits on its resynthesised netlist.
-check-early-eco:
-	mkdir -p $(CHECKS)/signoff
-	$(MAKE) --no-print-directory part-views eco-synth
-	$(call signoff_run,signoff/tle_top_eco.toml --early $(ECO_BUILD)/synth.v,$(CHECKS)/signoff/eco_early)
 
 # The partition flow stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro and an unconnected supply.

@@ -46,7 +46,7 @@ define doc_picture
 	cp $(RECORD_BUILD)/$(1).png $(DOC_IMAGES)/$(1).png
 endef
 
-doc-pictures: doc-picture-spares doc-picture-eco | $(RECORD_BUILD) $(DOC_IMAGES)
+doc-pictures: doc-picture-spares | $(RECORD_BUILD) $(DOC_IMAGES)
 	$(call doc_picture,tle_top,$(RECORD_TOP_DEF) $(RECORD_ABSTRACT),PICTURE_DEF=$(RECORD_TOP_DEF) PICTURE_LEFS=$(RECORD_ABSTRACT) PICTURE_WIDTH=1600)
 	$(call doc_picture,tle_part,$(RECORD_PART_DEF),PICTURE_DEF=$(RECORD_PART_DEF) PICTURE_WIDTH=1600 PICTURE_NAMES=0)
 
@@ -57,12 +57,6 @@ SPARES_AREA := 0 112.8 246.78 172.8
 doc-picture-spares: | $(RECORD_BUILD) $(DOC_IMAGES)
 	$(call doc_picture,tle_top_spares,$(RECORD_TOP_DEF) $(RECORD_ABSTRACT),PICTURE_DEF=$(RECORD_TOP_DEF) PICTURE_LEFS=$(RECORD_ABSTRACT) \
 	  PICTURE_WIDTH=1600 PICTURE_NAMES=0 PICTURE_SPARES=1 PICTURE_AREA="$(SPARES_AREA)")
-
-# release 1.2's top, with the cells and nets of its change marked
-doc-picture-eco: | $(RECORD_BUILD) $(DOC_IMAGES)
-	$(call doc_picture,tle_top_eco,$(ECO_BUILD)/final.def $(ECO_BUILD)/marks.txt $(RECORD_ABSTRACT),PICTURE_DEF=$(ECO_BUILD)/final.def \
-	  PICTURE_LEFS=$(RECORD_ABSTRACT) PICTURE_MARK=$(ECO_BUILD)/marks.txt PICTURE_WIDTH=1600 PICTURE_NAMES=0 \
-	  PICTURE_AREA="$(SPARES_AREA)")
 
 # seen to fail: a missing layout, and a partition without its M6 bands
 floorplan-record-fail: | $(RECORD_BUILD)

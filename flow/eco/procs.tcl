@@ -295,3 +295,148 @@ proc pin_slacks {pins} {
   }
   return $slacks
 }
+
+# The final top with every scene and its extracted wires, as the timing
+# stages read it.
+proc eco_open {base} {
+  global eco_nets eco_spares eco_rewires
+  read_db $base/final.odb
+  set ::clock_tree_built 1
+  read_scenes {func shift} {ss tt ff} $::env(TOP_SDC)
+  propagate_clocks {func shift}
+  set_kit_rc
+  read_spef $base/tle_top.spef
+  set eco_nets [dict create]
+  set eco_spares {}
+  set eco_rewires {}
+  global_route -start_incremental
+  llength [[ord::get_db_block] getInsts]
+}
+
+# Every net that the change touched is routed again from nothing, because
+# the router takes a net with an open pin anew. Each keeps to M2 up to the
+# lowest layer its pins allow (M3 at least). Returns the nets, with their
+# old and allowed layers in eco_levels.
+proc eco_route {} {
+  global eco_nets eco_levels
+  set block [ord::get_db_block]
+  set nets {}
+  set eco_levels [dict create]
+  dict for {name -} $eco_nets {
+    set net [$block findNet $name]
+    set level 3
+    foreach iterm [$net getITerms] {
+      set level [expr {max($level, [pin_level $iterm])}]
+    }
+    dict set eco_levels $name [list [wire_levels $net] M2-M$level]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set_net_routing -layers M2-M$level $name
+    lappend nets $net
+  }
+  global_route -end_incremental -verbose
+  detailed_route -skip_antennas -verbose 1
+  foreach net $nets {
+    if {[string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  return $nets
+}
+
+# Stops on a changed cell count, router violations, open wiring, antennas
+# or a touched net left without a wire.
+proc eco_check {build nets cells_before} {
+  set block [ord::get_db_block]
+  set faults {}
+  if {[llength [$block getInsts]] != $cells_before} {
+    lappend faults "the design holds [llength [$block getInsts]] cells, $cells_before before the change"
+  }
+  detailed_route -check_only -output_drc $build/eco_drc.rpt
+  set report [open $build/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if {$violations} {
+    lappend faults "$violations router violations, see eco_drc.rpt"
+  }
+  if {[check_wiring]} {
+    lappend faults "the wiring has opens or dead ends"
+  }
+  set antenna_faults [check_antennas -report_file $build/eco_antenna.rpt]
+  if {$antenna_faults} {
+    lappend faults "$antenna_faults antenna violations, see eco_antenna.rpt"
+  }
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      lappend faults "net [$net getName] has no wire"
+    }
+  }
+  foreach fault $faults {
+    puts "Error: $fault"
+  }
+  if {[llength $faults]} {
+    exit 1
+  }
+}
+
+# The DEF is written ahead of extraction, which drops the router's patches
+# from the database. Then the netlist, the extracted wires and the timing.
+proc eco_write {build} {
+  global tap_cell
+  write_db $build/final.odb
+  write_def $build/final.def
+  set fill_cells {}
+  foreach flavour {L R} {
+    foreach size {10 6 4 2 1} {
+      lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $build/final.v
+  extract_kit $build/tle_top.spef
+  read_spef $build/tle_top.spef
+  stage_report $build/final_timing.rpt {func shift} {ss tt ff}
+  set misses [partition_budget_report $build/final_budgets.rpt {func shift} {ss tt ff}]
+  puts "partition pin checks over budget on the extracted wires: [llength $misses]"
+}
+
+# The record of the change, with the slack at the changed pins before and
+# after, and the cells and nets to mark in the picture.
+proc eco_report {build nets slacks_before slacks_after} {
+  global eco_spares eco_rewires eco_levels
+  set report [open $build/eco.rpt w]
+  puts $report "spares used: spare, cluster, kind, pin fed, nets joined, new net, distance in um to each joined net and to the pin"
+  foreach row $eco_spares {
+    lassign $row name cluster kind pin joined driven distances
+    puts $report [format "%s %s %s %s %s %s %s" $name $cluster $kind $pin [join $joined ,] $driven \
+      [join [lmap distance $distances { format %.1f $distance }] ,]]
+  }
+  puts $report "\npins moved to another net without a cell: pin, old net, new net"
+  foreach row $eco_rewires {
+    puts $report [join $row " "]
+  }
+  puts $report "\nnets routed again: net, layers allowed, routing levels before, routing levels after, wire length in um"
+  foreach net $nets {
+    set name [$net getName]
+    lassign [dict get $eco_levels $name] old allowed
+    puts $report [format "%s %s %s %s %.1f" $name $allowed [join [concat $old -] ,] [join [wire_levels $net] ,] \
+      [ord::dbu_to_microns [[$net getWire] getLength]]]
+  }
+  puts $report "\nslack in ps, before and after: pin, setup at SS, hold at SS, setup at FF, hold at FF"
+  foreach before $slacks_before after $slacks_after {
+    puts $report "[lindex $before 0] before [lrange $before 1 end] after [lrange $after 1 end]"
+  }
+  close $report
+  set marks [open $build/marks.txt w]
+  foreach row $eco_spares {
+    puts $marks "inst [lindex $row 0]"
+  }
+  foreach net $nets {
+    if {![string match spare_*_low [$net getName]]} {
+      puts $marks "net [$net getName]"
+    }
+  }
+  close $marks
+}
