@@ -31,7 +31,8 @@ set spare_share_range {0.010 0.020}
 # Distance is Manhattan, from a cell's centre to the mean of its nearest
 # cluster's cell centres. Clusters are laid out for the aim over the row
 # area within the fringe of the placed cells, which leaves room for
-# legalization to move them and for the cells of later stages.
+# legalization to move them and for the cells of later stages. A negative
+# fringe takes every row site.
 set spare_limit 30.0
 set spare_aim 24.0
 set spare_fringe 10.0
@@ -71,7 +72,8 @@ proc spare_sites {step fringe} {
   set step [expr {round($step * $dbu)}]
   set reach [expr {int(ceil($fringe * $dbu / $step))}]
   set near [dict create]
-  foreach inst [spare_function_cells] {
+  set every [expr {$fringe < 0}]
+  foreach inst [expr {$every ? {} : [spare_function_cells]}] {
     lassign [spare_centre $inst] x y
     set column [expr {$x / $step}]
     set row [expr {$y / $step}]
@@ -87,7 +89,7 @@ proc spare_sites {step fringe} {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
-      if {[dict exists $near [list [expr {$x / $step}] [expr {$y / $step}]]]} {
+      if {$every || [dict exists $near [list [expr {$x / $step}] [expr {$y / $step}]]]} {
         lappend points [list $x $y]
       }
     }

@@ -112,10 +112,23 @@ set port_buffers [buffer_outputs]
 foreach inst $port_buffers {
   $inst setPlacementStatus FIRM
 }
+# Timing-driven placement holds scan_en and test_mode at 0, as func is
+# signed off, since no mode times a path from them. Left free, their paths
+# at the functional period weighed on the placement as the real ones did
+# (run P8: 51 ps of setup after routing, against 86 ps with them held).
+# Design repair below still sees them free and buffers their trees.
+set scan_controls [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_controls
 global_placement -timing_driven -routability_driven -density 0.62
+unset_case_analysis $scan_controls
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
+# The partition's rows hold only its own cells, and the tree stage puts hold
+# buffers in the strips beside its SRAMs where placement leaves none, so the
+# clusters cover every row. With the 10 um fringe one such buffer ended 34.6
+# um from the nearest cluster (run P8).
+set spare_fringe -1
 insert_spares clk 0.015
 
 # scan chains
@@ -148,9 +161,7 @@ set scan_out_buffers [get_cells scan_out_buffer_*]
 set_dont_touch $scan_out_buffers
 
 # repair at the slow corner
-# Setup is repaired and reported with scan_en and test_mode at 0, as func
-# is signed off, since no mode times a path from them.
-set scan_controls [get_ports {scan_en test_mode}]
+# Setup is repaired and reported with scan_en and test_mode at 0 too.
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_controls
