@@ -55,6 +55,10 @@ puts "scan: clk segments [join $clk_segments {, }] flops, ring_clk segment $ring
 estimate_parasitics -placement
 repair_design
 
+# Timing-driven placement's rebuffering can move every load of a driver onto
+# its own tree and leave the driver behind, driving nothing.
+eliminate_dead_logic
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
