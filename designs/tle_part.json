@@ -40,7 +40,7 @@
       "tb/tle_top_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/tree_a.hex", "tests/cases/tree_b.hex", "tests/cases/lookups_a.hex"],
+    "data": ["tests/cases/tree_signed.hex", "tests/cases/tree_signed_b.hex", "tests/cases/lookups_signed.hex"],
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
@@ -50,6 +50,8 @@
       "+test=backpressure +ring_period_ns=1.5",
       "+test=misses +ring_period_ns=1",
       "+test=compare +ring_period_ns=1",
+      "+test=signed +ring_period_ns=1",
+      "+test=idle_keys +ring_period_ns=1.5",
       "+test=load_busy +ring_period_ns=2",
       "+test=drain +ring_period_ns=2",
       "+test=core_reset +ring_period_ns=1.2",

@@ -3,7 +3,7 @@ BENCH_TOP := tle_top_tb
 BENCH_RTL := rtl/tle_pkg.sv $(filter-out rtl/tle_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := $(sort $(wildcard models/*.sv)) models/kit/ICGx1_ASAP7_75t_L.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/tle_top_tb.sv
-BENCH_DATA := tests/cases/tree_a.hex tests/cases/tree_b.hex tests/cases/lookups_a.hex
+BENCH_DATA := tests/cases/tree_signed.hex tests/cases/tree_signed_b.hex tests/cases/lookups_signed.hex
 BENCH_CLK_NS := 0.943
 
 # one word a run, its plusargs joined by commas; ring_reset keeps the 10 ns ring clock
@@ -14,6 +14,8 @@ BENCH_RUNS := \
 	test=backpressure,ring_period_ns=1.5 \
 	test=misses,ring_period_ns=1 \
 	test=compare,ring_period_ns=1 \
+	test=signed,ring_period_ns=1 \
+	test=idle_keys,ring_period_ns=1.5 \
 	test=load_busy,ring_period_ns=2 \
 	test=drain,ring_period_ns=2 \
 	test=core_reset,ring_period_ns=1.2 \
@@ -39,7 +41,7 @@ define bench_summary
 		printf '%-42s %s %6s  %s\n' $$run $$result "$$(sed -n 's/^run seconds //p' $$log)" \
 			"$$(grep '^FIGURE' $$log | grep -v window | sed 's/^FIGURE //' | tr '\n' ' ')"; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "$$failed runs failed, known misses are listed in tb/pending"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "$$failed runs failed"; exit 1; }
 endef
 
 .PHONY: bench bench-build bench-sim model-test FORCE

@@ -5,13 +5,17 @@ module tle_top_tb;
   localparam int NODES = 2047;
   localparam int FIRST_LEAF = 1023;
   localparam int SLOTS = 8;
-  localparam int LOOKUP_CASES = 6143;
+  localparam int LOOKUP_CASES = 6141;
   localparam int RING_STAGES = 10;
   localparam int IDLE_LATENCY = 20;
   localparam int LATENCY_BOUND = 24;
   localparam int PORT_CYCLES = 4;
   localparam int RESET_ACTED = 5;
+  localparam int READY_LOW_FROM = 4;
   localparam int RING_READY_LOW = 12;
+  localparam int FIRST_TAKEN = 5;
+  localparam int RING_CLEAR_EARLIEST = 3;
+  localparam int RING_CLEAR_LATEST = 4;
   localparam int DRAIN_MARGIN = 5;
   localparam int QUEUE_ENTRIES = 32;
 
@@ -35,9 +39,11 @@ module tle_top_tb;
   localparam int SENT_LOSSY = 2;
 
   // data written by a load
-  localparam int TREE_A = 0;
-  localparam int TREE_B = 1;
-  localparam int TREE_A_MIRRORED = 2;
+  localparam int TREE_FIRST = 0;
+  localparam int TREE_SECOND = 1;
+  localparam int TREE_FLIPPED = 2;
+  localparam int TREE_NEGATIVE = 3;
+  localparam int TREE_EDIT = 4;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -91,13 +97,15 @@ module tle_top_tb;
   bit trace_ring = 1'b0;
 
   // tree files hold {key, value} for each node, lookup cases {key, hit, value, node, partition}
-  logic [63:0] tree_a [NODES];
-  logic [63:0] tree_b [NODES];
+  logic [63:0] tree_first [NODES];
+  logic [63:0] tree_second [NODES];
+  logic [63:0] edit_word [NODES];
   logic [83:0] lookup_cases [LOOKUP_CASES];
   logic [31:0] model_key [NODES];
   logic [31:0] model_value [NODES];
 
   int error_count = 0;
+  int error_limit = 20;
   logic [31:0] random_state = 32'h2545_f491;
 
   function automatic logic [31:0] random32();
@@ -118,7 +126,7 @@ module tle_top_tb;
   function automatic void fail(string text);
     error_count++;
     $display("BENCH ERROR at %0.3f ns: %s", $realtime, text);
-    if (error_count >= 20) begin
+    if (error_count >= error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
       $finish(0);
@@ -138,6 +146,11 @@ module tle_top_tb;
     logic [10:0] node;
     int part;
   } result_t;
+
+  // keys are two's-complement signed, and so is every compare
+  function automatic bit key_above(logic [31:0] key, logic [31:0] node_key);
+    return $signed(key) > $signed(node_key);
+  endfunction
 
   function automatic result_t model_lookup(logic [31:0] key);
     result_t result;
@@ -160,19 +173,19 @@ module tle_top_tb;
       end
       if (level == 10) begin
         result.hit = 1'b0;
-        result.value = {31'b0, key > model_key[node]};
+        result.value = {31'b0, key_above(key, model_key[node])};
         result.node = 11'(node);
         return result;
       end
-      node = 2 * node + 1 + int'(key > model_key[node]);
+      node = 2 * node + 1 + int'(key_above(key, model_key[node]));
     end
     return result;
   endfunction
 
   function automatic void load_model();
     for (int n = 0; n < NODES; n++) begin
-      model_key[n] = tree_a[n][63:32];
-      model_value[n] = tree_a[n][31:0];
+      model_key[n] = tree_first[n][63:32];
+      model_value[n] = tree_first[n][31:0];
     end
   endfunction
 
@@ -270,6 +283,11 @@ module tle_top_tb;
   int latency_min = 1000;
   bit latency_exact = 1'b0;
 
+  // lanes that each key came back through, and misses by key sign and direction bit
+  bit track_lanes = 1'b0;
+  bit [1:0] lanes_seen [logic [31:0]];
+  int misses_seen [2][2];
+
   // rate window
   bit measuring = 1'b0;
   longint window_results = 0;
@@ -290,6 +308,8 @@ module tle_top_tb;
   int ready_mode = READY_HIGH;
   int ready_percent = 80;
   bit rsp_prev_stall = 1'b0;
+  logic req_ready_prev = 1'b0;
+  int stalls_cleared = 0;
   logic [7:0] rsp_prev_keep = '0;
   logic [479:0] rsp_prev_data = '0;
   bit rsp_prev_valid = 1'b0;
@@ -449,6 +469,15 @@ module tle_top_tb;
         if (i / 2 != entry.expected.part) begin
           fail($sformatf("key %08h of partition %0d returned in egress slot %0d", entry.key, entry.expected.part, i));
         end
+        if (!entry.expected.hit) begin
+          misses_seen[entry.key[31]][entry.expected.value[0]]++;
+        end
+        if (track_lanes) begin
+          if (!lanes_seen.exists(entry.key)) begin
+            lanes_seen[entry.key] = 2'b00;
+          end
+          lanes_seen[entry.key][i % 2] = 1'b1;
+        end
         if (entry.order <= last_order[i]) begin
           fail($sformatf("egress slot %0d returns key %08h out of its lane's order", i, entry.key));
         end
@@ -495,8 +524,11 @@ module tle_top_tb;
       end else if (rsp_valid && $isunknown(rsp_keep)) begin
         fail("rsp_keep unknown while rsp_valid");
       end
-      if (core_low_edges >= RESET_ACTED && (req_ready !== 1'b0 || rsp_valid !== 1'b0)) begin
-        fail($sformatf("req_ready %b or rsp_valid %b high in core reset", req_ready, rsp_valid));
+      if (core_low_edges >= READY_LOW_FROM && req_ready !== 1'b0) begin
+        fail($sformatf("req_ready %b in core reset, %0d edges after rst_n fell", req_ready, core_low_edges - 1));
+      end
+      if (core_low_edges >= RESET_ACTED && rsp_valid !== 1'b0) begin
+        fail($sformatf("rsp_valid %b high in core reset", rsp_valid));
       end
 
       // presented egress beat holds while stalled
@@ -505,6 +537,15 @@ module tle_top_tb;
           fail("egress beat changed while rsp_valid was high and rsp_ready low");
         end
       end
+
+      // a stalled beat falls only when the reset clears it, one edge after req_ready has fallen
+      if (rsp_prev_stall && core_low_edges > 0 && rsp_valid === 1'b0) begin
+        stalls_cleared++;
+        if (req_ready_prev !== 1'b0) begin
+          fail("req_ready was still high at the edge before the core reset cleared rsp_valid");
+        end
+      end
+      req_ready_prev = req_ready;
       if (rsp_valid === 1'b1 && (!rsp_prev_valid || rsp_prev_taken)) begin
         rsp_present_cycle = clk_cycle - 1;
       end
@@ -543,11 +584,14 @@ module tle_top_tb;
   send_t send_queue [$];
   bit early_frame = 1'b0;
   sent_t history [16];
+  bit idle_noise = 1'b1;
+  bit offer_while_low = 1'b0;
   longint ring_edge = 0;
   int ring_low_edges = 0;
   int ring_high_edges = 0;
   int ring_resets = 0;
   bit ring_ready_seen = 1'b0;
+  bit ready_low_seen = 1'b0;
 
   realtime latest_pause_done = -1.0;
   int resumes_returned = 0;
@@ -557,40 +601,94 @@ module tle_top_tb;
   logic [79:0] resend [$];
   int write_list [$];
   int granted_frames = 0;
+  bit writes_held = 1'b0;
+  int write_idle_percent = 0;
+
+  // frames seen back on ring_out by op and key sign
+  int returned_frames [4][2];
+  int pauses_done = 0;
+  int pauses_not_done = 0;
+
+  // every slot on ring_in at a ring edge, and where that edge lies after the last ring reset
+  typedef struct {
+    logic [79:0] slot;
+    logic ready;
+    int after_fall;
+    int after_rise;
+    bit defined;
+  } slot_t;
+
+  slot_t slots [16];
+  int after_fall = 0;
+  int ring_rises = 0;
+
+  // slots back on ring_out, by kind and key sign
+  localparam int BACK_IDLE = 0;
+  localparam int BACK_OFFERED = 1;
+  localparam int BACK_FRAME = 2;
+  localparam int BACK_CLEARED = 3;
+  int idle_back [2];
+  int offered_back [4][2];
+  int cleared_back = 0;
+  int first_back = 0;
+  bit check_cleared = 1'b0;
+  int slots_wrong [4];
+  logic [79:0] wrong_bits [4] = '{'0, '0, '0, '0};
 
   function automatic logic [79:0] make_frame(logic [1:0] op, int node, logic [31:0] key, logic [31:0] value);
     return {1'b1, op, 2'b00, 11'(node), key, value};
   endfunction
 
-  // mirroring each partition's subtree and inverting the low 30 key bits keeps the tree sorted
-  // and in its partitions, while the stored bits below them change polarity
-  function automatic int mirror_node(int node);
+  // random key whose sign alternates from call to call
+  bit next_sign = 1'b1;
+
+  function automatic logic [31:0] signed_key();
+    logic [31:0] key;
+    key = random32();
+    key[31] = next_sign;
+    next_sign = !next_sign;
+    return key;
+  endfunction
+
+  // pause, resume and none ignore node, key and value, so these carry random bits of both signs
+  function automatic logic [79:0] control_frame(logic [1:0] op);
+    return make_frame(op, int'(random32() % 2048), signed_key(), random32());
+  endfunction
+
+  // an idle slot returns with done and allowed low, even where the host left them set
+  function automatic logic [79:0] idle_frame();
+    logic [79:0] frame;
+    frame = idle_noise ? control_frame(2'(random32())) : '0;
+    frame[79] = 1'b0;
+    if (idle_noise) begin
+      frame[76:75] = 2'(random32());
+    end
+    return frame;
+  endfunction
+
+  // mirroring every level and inverting every key bit keeps a signed tree sorted, because ~k is
+  // -k-1. Each partition keeps its quarter of the key range, and 0 and -1 trade places.
+  function automatic int flip_node(int node);
     int level;
     int first;
-    int block;
-    int offset;
     level = $clog2(node + 2) - 1;
-    if (level < 2) begin
-      return node;
-    end
     first = (1 << level) - 1;
-    block = 1 << (level - 2);
-    offset = node - first;
-    return first + (offset / block) * block + (block - 1 - offset % block);
+    return first + (1 << level) - 1 - (node - first);
+  endfunction
+
+  // halving and moving down by 2^30 keeps the order and makes every key negative
+  function automatic logic [31:0] negative_key(logic [31:0] key);
+    return 32'($signed(key) >>> 1) - 32'h4000_0000;
   endfunction
 
   function automatic logic [79:0] write_frame(int node, int source);
     logic [63:0] word;
     case (source)
-      TREE_A: word = tree_a[node];
-      TREE_B: word = tree_b[node];
-      default: begin
-        word[63:32] = tree_a[mirror_node(node)][63:32];
-        if (node > 2) begin
-          word[61:32] = ~word[61:32];
-        end
-        word[31:0] = ~tree_a[node][31:0];
-      end
+      TREE_FIRST: word = tree_first[node];
+      TREE_SECOND: word = tree_second[node];
+      TREE_FLIPPED: word = {~tree_first[flip_node(node)][63:32], ~tree_first[node][31:0]};
+      TREE_NEGATIVE: word = {negative_key(tree_first[node][63:32]), tree_first[node][15:0], tree_first[node][31:16]};
+      default: word = edit_word[node];
     endcase
     return make_frame(OP_WRITE, node, word[63:32], word[31:0]);
   endfunction
@@ -603,7 +701,7 @@ module tle_top_tb;
   endfunction
 
   function automatic void frame_lost(sent_t entry);
-    if (entry.frame[78:77] == OP_WRITE && writes_active && !write_done[int'(entry.frame[74:64])]) begin
+    if (entry.frame[78:77] == OP_WRITE && writes_active && entry.frame[74:64] < NODES && !write_done[int'(entry.frame[74:64])]) begin
       resend.push_back({entry.frame[79:77], 2'b00, entry.frame[74:0]});
     end
   endfunction
@@ -664,6 +762,7 @@ module tle_top_tb;
       fail($sformatf("ring_out %020h does not match the frame %020h sent ten cycles before", frame, entry.frame));
       return;
     end
+    returned_frames[frame[78:77]][frame[63]]++;
     case (frame[78:77])
       OP_NONE: begin
         if (done || allowed) begin
@@ -671,7 +770,11 @@ module tle_top_tb;
         end
       end
       OP_PAUSE: begin
+        if (!done) begin
+          pauses_not_done++;
+        end
         if (done) begin
+          pauses_done++;
           if (entry.must_fail) begin
             fail("pause sampled while a resume was in progress returned done");
           end
@@ -684,6 +787,10 @@ module tle_top_tb;
       OP_WRITE: begin
         if (done && !allowed) begin
           fail($sformatf("write of node %0d returned done without allowed", node));
+        end
+        if (done && node >= NODES) begin
+          fail("write of node field 2047 returned done");
+          return;
         end
         if (allowed) begin
           if (entry.must_fail) begin
@@ -698,7 +805,7 @@ module tle_top_tb;
           end
           model_key[node] = frame[63:32];
           model_value[node] = frame[31:0];
-        end else if (writes_active && !write_done[node]) begin
+        end else if (writes_active && node < NODES && !write_done[node]) begin
           resend.push_back({frame[79:77], 2'b00, frame[74:0]});
         end
       end
@@ -710,6 +817,81 @@ module tle_top_tb;
       end
     endcase
   endtask
+
+  // the slot that the ring took at an edge, as it must leave ten edges later
+  function automatic logic [79:0] slot_back(slot_t source, output int kind);
+    if (source.after_rise < FIRST_TAKEN) begin
+      kind = BACK_CLEARED;
+      return '0;
+    end
+    if (source.slot[79] === 1'b1 && source.ready === 1'b1) begin
+      kind = BACK_FRAME;
+      return source.slot;
+    end
+    kind = source.slot[79] ? BACK_OFFERED : BACK_IDLE;
+    return {1'b0, source.slot[78:77], 2'b00, source.slot[74:0]};
+  endfunction
+
+  // Every slot leaves with the op, node, key and value it was sent with, and only a taken frame keeps
+  // valid and gets status bits. From the edge after the internal ring reset asserts until the first
+  // slot taken after it returns, ring_out is all zero. The reset asserts at the second or third edge
+  // after ring_rst_n falls, so the value made at the third edge may be either. Only test=idle_keys
+  // judges the cleared slots.
+  function automatic void check_slot();
+    slot_t made;
+    slot_t source;
+    logic [79:0] back;
+    logic [79:0] mask;
+    int kind;
+    bit clearing;
+    made = slots[(ring_edge + 15) % 16];
+    source = slots[(ring_edge + 15 - RING_STAGES) % 16];
+    if (!made.defined) begin
+      return;
+    end
+    clearing = made.after_rise < RING_STAGES + FIRST_TAKEN && (made.after_rise > 0 || made.after_fall >= RING_CLEAR_LATEST);
+    if (made.after_rise == 0 && made.after_fall == RING_CLEAR_EARLIEST && ring_out === '0) begin
+      clearing = 1'b1;
+
+      // ring_ready falls at the edge where the internal reset asserts, one edge ahead of the slots
+      if (check_cleared && made.ready !== 1'b0) begin
+        fail("ring_ready was still high at the edge before ring_out cleared");
+      end
+    end
+    if (clearing) begin
+      kind = BACK_CLEARED;
+      back = '0;
+    end else begin
+      back = slot_back(source, kind);
+    end
+    if (kind == BACK_CLEARED && !check_cleared) begin
+      return;
+    end
+    mask = (kind == BACK_FRAME) ? ~(80'd3 << 75) : ~80'd0;
+    if ((ring_out & mask) !== (back & mask)) begin
+      slots_wrong[kind]++;
+      wrong_bits[kind] |= (ring_out ^ back) & mask;
+      if (slots_wrong[kind] == 1) begin
+        if (kind == BACK_CLEARED) begin
+          fail($sformatf("ring_out %020h, expected all zero, %0d ring edges after ring_rst_n fell and %0d after it rose",
+                         ring_out, made.after_fall, made.after_rise));
+        end else begin
+          fail($sformatf("ring_out %020h, expected %020h for the slot %020h taken ten ring edges before",
+                         ring_out, back, source.slot));
+        end
+      end
+      return;
+    end
+    case (kind)
+      BACK_IDLE: idle_back[source.slot[63]]++;
+      BACK_OFFERED: offered_back[source.slot[78:77]][source.slot[63]]++;
+      BACK_CLEARED: cleared_back++;
+      default: ;
+    endcase
+    if (!clearing && made.after_rise == RING_STAGES + FIRST_TAKEN && back != '0) begin
+      first_back++;
+    end
+  endfunction
 
   // ring-side monitor
   always @(posedge ring_clk) begin
@@ -723,6 +905,14 @@ module tle_top_tb;
       ring_low_edges = 0;
       ring_high_edges++;
     end
+    if (ring_low_edges == 1) begin
+      after_fall = 1;
+    end else if (after_fall > 0) begin
+      after_fall++;
+    end
+    if (ring_high_edges == 1 && after_fall > 0) begin
+      ring_rises++;
+    end
     if (ring_low_edges == RESET_ACTED) begin
       ring_ready_seen = 1'b1;
     end
@@ -733,11 +923,20 @@ module tle_top_tb;
       end else if (ring_out[79] && $isunknown(ring_out)) begin
         fail("ring_out frame unknown while valid");
       end
-      if (ring_low_edges >= RESET_ACTED && ring_ready !== 1'b0) begin
-        fail("ring_ready high in ring reset");
+      // ring_ready falls at the second or third edge after ring_rst_n falls and rises after the twelfth
+      // after it rises
+      if (ring_low_edges >= READY_LOW_FROM && ring_ready !== 1'b0) begin
+        fail($sformatf("ring_ready %b in ring reset, %0d edges after ring_rst_n fell", ring_ready, ring_low_edges - 1));
       end
       if (ring_high_edges > 0 && ring_high_edges <= RING_READY_LOW && ring_ready !== 1'b0) begin
         fail($sformatf("ring_ready high %0d ring cycles after the ring reset was released", ring_high_edges));
+      end
+      if (ring_high_edges == RING_READY_LOW + 1) begin
+        ready_low_seen = 1'b0;
+      end
+      if (ring_high_edges > RING_READY_LOW && ring_ready !== 1'b1 && !ready_low_seen) begin
+        ready_low_seen = 1'b1;
+        fail($sformatf("ring_ready %b, %0d edges after ring_rst_n rose", ring_ready, ring_high_edges - 1));
       end
 
       // frame sampled ten ring edges before the edge that made the value now on ring_out
@@ -758,6 +957,7 @@ module tle_top_tb;
         fail($sformatf("unexpected frame %020h on ring_out", ring_out));
       end
     end
+    check_slot();
 
     // the frame taken at this edge
     sample.kind = SENT_EMPTY;
@@ -783,6 +983,7 @@ module tle_top_tb;
       end
     end
     history[ring_edge % 16] = sample;
+    slots[ring_edge % 16] = '{ring_in, ring_ready, after_fall, ring_high_edges, ring_rises > 0 || after_fall >= RING_CLEAR_LATEST};
 
     // frames in flight at a ring reset are lost, though the last four may still leave
     if (ring_low_edges == 1) begin
@@ -808,11 +1009,18 @@ module tle_top_tb;
     end
   end
 
+  // frames offered while ring_ready is low take every op and both key signs in turn
   always @(negedge ring_clk) begin
-    if (send_queue.size() > 0 && (early_frame || (ring_rst_n && ring_ready === 1'b1))) begin
+    if (offer_while_low && ring_ready !== 1'b1) begin
+      int turn;
+      turn = ring_high_edges + 1;
+      ring_in = make_frame(2'(turn), int'(random32() % 2048), random32(), random32());
+      ring_in[76:75] = 2'(random32());
+      ring_in[63] = turn[2];
+    end else if (send_queue.size() > 0 && (early_frame || (ring_rst_n && ring_ready === 1'b1))) begin
       ring_in = send_queue[0].frame;
     end else begin
-      ring_in = '0;
+      ring_in = idle_frame();
     end
   end
 
@@ -832,7 +1040,7 @@ module tle_top_tb;
     realtime start = $realtime;
     while (latest_pause_done < start) begin
       if (send_queue.size() == 0 && ring_rst_n && ring_ready === 1'b1) begin
-        send_frame(make_frame(OP_PAUSE, 0, '0, '0));
+        send_frame(control_frame(OP_PAUSE));
       end
       ring_step();
       guard++;
@@ -874,8 +1082,9 @@ module tle_top_tb;
         end
       end
 
-      // first write whose stage has had time to finish its last handshake
-      if (send_queue.size() == 0 && ring_rst_n && ring_ready === 1'b1) begin
+      // first write whose stage has had time to finish its last handshake, now and then an idle slot
+      if (send_queue.size() == 0 && ring_rst_n && ring_ready === 1'b1 && !writes_held
+          && random_below(100) >= write_idle_percent) begin
         for (int i = 0; i < waiting.size() && i < 64; i++) begin
           stage = owner_stage(int'(waiting[i][74:64]));
           if (ring_edge - last_sent[stage] >= owner_gap) begin
@@ -901,14 +1110,14 @@ module tle_top_tb;
     int target = resumes_returned + 1;
     int resets_seen = ring_resets;
     wait_ring_ready();
-    send_frame(make_frame(OP_RESUME, 0, '0, '0));
+    send_frame(control_frame(OP_RESUME));
     while (resumes_returned < target) begin
       ring_step();
       if (ring_resets != resets_seen) begin
         resets_seen = ring_resets;
         wait (ring_rst_n);
         wait_ring_ready();
-        send_frame(make_frame(OP_RESUME, 0, '0, '0));
+        send_frame(control_frame(OP_RESUME));
       end
       guard++;
       if (guard > 1000) abort("resume never returned");
@@ -966,7 +1175,7 @@ module tle_top_tb;
     end
   endtask
 
-  task automatic start_engine();
+  task automatic start_engine(int source = TREE_FIRST);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_step(10);
@@ -974,7 +1183,7 @@ module tle_top_tb;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     wait_ring_ready();
-    load_tree(TREE_A);
+    load_tree(source);
     wait_ready();
   endtask
 
@@ -997,7 +1206,7 @@ module tle_top_tb;
 
   // the tree whose data a node does not hold now
   function automatic int other_tree(int node);
-    return (model_key[node] == tree_a[node][63:32]) ? TREE_B : TREE_A;
+    return (model_key[node] == tree_first[node][63:32]) ? TREE_SECOND : TREE_FIRST;
   endfunction
 
   task automatic pulse_core_reset(int cycles);
@@ -1016,15 +1225,17 @@ module tle_top_tb;
     if (early) begin
       // frame on ring_in from the last reset cycle on, before ring_ready
       early_frame = 1'b1;
-      send_frame(make_frame(OP_PAUSE, 0, '0, '0));
+      send_frame(control_frame(OP_PAUSE));
     end
     #(ring_period_ns * 0.4);
     ring_rst_n = 1'b1;
   endtask
 
   // runs
+  // idle ring slots stay zero here, because this run gives the activity for power
   task automatic run_workload();
     real rate;
+    idle_noise = 1'b0;
     start_engine();
     stream_mode = STREAM_UNIFORM;
     measure(300, 3000, rate);
@@ -1039,7 +1250,8 @@ module tle_top_tb;
   task automatic run_repeat();
     real rate;
     start_engine();
-    stream_key = random32();
+    // a negative key, so that its path crosses zero at the root
+    stream_key = random32() | 32'h8000_0000;
     stream_mode = STREAM_REPEAT;
     measure(300, 2000, rate);
     $display("FIGURE repeat_per_cycle %0.2f", rate);
@@ -1118,11 +1330,32 @@ module tle_top_tb;
     wait_idle();
   endtask
 
-  // keys one bit away from node keys, each twice in a row so that both lanes compare it
-  function automatic void queue_near_keys(bit mirrored);
-    logic [31:0] part_keys [4][$];
-    logic [31:0] key;
+  // keys waiting to be queued, one list a partition
+  logic [31:0] part_keys [4][$];
+
+  function automatic void add_part_key(logic [31:0] key);
     result_t result;
+    result = model_lookup(key);
+    part_keys[result.part].push_back(key);
+  endfunction
+
+  // partitions in turn, each key twice in a row so that both lanes compare it
+  function automatic void queue_part_keys();
+    logic [31:0] key;
+    while (part_keys[0].size() + part_keys[1].size() + part_keys[2].size() + part_keys[3].size() > 0) begin
+      for (int part = 0; part < 4; part++) begin
+        if (part_keys[part].size() > 0) begin
+          key = part_keys[part].pop_front();
+          key_queue.push_back(key);
+          key_queue.push_back(key);
+        end
+      end
+    end
+  endfunction
+
+  // keys one bit away from node keys
+  function automatic void queue_near_keys(bit flipped);
+    logic [31:0] key;
     int level;
     int row;
 
@@ -1134,32 +1367,21 @@ module tle_top_tb;
       end
     end
 
-    // every bit at the flop levels, two bits a node below them, the same bits of the mirrored node
+    // every bit at the flop levels, two bits a node below them, the same bits of the flipped node
     for (int n = 3; n < NODES; n++) begin
       level = $clog2(n + 2) - 1;
       row = (n + 1) % 32;
-      if (mirrored) begin
+      if (flipped) begin
         row = 31 - row;
       end
       for (int flip = -1; flip < 32; flip++) begin
         if (flip < 0 || level <= 6 || flip == row || flip == (row + 16) % 32) begin
           key = (flip < 0) ? model_key[n] : model_key[n] ^ (32'd1 << flip);
-          result = model_lookup(key);
-          part_keys[result.part].push_back(key);
+          add_part_key(key);
         end
       end
     end
-
-    // partitions in turn
-    while (part_keys[0].size() + part_keys[1].size() + part_keys[2].size() + part_keys[3].size() > 0) begin
-      for (int part = 0; part < 4; part++) begin
-        if (part_keys[part].size() > 0) begin
-          key = part_keys[part].pop_front();
-          key_queue.push_back(key);
-          key_queue.push_back(key);
-        end
-      end
-    end
+    queue_part_keys();
   endfunction
 
   // one beat of the sweep, then an empty cycle
@@ -1205,8 +1427,8 @@ module tle_top_tb;
     wait_idle();
     sweep_queue_entries();
 
-    // the same on the mirrored tree, so that each compare bit sees both polarities
-    load_tree(TREE_A_MIRRORED);
+    // the same on the flipped tree, so that each compare bit sees both polarities
+    load_tree(TREE_FLIPPED);
     wait_ready();
     queue_near_keys(1'b1);
     wait_idle();
@@ -1232,13 +1454,399 @@ module tle_top_tb;
     end
   endtask
 
+  // both ends of the key range and the keys around zero
+  localparam logic [31:0] EDGE_KEYS [8] = '{32'h8000_0000, 32'h8000_0001, 32'hffff_fffe, 32'hffff_ffff,
+                                            32'h0000_0000, 32'h0000_0001, 32'h7fff_fffe, 32'h7fff_ffff};
+
+  function automatic int rank_of(int node);
+    int level;
+    level = $clog2(node + 2) - 1;
+    return (2 * (node - (1 << level) + 1) + 1) * (1 << (10 - level)) - 1;
+  endfunction
+
+  function automatic int node_of_rank(int rank);
+    int level = 10;
+    int rest = rank + 1;
+    while (rest % 2 == 0) begin
+      rest /= 2;
+      level--;
+    end
+    return (1 << level) - 1 + (rest - 1) / 2;
+  endfunction
+
+  // every node key and the keys one below and above it, without wrapping, and the ends of the range
+  function automatic void add_tree_keys();
+    add_part_key(32'h8000_0000);
+    add_part_key(32'h7fff_ffff);
+    for (int n = 0; n < NODES; n++) begin
+      if (model_key[n] != 32'h8000_0000) begin
+        add_part_key(model_key[n] - 32'd1);
+      end
+      add_part_key(model_key[n]);
+      if (model_key[n] != 32'h7fff_ffff) begin
+        add_part_key(model_key[n] + 32'd1);
+      end
+    end
+  endfunction
+
+  // the engine picks lanes freely, so a key whose two copies met one lane goes again.
+  task automatic check_tree_keys();
+    int missing;
+    lanes_seen.delete();
+    track_lanes = 1'b1;
+    foreach (EDGE_KEYS[i]) begin
+      repeat (SLOTS) key_queue.push_back(EDGE_KEYS[i]);
+    end
+    add_tree_keys();
+    queue_part_keys();
+    wait_idle();
+    for (int pass = 0; pass < 4; pass++) begin
+      missing = 0;
+      foreach (lanes_seen[key]) begin
+        if (lanes_seen[key] != 2'b11) begin
+          add_part_key(key);
+          missing++;
+        end
+      end
+      if (missing == 0) break;
+      note($sformatf("%0d keys came back through one lane only, sent again", missing));
+      queue_part_keys();
+      wait_idle();
+    end
+    if (missing != 0) begin
+      fail($sformatf("%0d keys never came back through both lanes of their partition", missing));
+    end
+    track_lanes = 1'b0;
+  endtask
+
+  // edited nodes and the keys they held
+  int edited [$];
+  logic [31:0] replaced [$];
+
+  // a new negative key at one node of each level of the top and of each partition. It moves by at
+  // most a quarter of the gap to each in-order neighbour, so two edited neighbours cannot cross.
+  function automatic void plan_negative_edits();
+    longint below;
+    longint above;
+    longint current;
+    longint offset;
+    int rank;
+    write_list.delete();
+    edited.delete();
+    replaced.delete();
+    for (int n = 0; n < 3; n++) begin
+      write_list.push_back(n);
+    end
+    for (int part = 0; part < 4; part++) begin
+      for (int level = 2; level <= 10; level++) begin
+        int share = 1 << (level - 2);
+        write_list.push_back((1 << level) - 1 + part * share + random_below(share));
+      end
+    end
+    foreach (write_list[i]) begin
+      int node = write_list[i];
+      rank = rank_of(node);
+      current = longint'($signed(model_key[node]));
+      below = (rank > 0) ? longint'($signed(model_key[node_of_rank(rank - 1)])) : -64'sd2147483649;
+      above = (rank < NODES - 1) ? longint'($signed(model_key[node_of_rank(rank + 1)])) : 64'sd0;
+      do begin
+        offset = longint'(random32() % 64'(1 + (current - below) / 4 + (above - current) / 4)) - (current - below) / 4;
+      end while (offset == 0);
+      edit_word[node] = {32'(current + offset), random32()};
+      if (current + offset >= 0) begin
+        fail($sformatf("edit of node %0d is not negative, the tree before it was not all negative", node));
+      end
+      edited.push_back(node);
+      replaced.push_back(model_key[node]);
+    end
+  endfunction
+
+  // a new root key takes 0 out of the node keys, so that the leaf next to zero is reached by keys of
+  // both signs and its miss direction comes from a compare across zero.
+  task automatic straddle_zero(logic [31:0] root_key);
+    int leaf;
+    int directions [2][2];
+    result_t result;
+    host_pause();
+    edit_word[0] = {root_key, random32()};
+    write_list.delete();
+    write_list.push_back(0);
+    host_writes(TREE_EDIT);
+    host_resume();
+    wait_ready();
+    leaf = node_of_rank(rank_of(0) + ($signed(root_key) < 0 ? 1 : -1));
+    directions = '{'{0, 0}, '{0, 0}};
+    for (int offset = -40; offset <= 40; offset++) begin
+      logic [31:0] key;
+      key = (offset % 2 == 0) ? 32'(offset) : 32'(offset * 4099);
+      result = model_lookup(key);
+      if (!result.hit && result.node == 11'(leaf)) begin
+        directions[key[31]][result.value[0]]++;
+      end
+      add_part_key(key);
+    end
+    queue_part_keys();
+    wait_idle();
+    if (directions[1][0] == 0 || directions[0][1] == 0) begin
+      fail($sformatf("keys of both signs did not miss at node %0d beside zero", leaf));
+    end
+  endtask
+
+  task automatic run_signed();
+    logic [31:0] key;
+    start_engine();
+    note("keys of the signed tree");
+    check_tree_keys();
+    note("miss beside zero with the root moved above it");
+    straddle_zero(32'h0004_0000);
+
+    // 0 and -1 trade places between the root and a leaf of partition 1 or 2
+    load_tree(TREE_FLIPPED);
+    wait_ready();
+    note("keys of the flipped tree");
+    check_tree_keys();
+    note("miss beside zero with the root moved below it");
+    straddle_zero(32'hfffc_0000);
+
+    // a tree with every key negative, looked up at each node
+    note("tree with every key negative");
+    stream_mode = STREAM_UNIFORM;
+    load_tree(TREE_NEGATIVE);
+    wait_ready();
+    clk_step(300);
+    stream_mode = STREAM_OFF;
+    wait_idle();
+    add_tree_keys();
+    queue_part_keys();
+    wait_idle();
+
+    // one negative key written at each level of the top and of each partition
+    note("negative key written at one node of each level");
+    host_pause();
+    plan_negative_edits();
+    host_writes(TREE_EDIT);
+    host_resume();
+    wait_ready();
+    foreach (edited[i]) begin
+      result_t result;
+      key = edit_word[edited[i]][63:32];
+      result = model_lookup(key);
+      if (!result.hit || result.node != 11'(edited[i])) begin
+        fail($sformatf("edited key %08h of node %0d does not lead to its node", key, edited[i]));
+      end
+      add_part_key(key);
+      add_part_key(replaced[i]);
+      add_part_key(key + 32'd1);
+      if (key != 32'h8000_0000) begin
+        add_part_key(key - 32'd1);
+      end
+    end
+    queue_part_keys();
+    wait_idle();
+
+    $display("misses below and above: negative keys %0d %0d, positive keys %0d %0d",
+             misses_seen[1][0], misses_seen[1][1], misses_seen[0][0], misses_seen[0][1]);
+    if (misses_seen[0][0] == 0 || misses_seen[0][1] == 0 || misses_seen[1][0] == 0 || misses_seen[1][1] == 0) begin
+      fail("misses with the direction bit both ways are missing on one side of zero");
+    end
+  endtask
+
+  // frames of every op and both key signs with lookups running, in a paused engine, and offered while
+  // ring_ready is low after a ring reset in each of those states
+  task automatic send_ring_frames();
+    logic [1:0] running_ops [3] = '{OP_NONE, OP_WRITE, OP_RESUME};
+    logic [1:0] paused_ops [3] = '{OP_PAUSE, OP_NONE, OP_WRITE};
+    logic [31:0] key;
+
+    // every op but pause with lookups running, so that each write is refused
+    note("frames with lookups running");
+    stream_mode = STREAM_UNIFORM;
+    wait_ring_ready();
+    foreach (running_ops[i]) begin
+      for (int round = 0; round < 16; round++) begin
+        key = (round < 8) ? EDGE_KEYS[round] : signed_key();
+        send_frame(make_frame(running_ops[i], int'(random32() % 2048), key, random32()), running_ops[i] == OP_WRITE);
+        ring_step(1 + random_below(3));
+      end
+    end
+
+    // pauses, nones and writes of node field 2047 in a paused engine, none of which writes
+    note("frames in a paused engine");
+    host_pause();
+    foreach (paused_ops[i]) begin
+      for (int round = 0; round < 16; round++) begin
+        key = (round < 8) ? EDGE_KEYS[round] : signed_key();
+        send_frame(make_frame(paused_ops[i], (paused_ops[i] == OP_WRITE) ? NODES : int'(random32() % 2048), key, random32()));
+        ring_step(1 + random_below(3));
+      end
+    end
+    wait (send_queue.size() == 0);
+    ring_step(2 * RING_STAGES);
+
+    // frames of every op offered while ring_ready is low, first with lookups running, then paused
+    note("frames offered while ring_ready is low");
+    stream_mode = STREAM_UNIFORM;
+    offer_while_low = 1'b1;
+    pulse_ring_reset(6, 1'b0);
+    wait_ring_ready();
+    host_pause();
+    pulse_ring_reset(6, 1'b0);
+    wait_ring_ready();
+    offer_while_low = 1'b0;
+    host_resume();
+    wait_ready();
+    clk_step(200);
+    stream_mode = STREAM_OFF;
+    wait_idle();
+  endtask
+
+  // every kind of slot came back, of each op and key sign, and the first slot after every ring reset
+  function automatic void check_ring_counts();
+    $display("frames back by op none, pause, write, resume, negative and positive keys: %0d %0d, %0d %0d, %0d %0d, %0d %0d",
+             returned_frames[0][1], returned_frames[0][0], returned_frames[1][1], returned_frames[1][0],
+             returned_frames[2][1], returned_frames[2][0], returned_frames[3][1], returned_frames[3][0]);
+    $display("offered while ring_ready was low, back by op none, pause, write, resume, negative and positive keys: %0d %0d, %0d %0d, %0d %0d, %0d %0d",
+             offered_back[0][1], offered_back[0][0], offered_back[1][1], offered_back[1][0],
+             offered_back[2][1], offered_back[2][0], offered_back[3][1], offered_back[3][0]);
+    for (int op = 0; op < 4; op++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        if (returned_frames[op][sign] == 0) begin
+          fail($sformatf("no frame of op %0d with key bit 31 at %0d came back", op, sign));
+        end
+        if (offered_back[op][sign] == 0) begin
+          fail($sformatf("no frame of op %0d with key bit 31 at %0d offered while ring_ready was low came back", op, sign));
+        end
+      end
+    end
+    if (idle_back[0] == 0 || idle_back[1] == 0) begin
+      fail("no idle slot of one key sign came back");
+    end
+    if (first_back != ring_resets) begin
+      fail($sformatf("the first slot after a ring reset was seen back after %0d of %0d resets", first_back, ring_resets));
+    end
+  endfunction
+
+  // resume after a load, then every node key and keys of each partition
+  task automatic finish_load();
+    host_resume();
+    wait_ready();
+    clk_step(100);
+    stream_mode = STREAM_OFF;
+    wait_idle();
+    for (int n = 0; n < NODES; n++) begin
+      key_queue.push_back(model_key[n]);
+    end
+    for (int part = 0; part < 4; part++) begin
+      repeat (16) key_queue.push_back(key_in_partition(part));
+    end
+    wait_idle();
+  endtask
+
+  // loads with idle slots between their writes, cut by a pause, a ring reset and a core reset
+  task automatic run_idle_keys();
+    longint beats_before;
+    check_cleared = 1'b1;
+    write_idle_percent = 30;
+    start_engine();
+    send_ring_frames();
+
+    // the writes held for idle slots and pauses, which return done in a paused and drained engine
+    note("pauses in mid-load between idle slots");
+    stream_mode = STREAM_UNIFORM;
+    list_tree_nodes();
+    host_pause();
+    fork
+      host_writes(TREE_SECOND);
+      begin
+        int done_before;
+        int not_done_before;
+        wait (writes_confirmed >= 600);
+        writes_held = 1'b1;
+        wait (send_queue.size() == 0);
+        ring_step(RING_STAGES + random_below(4));
+        done_before = pauses_done;
+        not_done_before = pauses_not_done;
+        for (int i = 0; i < 4; i++) begin
+          send_frame(control_frame(OP_PAUSE));
+          wait (send_queue.size() == 0);
+          ring_step(2 + random_below(4));
+        end
+        ring_step(RING_STAGES + 2);
+        if (pauses_done - done_before != 4 || pauses_not_done != not_done_before) begin
+          fail($sformatf("%0d of 4 pauses in mid-load returned done", pauses_done - done_before));
+        end
+        writes_held = 1'b0;
+      end
+    join
+    finish_load();
+
+    // lookups stay paused through the ring reset
+    note("ring reset in mid-load");
+    stream_mode = STREAM_UNIFORM;
+    list_tree_nodes();
+    host_pause();
+    beats_before = accepted_beats;
+    fork
+      host_writes(TREE_FIRST);
+      begin
+        wait (writes_confirmed >= 900);
+        offer_while_low = 1'b1;
+        pulse_ring_reset(6, 1'b0);
+        wait (ring_ready === 1'b1);
+        offer_while_low = 1'b0;
+      end
+    join
+    if (accepted_beats != beats_before) begin
+      fail("beats accepted during a load cut by a ring reset");
+    end
+    finish_load();
+
+    // a core reset while a beat waits at the egress port and req_ready is high
+    note("core reset behind a stalled beat");
+    stream_mode = STREAM_UNIFORM;
+    clk_step(50);
+    ready_mode = READY_LOW;
+    clk_step(20);
+    if (req_ready !== 1'b1 || rsp_valid !== 1'b1) begin
+      fail("no stalled beat with req_ready high before the core reset");
+    end
+    pulse_core_reset(12);
+    ready_mode = READY_HIGH;
+    stream_mode = STREAM_OFF;
+    host_resume();
+    wait_ready();
+    wait_idle();
+    if (stalls_cleared != 1) begin
+      fail($sformatf("the core reset cleared %0d stalled beats, expected 1", stalls_cleared));
+    end
+
+    note("core reset in mid-load");
+    stream_mode = STREAM_UNIFORM;
+    list_tree_nodes();
+    host_pause();
+    fork
+      host_writes(TREE_FLIPPED);
+      begin
+        wait (writes_confirmed >= 900);
+        pulse_core_reset(12);
+      end
+    join
+    finish_load();
+    write_idle_percent = 0;
+
+    check_ring_counts();
+    if (core_resets != 2 || ring_resets != 4) begin
+      fail($sformatf("%0d core and %0d ring resets, expected 2 and 4", core_resets, ring_resets));
+    end
+  endtask
+
   // pause and write back to back, the write on the path of the repeated key
   task automatic pause_then_write(int leaf, int source, bit resume_first = 1'b0);
     if (resume_first) begin
-      send_frame(make_frame(OP_RESUME, 0, '0, '0));
-      send_frame(make_frame(OP_PAUSE, 0, '0, '0), 1'b1);
+      send_frame(control_frame(OP_RESUME));
+      send_frame(control_frame(OP_PAUSE), 1'b1);
     end else begin
-      send_frame(make_frame(OP_PAUSE, 0, '0, '0));
+      send_frame(control_frame(OP_PAUSE));
     end
     send_frame(write_frame(leaf, source), 1'b1);
   endtask
@@ -1262,10 +1870,10 @@ module tle_top_tb;
     stream_mode = STREAM_REPEAT;
     clk_step(200);
     wait_ring_ready();
-    pause_then_write(leaf, TREE_B);
+    pause_then_write(leaf, TREE_SECOND);
     list_tree_nodes();
     host_pause();
-    host_writes(TREE_B);
+    host_writes(TREE_SECOND);
     host_resume();
     clk_step(200);
     stream_mode = STREAM_OFF;
@@ -1385,7 +1993,7 @@ module tle_top_tb;
     list_tree_nodes();
     host_pause();
     fork
-      host_writes(TREE_B);
+      host_writes(TREE_SECOND);
       begin
         wait (writes_confirmed >= 600);
         pulse_core_reset(12);
@@ -1421,7 +2029,7 @@ module tle_top_tb;
     list_tree_nodes();
     host_pause();
     fork
-      host_writes(TREE_A);
+      host_writes(TREE_FIRST);
       begin
         wait (writes_confirmed >= 700);
         pulse_ring_reset(6, 1'b1);
@@ -1472,6 +2080,7 @@ module tle_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     trace_ring = $test$plusargs("trace_ring");
 
     void'($value$plusargs("owner_gap=%d", owner_gap));
@@ -1493,12 +2102,12 @@ module tle_top_tb;
       history[i].must_fail = 1'b0;
       history[i].sampled = 0.0;
     end
-    $readmemh("tests/cases/tree_a.hex", tree_a);
-    $readmemh("tests/cases/tree_b.hex", tree_b);
-    $readmemh("tests/cases/lookups_a.hex", lookup_cases);
+    $readmemh("tests/cases/tree_signed.hex", tree_first);
+    $readmemh("tests/cases/tree_signed_b.hex", tree_second);
+    $readmemh("tests/cases/lookups_signed.hex", lookup_cases);
     load_model();
     for (int n = 1; n < NODES; n++) begin
-      if ($isunknown(tree_a[n]) || $isunknown(tree_b[n]) || tree_a[n][63:32] == tree_b[n][63:32]) begin
+      if ($isunknown(tree_first[n]) || $isunknown(tree_second[n]) || tree_first[n][63:32] == tree_second[n][63:32]) begin
         abort("tree files in tests/cases are missing or damaged");
       end
     end
@@ -1521,6 +2130,8 @@ module tle_top_tb;
       "ring_reset": run_ring_reset();
       "misses": run_misses();
       "compare": run_compare();
+      "signed": run_signed();
+      "idle_keys": run_idle_keys();
       default: abort($sformatf("no run named %s", test_name));
     endcase
 
@@ -1533,6 +2144,17 @@ module tle_top_tb;
     $display("FIGURE cycles %0d", clk_cycle);
     $display("keys accepted %0d, returned %0d, lost in core reset %0d, frames granted %0d, errors %0d",
              accepted_keys, returned_keys, lost_keys, granted_frames, error_count);
+    begin
+      int offered = 0;
+      foreach (offered_back[op, sign]) begin
+        offered += offered_back[op][sign];
+      end
+      $display("ring slots back as sent: %0d idle, %0d offered while ring_ready was low, %0d all zero after a ring reset, first after %0d of %0d ring resets",
+               idle_back[0] + idle_back[1], offered, cleared_back, first_back, ring_resets);
+      $display("ring slots wrong: %0d idle, %0d offered, %0d frames, %0d not zero, in bits %020h %020h %020h %020h",
+               slots_wrong[BACK_IDLE], slots_wrong[BACK_OFFERED], slots_wrong[BACK_FRAME], slots_wrong[BACK_CLEARED],
+               wrong_bits[BACK_IDLE], wrong_bits[BACK_OFFERED], wrong_bits[BACK_FRAME], wrong_bits[BACK_CLEARED]);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -6,6 +6,7 @@ module reset_x_tb;
   localparam real RING_HALF_NS = 5.0;
   localparam int RESET_RING_CYCLES = 8;
   localparam int SETTLE_RING_CYCLES = 5;
+  localparam int RING_CLEAR_CYCLES = 4;
   localparam int AFTER_RING_CYCLES = 40;
 
   logic          clk = 1'b0;
@@ -17,6 +18,7 @@ module reset_x_tb;
   logic          rsp_valid;
   logic [7:0]    rsp_keep;
   logic [479:0]  rsp_data;
+  logic [79:0]   ring_in = '0;
   logic [79:0]   ring_out;
   logic          ring_ready;
   logic [8:0]    scan_out;
@@ -37,7 +39,7 @@ module reset_x_tb;
     .rsp_ready  (1'b1),
     .rsp_keep   (rsp_keep),
     .rsp_data   (rsp_data),
-    .ring_in    (80'b0),
+    .ring_in    (ring_in),
     .ring_out   (ring_out),
     .ring_ready (ring_ready),
     .scan_en    (1'b0),
@@ -46,10 +48,28 @@ module reset_x_tb;
     .scan_out   (scan_out)
   );
 
+  // known slots on ring_in from the start, a quarter of them with valid high
+  logic [31:0] noise = 32'h2545_f491;
+
+  function automatic logic [31:0] next_noise();
+    noise ^= noise << 13;
+    noise ^= noise >> 17;
+    noise ^= noise << 5;
+    return noise;
+  endfunction
+
+  always @(negedge ring_clk) begin
+    logic [31:0] draw;
+    draw = next_noise();
+    ring_in = {draw[1:0] == 2'b00, draw[3:2], 2'b00, draw[14:4], next_noise(), next_noise()};
+  end
+
   // Control outputs are sampled between the edges that update them. Once the
   // chains are stitched, scan_out follows the last flop of each chain, which
-  // has no reset, so +stitched leaves it out.
+  // has no reset, so +stitched leaves it out. Every bit of ring_out is checked
+  // from the edge after the ring reset clears the slot registers.
   bit checking;
+  bit ring_checking;
   bit stitched = $test$plusargs("stitched");
   string first_unknown [string];
   int unknown_samples;
@@ -82,12 +102,18 @@ module reset_x_tb;
     if (checking) begin
       ring_samples++;
       sample("ring_ready", ring_ready);
-      sample("ring_out valid", ring_out[79]);
-      sample("ring_out done", ring_out[76]);
-      sample("ring_out allowed", ring_out[75]);
       if (!stitched) begin
         sample("scan_out[8]", scan_out[8]);
       end
+    end
+    if (ring_checking) begin
+      sample("ring_out valid", ring_out[79]);
+      sample("ring_out op", ring_out[78:77]);
+      sample("ring_out done", ring_out[76]);
+      sample("ring_out allowed", ring_out[75]);
+      sample("ring_out node", ring_out[74:64]);
+      sample("ring_out key", ring_out[63:32]);
+      sample("ring_out value", ring_out[31:0]);
     end
   end
 
@@ -106,7 +132,9 @@ module reset_x_tb;
     end
 
     // both resets from an unknown start, checked once they have taken hold
-    repeat (SETTLE_RING_CYCLES) @(posedge ring_clk);
+    repeat (RING_CLEAR_CYCLES) @(posedge ring_clk);
+    ring_checking = 1'b1;
+    repeat (SETTLE_RING_CYCLES - RING_CLEAR_CYCLES) @(posedge ring_clk);
     checking = 1'b1;
     repeat (RESET_RING_CYCLES - SETTLE_RING_CYCLES) @(posedge ring_clk);
     if (req_ready !== 1'b0 || rsp_valid !== 1'b0 || ring_ready !== 1'b0) begin
@@ -122,16 +150,17 @@ module reset_x_tb;
     repeat (AFTER_RING_CYCLES) @(posedge ring_clk);
     @(negedge ring_clk);
     checking = 1'b0;
+    ring_checking = 1'b0;
 
     $display("samples: %0d on clk, %0d on ring_clk", core_samples, ring_samples);
-    $display("data outputs after reset, unknown bits: rsp_data %0d of 480, ring_out[74:0] %0d of 75",
-             unknown_bits(rsp_data, 480), unknown_bits(ring_out, 75));
-    $display("ring_out op bits %b, scan_out %b", ring_out[78:77], scan_out);
+    $display("data outputs after reset, unknown bits: rsp_data %0d of 480, ring_out %0d of 80",
+             unknown_bits(rsp_data, 480), unknown_bits(ring_out, 80));
+    $display("ring_out %020h, scan_out %b", ring_out, scan_out);
     foreach (first_unknown[name]) begin
       $display("unknown %s: first %s", name, first_unknown[name]);
     end
     if (first_unknown.size()) begin
-      $error("%0d control outputs unknown in %0d samples", first_unknown.size(), unknown_samples);
+      $error("%0d outputs unknown in %0d samples", first_unknown.size(), unknown_samples);
       failures++;
     end
     if (failures) begin
