@@ -373,7 +373,9 @@ that the host sent. A frame is accepted when its valid bit and ``ring_ready``
 are both high. The host sends the status bits as 0, and the engine overwrites
 them in each frame that it accepts, as below. Any other slot is an idle slot
 and has no effect. It returns with valid, done and allowed low, whether the
-host sent it with valid low or sent a frame while ``ring_ready`` was low.
+host sent it with valid low or sent a frame while ``ring_ready`` was low, and
+whatever status bits the host sent. The slots taken while a ring reset clears
+the ring are the exception, as given in `Resets`_.
 Node, key and value are ignored for pause and resume.
 
 The host loads node keys so that the tree is ordered by signed value, as the
@@ -465,7 +467,9 @@ Each reset pin must be held low for at least four cycles of its clock. The
 internal reset asserts at the second or third clock edge after the pin falls
 and releases at the fourth edge after it rises. Edges after a rise are counted
 from the first edge at which the level's synchronizer sees the pin high, so a
-pin that rises close to an edge moves every count below by one. ``req_ready``
+pin that rises close to an edge moves every count below by one. The counts of
+the ring hold for the whole ring when ``ring_rst_n`` rises within its port
+budget, so that every level's synchronizer sees it at the same edge. ``req_ready``
 and ``ring_ready`` fall at the edge where their domain's internal reset
 asserts, one edge before the registers behind them clear, so no transfer is
 accepted into a domain in reset. A transfer accepted at that edge or earlier
@@ -487,9 +491,9 @@ internal reset releases. It is on ``ring_out`` after the fifteenth edge, and
 ``ring_out`` shows all-zero slots until then. ``ring_ready`` stays low as
 given above.
 
-A frame accepted before the ring reset does not return, but its action can
-still take place, because a request that it raised can cross into ``clk``
-before the reset clears it. A pause can leave lookups paused, a resume can
+A frame still in the ring when the reset clears it does not return, but its
+action can still take place, because a request that it raised can cross into
+``clk`` before the reset clears the request. A pause can leave lookups paused, a resume can
 release them, and a write that a stage had taken can be applied. Otherwise
 lookups go on or stay paused as they were. After any ring reset the host
 therefore restarts the load at step 1 and ends it with a resume, even if no
@@ -539,8 +543,9 @@ Where requests meet
    * - A resume while the engine runs
      - Returns done and has no effect on lookups.
    * - A frame in the first ring cycle after a ring reset
-     - Not accepted while ``ring_ready`` is low. It returns as an idle slot
-       and has no effect.
+     - Not accepted while ``ring_ready`` is low. A slot taken in the first
+       four edges after ``ring_rst_n`` rises is cleared by the reset and does
+       not return, and a later one returns as an idle slot.
    * - A beat in the first cycle after a core reset
      - Not accepted, because ``req_ready`` stays low until a resume.
    * - A write frame whose owning stage is busy

@@ -58,8 +58,8 @@ enter the engine at two places, both in the top, and are encoded there:
 
 Every slot is encoded and decoded alike, whatever its valid bit, so
 ``ring_out`` shows every slot with the bits that the host sent
-(`Tree loading`_). A ring reset clears the slot registers to an all-zero
-slot, which inside the ring has key bit 31 set, its encoded form. Values, tags, node
+(`Tree loading`_). A ring reset clears the slot registers to an all-zero slot, which
+inside the ring has key bit 31 set, its encoded form. Values, tags, node
 indexes and the miss's direction bit are not encoded.
 
 Release 1.2 made this change as a metal-only change of release 1.1's top on
@@ -230,10 +230,11 @@ A write holding register keeps its data through the reset, so that a write
 already seen by the ``clk`` side completes with stable data.
 
 ``ring_ready`` falls at the edge where the top's internal ring reset asserts
-and stays low for 8 ``ring_clk`` cycles after that reset releases. The delay covers the partitions'
-synchronizers and lets the acknowledges that were high before the reset fall
-on the ring side. No frame is accepted while ``ring_ready`` is low, and in
-particular none in the first ring cycle after the reset.
+and stays low for 8 ``ring_clk`` cycles after that reset releases. The delay
+covers the partitions' synchronizers and lets the acknowledges that were high
+before the reset fall on the ring side. No frame is accepted while
+``ring_ready`` is low, and in particular none in the first ring cycle after the
+reset.
 
 Lookup pipeline
 ===============
@@ -464,10 +465,10 @@ the op, node, key and value bits that it entered with. Only the valid and
 status bits are changed by the stages. Every register of the slot path (the
 entry, partition input and output, exit and ``ring_out`` registers), bodies
 included, clears to an all-zero slot on a ring reset, so ``ring_out`` carries
-known bits from the reset on while the host drives ``ring_in`` to known
-values. The write holding registers keep their data through a ring reset. Release 1.2 and earlier loaded a slot's node, key and value only
-when its valid bit was high, so an idle slot returned an earlier frame's
-bits.
+known bits from the reset on while the host drives ``ring_in`` to known values.
+The write holding registers keep their data through a ring reset. Release 1.2
+and earlier loaded a slot's node, key and value only when its valid bit was
+high, so an idle slot returned an earlier frame's bits.
 
 Lookups read the single-port SRAMs, so the ring writes tree storage only while
 the engine is paused and drained. The pause is held on the ``clk`` side, and
