@@ -51,6 +51,24 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clk_reference [at_mean_arrival clk]
 set ring_reference [at_mean_arrival ring_clk]
+set clk_late $clk_reference
+set clk_early $clk_reference
+set ring_late $ring_reference
+set ring_early $ring_reference
+# the timing ECO times the partitions by their views, which hold no registers, so the mean above leaves out the partitions' registers that flat timing counts; it names a register near each of the two means and times input setup and output hold from the later one, input hold and output setup from the earlier one, while sign-off and flat timing leave these variables unset and every budget at the mean above
+if {[info exists ::env(SDC_CLK_LATE)] && [info exists ::env(SDC_CLK_EARLY)]} {
+    set clk_late [list -clock clk -reference_pin [get_pins $::env(SDC_CLK_LATE)]]
+    set clk_early [list -clock clk -reference_pin [get_pins $::env(SDC_CLK_EARLY)]]
+}
+if {[info exists ::env(SDC_RING_LATE)] && [info exists ::env(SDC_RING_EARLY)]} {
+    set ring_late [list -clock ring_clk -reference_pin [get_pins $::env(SDC_RING_LATE)]]
+    set ring_early [list -clock ring_clk -reference_pin [get_pins $::env(SDC_RING_EARLY)]]
+}
+# relieve the outputs' hold by SDC_OUTPUT_HOLD while the timing ECO repairs, because flat timing alone judges it and needs none of the ECO's margin for sign-off's own extraction; sign-off and flat timing leave it unset, at 0
+set output_hold 0
+if {[info exists ::env(SDC_OUTPUT_HOLD)]} {
+    set output_hold $::env(SDC_OUTPUT_HOLD)
+}
 if {$mode eq "func"} {
     set request_budget 380
     set response_budget 470
@@ -64,33 +82,33 @@ set ring_budget 4000
 
 # request port
 set request_inputs [get_ports {req_valid req_keep req_data}]
-set_input_delay {*}$clk_reference -max $request_budget $request_inputs
-set_input_delay {*}$clk_reference -min 0 $request_inputs
-set_output_delay {*}$clk_reference -max $request_budget [get_ports req_ready]
-set_output_delay {*}$clk_reference -min 0 [get_ports req_ready]
+set_input_delay {*}$clk_late -max $request_budget $request_inputs
+set_input_delay {*}$clk_early -min 0 $request_inputs
+set_output_delay {*}$clk_early -max $request_budget [get_ports req_ready]
+set_output_delay {*}$clk_late -min $output_hold [get_ports req_ready]
 
 # response port
 set response_outputs [get_ports {rsp_valid rsp_keep rsp_data}]
-set_input_delay {*}$clk_reference -max $response_budget [get_ports rsp_ready]
-set_input_delay {*}$clk_reference -min 0 [get_ports rsp_ready]
-set_output_delay {*}$clk_reference -max $response_budget $response_outputs
-set_output_delay {*}$clk_reference -min 0 $response_outputs
+set_input_delay {*}$clk_late -max $response_budget [get_ports rsp_ready]
+set_input_delay {*}$clk_early -min 0 [get_ports rsp_ready]
+set_output_delay {*}$clk_early -max $response_budget $response_outputs
+set_output_delay {*}$clk_late -min $output_hold $response_outputs
 
 # scan control and scan chains 0 to 7 on clk
 set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$clk_reference -max $scan_budget $scan_inputs
-set_input_delay {*}$clk_reference -min 0 $scan_inputs
-set_output_delay {*}$clk_reference -max $scan_budget $scan_outputs
-set_output_delay {*}$clk_reference -min 0 $scan_outputs
+set_input_delay {*}$clk_late -max $scan_budget $scan_inputs
+set_input_delay {*}$clk_early -min 0 $scan_inputs
+set_output_delay {*}$clk_early -max $scan_budget $scan_outputs
+set_output_delay {*}$clk_late -min $output_hold $scan_outputs
 
 # ring and scan chain 8 on ring_clk
 set ring_inputs [get_ports {ring_in scan_in[8]}]
 set ring_outputs [get_ports {ring_out ring_ready scan_out[8]}]
-set_input_delay {*}$ring_reference -max $ring_budget $ring_inputs
-set_input_delay {*}$ring_reference -min 0 $ring_inputs
-set_output_delay {*}$ring_reference -max $ring_budget $ring_outputs
-set_output_delay {*}$ring_reference -min 0 $ring_outputs
+set_input_delay {*}$ring_late -max $ring_budget $ring_inputs
+set_input_delay {*}$ring_early -min 0 $ring_inputs
+set_output_delay {*}$ring_early -max $ring_budget $ring_outputs
+set_output_delay {*}$ring_late -min $output_hold $ring_outputs
 
 # resets
 if {$mode eq "func"} {
@@ -109,10 +127,10 @@ set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $ring_reset_bou
 # cut hold from ring_rst_n, whose release is synchronized
 set_false_path -hold -from [get_ports ring_rst_n]
 # the partitions' timing views give their reset pins setup checks, which the timer leaves unconstrained without an arrival, so the resets also get the budget of the other ports
-set_input_delay {*}$clk_reference -max $scan_budget [get_ports rst_n]
-set_input_delay {*}$clk_reference -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_reference -max $ring_budget [get_ports ring_rst_n]
-set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
+set_input_delay {*}$clk_late -max $scan_budget [get_ports rst_n]
+set_input_delay {*}$clk_early -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_late -max $ring_budget [get_ports ring_rst_n]
+set_input_delay {*}$ring_early -min 0 [get_ports ring_rst_n]
 
 # clock-domain crossings
 # bound ring_clk to clk paths to one clk period instead of timing them, because pause, resume and root writes cross by four-phase handshakes through two-flop synchronizers and the write data is held until its request has been seen

@@ -95,12 +95,15 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/route.tcl,$@ $(TOP_BUILD)/routed.def)
 
 # The timing ECO on the routed database closes what the route stage's
-# estimates left, on its own extraction.
+# estimates left, on its own extraction. It counts the partition's registers
+# in its netlist, for the mean clock arrival over both levels.
+PART_NETLIST ?= $(BUILD)/part/final.v
+
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/eco.tcl $(TOP_CLOSE) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/eco.tcl $(TOP_CLOSE) $(PART_NETLIST) $<
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
-	$(call top_stage,eco,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/eco.tcl,$@ $(TOP_BUILD)/eco.def)
+	$(call top_stage,eco,$(TOP_CORNERS_ENV) PART_NETLIST=$(PART_NETLIST) $(PNR) $(TOP_FLOW)/eco.tcl,$@ $(TOP_BUILD)/eco.def)
 
 # The final stage also writes the netlist and the extracted parasitics.
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SOURCES) FORCE

@@ -106,11 +106,9 @@ proc time_session {} {
   read_sdc [need_file [need_env COMPARE_TOP_SDC]]
   set_propagated_clock [all_clocks]
 
-  # The layout stages add a bound on the top's side of rst_n in func alone.
-  if {$side eq "layout" && $mode eq "func"} {
-    source [file dirname [file normalize [info script]]]/../flow/top/timing.tcl
-    bound_reset_release $mode
-  }
+  # Since the views' reset checks are corrected, the layout stages add no
+  # setting of their own at the partition's pins, and the layout reading is
+  # the view's.
 
   # every group on pins of every placement, and every pin in a group
   set rows {}

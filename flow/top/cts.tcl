@@ -410,7 +410,6 @@ estimate_parasitics -placement
 # repair at the slow and fast corners
 puts "output port nets held: [hold_port_nets]"
 repair_design_free $modes $env(TOP_SDC)
-bound_reset_release func
 repair_timing -setup -setup_margin 10
 repair_hold 10 [hold_missed_only]
 

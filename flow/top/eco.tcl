@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 # nearest at all of them, which at SS lay 23 ps later on the rsp_ready
 # paths. Each mode and corner is therefore a mode of its own, the slow
 # corner's constraints are read before any other scene exists, and the
-# parasitics are read before the constraints and again after them.
+# parasitics are read before the constraints and again after them. Every
+# port check then takes the harsher of the top's mean and both levels' mean
+# (place_port_budgets), and the parasitics are read once more.
 proc read_corner_scenes {modes corners sdc spef} {
   global part_liberty
   foreach corner $corners {
@@ -28,21 +30,20 @@ proc read_corner_scenes {modes corners sdc spef} {
       read_liberty $lib
     }
   }
+  set scenes {}
   foreach corner $corners {
     foreach mode $modes {
       set scene ${mode}_$corner
       set_mode $scene
       define_scene $scene -mode $scene -liberty $files($corner)
       read_spef $spef
-      set ::env(SIGNOFF_MODE) $mode
-      with_output_to_variable text [list read_sdc -mode $scene $sdc]
-      puts -nonewline $text
-      if {[regexp -line {^.*(WARNING|ERROR).*$} [drop_tool_notes $text] line]} {
-        error "constraints of $scene do not read cleanly: $line"
-      }
+      read_mode_constraints $scene $sdc $mode
       set_propagated_clock [all_clocks]
+      lappend scenes $scene
     }
   }
+  read_spef $spef
+  place_port_budgets $scenes $sdc
   read_spef $spef
 }
 
@@ -82,7 +83,6 @@ read_corner_scenes $modes $corners $env(TOP_SDC) $build/eco_before.spef
 set_kit_rc
 set_dont_use $dont_use
 
-bound_reset_release [lmap corner $corners { string cat func_ $corner }]
 set before [worst_slacks $modes $corners]
 dict for {scene slacks} $before {
   puts [format "before %s: setup %.1f ps, hold %.1f ps" $scene {*}$slacks]
@@ -107,10 +107,103 @@ global_route -start_incremental
 # sign-off's at any endpoint within 40 ps of a miss (median under 1 ps),
 # and setup at most 4.1 ps better. Hold is repaired to 14 ps, which keeps
 # the 10 ps that sign-off and flat timing must show at FF, and setup to 5.
+set hold_aim 10
 set hold_margin 14
 set setup_margin 5
 set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 0 }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 1 }]]
+
+# The constraints again in every scene, with the parasitics after them.
+set scenes [concat {*}[lmap corner $corners { lmap mode $modes { string cat ${mode}_$corner } }]]
+proc read_again {scenes sdc spef} {
+  foreach scene $scenes {
+    read_mode_constraints $scene $sdc
+    set_mode $scene
+    set_propagated_clock [all_clocks]
+  }
+  read_spef $spef
+}
+
+# Only flat timing, on this flow's own extraction, judges hold at the
+# outputs: sign-off read it 35 ps higher on release 1.1, as its timer takes
+# the reference's early arrival. While repair runs, the outputs' hold is
+# relieved by the part of the margin that covers sign-off's extraction, less
+# the shortfall of the reference register behind both levels' late mean, so
+# that repair leaves them at the aim in flat timing's reading. The
+# constraints are read in full again after it.
+foreach scene $scenes {
+  set output_hold_relief($scene) [expr {$hold_margin - $hold_aim
+    - max($budget_shortfall($scene,clk), $budget_shortfall($scene,ring_clk))}]
+}
+puts "output hold relieved while repair runs, ps: [join [lmap scene $scenes { format "%s %.1f" $scene $output_hold_relief($scene) }] {, }]"
+read_again $scenes $env(TOP_SDC) $build/eco_before.spef
+
+# output ports
+# Hold repair spent a new cell or more on each output under the margin. An
+# output port first takes its hold from the hold buffers that earlier
+# stages put on its path: each that drives nothing else, from the port
+# buffer's input back, becomes in turn the first of the kit's delay cells,
+# fastest first, that lifts the port to the margin, or the slowest one. A
+# port still short then gets a new delay cell ahead of its port buffer,
+# chosen the same way, because the port nets stay out of repair. Hold
+# repair sees what is left.
+set delay_cells [lsort -unique [lmap cell [get_lib_cells */HB*xp67_ASAP7_75t_L] { get_name $cell }]]
+proc port_hold {port modes} {
+  set worst ""
+  foreach mode $modes {
+    foreach path [find_timing_paths -to $port -path_delay min -scenes ${mode}_ff -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Swaps an instance through the delay cells until the port meets the floor;
+# returns 1 when it does.
+proc delay_until {inst port modes floor cells} {
+  foreach cell $cells {
+    replace_cell $inst $cell
+    if {[port_hold $port $modes] >= $floor} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set port_swaps 0
+set port_cells 0
+foreach port [get_ports -filter "direction == output"] {
+  set worst [port_hold $port $modes]
+  if {$worst eq "" || $worst >= $hold_margin} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
+  if {$driver eq ""} continue
+  set buffer_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  if {[llength $buffer_input] != 1} continue
+  set met 0
+  set net [get_nets -of_objects $buffer_input]
+  while {!$met} {
+    set pins [get_pins -of_objects $net]
+    set source [lindex [lmap pin $pins { expr {[get_property $pin direction] eq "output" ? $pin : [continue]} }] 0]
+    if {$source eq "" || [llength $pins] != 2} break
+    set inst [get_property $source instance]
+    if {![string match hold* [get_full_name $inst]]} break
+    if {[delay_until $inst $port $modes $hold_margin $delay_cells]} {
+      set met 1
+    }
+    incr port_swaps
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  }
+  if {!$met} {
+    set delay [insert_buffer -load_pins $buffer_input -buffer_cell [lindex $delay_cells 0] -buffer_name port_delay \
+      -net_name port_delay]
+    delay_until $delay $port $modes $hold_margin [lrange $delay_cells 1 end]
+    incr port_cells
+  }
+}
+puts "output ports: $port_swaps buffers made delay cells, $port_cells delay cells added"
 
 # Hold repair otherwise also pads endpoints that already meet its margin:
 # on the T3 layout it added 593 delay cells where 66 served, and the
@@ -163,33 +256,9 @@ for {set round 1} {1} {incr round} {
 }
 puts "partition budgets: $budget_cells delay cells added"
 
-# output ports
-# Flat timing counts the partitions' registers into the mean clock arrival
-# that the port budgets count from, so it read hold at the response outputs
-# about 4 ps worse than this stage (T7b: +6.8 ps flat, +10.9 ps in the final
-# stage). An output port under 18 ps of hold here gets a delay cell ahead of
-# its port buffer, whose net to the port stays out of repair.
-set port_floor 18.0
-set port_cells 0
-foreach port [get_ports -filter "direction == output"] {
-  set worst ""
-  foreach mode $modes {
-    foreach path [find_timing_paths -to $port -path_delay min -scenes ${mode}_ff -group_path_count 1] {
-      set slack [get_property $path slack]
-      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
-    }
-  }
-  if {$worst eq "" || $worst >= $port_floor} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] 0]
-  if {$driver eq ""} continue
-  set buffer_input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
-  if {[llength $buffer_input] != 1} continue
-  insert_buffer -load_pins $buffer_input -buffer_cell $delay_cell -buffer_name port_delay -net_name port_delay
-  incr port_cells
-}
-puts "output ports: $port_cells delay cells added"
+# constraints in full again
+array unset output_hold_relief
+read_again $scenes $env(TOP_SDC) $build/eco_before.spef
 
 # limits of the new cells' nets
 repair_design

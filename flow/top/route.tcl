@@ -70,7 +70,6 @@ proc route_report {name {allowed 0}} {
 route_report route_global.rpt 2
 estimate_parasitics -global_routing
 repair_design_free $modes $env(TOP_SDC)
-bound_reset_release func
 repair_timing -setup -setup_margin 5
 repair_hold 12 [hold_missed_only]
 

@@ -100,15 +100,34 @@ proc gated_registers {gate} {
   return $registers
 }
 
-# Mean of early and late arrival of the rising clk edge at a pin.
-proc clock_arrival {pin scene {clock clk}} {
+# Early and late arrival of the rising clk edge at a pin, empty where the
+# clock does not arrive.
+proc rising_window {pin scene {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  return [list $early $late]
+}
+
+# Mean of early and late arrival of the rising clk edge at a pin.
+proc clock_arrival {pin scene {clock clk}} {
+  set window [rising_window $pin $scene $clock]
+  if {![llength $window]} {
     error "no $clock arrival at [get_full_name $pin] in $scene"
   }
-  return [expr {($early + $late) / 2}]
+  return [expr {[tcl::mathop::+ {*}$window] / 2}]
+}
+
+# Late rising slew at a pin in one scene.
+proc rising_slew {pin scene} {
+  with_output_to_variable text [list report_slews -scenes $scene -digits 3 $pin]
+  if {![regexp {\^ *([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising slew at [get_full_name $pin] in $scene"
+  }
+  return $late
 }
 
 proc arrival_summary {pins scene {clock clk}} {
@@ -121,9 +140,9 @@ proc arrival_summary {pins scene {clock clk}} {
   return [list $count [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
-# The partition's own clock latency at its clk pin, from the timing view:
-# the mean of the early and late clock tree path at the given slew.
-proc partition_latency {liberty slew {clock clk}} {
+# The early (min) or late (max) clock tree path of the partition's timing
+# view at its clock pin, at the given slew.
+proc partition_tree_path {liberty slew clock side} {
   set file [open $liberty]
   set text [read $file]
   close $file
@@ -131,31 +150,223 @@ proc partition_latency {liberty slew {clock clk}} {
   if {$pin < 0} {
     error "$liberty has no $clock pin"
   }
-  set total 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type;" $text $pin]
-    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
-      error "$liberty has no $type on $clock"
+  set type ${side}_clock_tree_path
+  set at [string first "timing_type : $type;" $text $pin]
+  if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+    error "$liberty has no $type on $clock"
+  }
+  set table [string first "lu_table_template($template)" $text]
+  if {$table < 0 || ![regexp -start $table {index_1\("([^"]+)"\)} $text -> index]} {
+    error "$liberty has no template $template"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set high [lindex $index $i]
+    if {$slew <= $high} {
+      set low [lindex $index [expr {$i - 1}]]
+      set share [expr {($slew - $low) / ($high - $low)}]
+      return [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
     }
-    set table [string first "lu_table_template($template)" $text]
-    if {$table < 0 || ![regexp -start $table {index_1\("([^"]+)"\)} $text -> index]} {
-      error "$liberty has no template $template"
-    }
-    set index [split $index ,]
-    set values [split $values ,]
-    set value [lindex $values end]
-    for {set i 1} {$i < [llength $index]} {incr i} {
-      set high [lindex $index $i]
-      if {$slew <= $high} {
-        set low [lindex $index [expr {$i - 1}]]
-        set share [expr {($slew - $low) / ($high - $low)}]
-        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
-        break
+  }
+  return [lindex $values end]
+}
+
+# The partition's own clock latency at its clk pin, from the timing view:
+# the mean of the early and late clock tree path at the given slew.
+proc partition_latency {liberty slew {clock clk}} {
+  return [expr {([partition_tree_path $liberty $slew $clock min] + [partition_tree_path $liberty $slew $clock max]) / 2}]
+}
+
+# Registers on each of the partition's clock ports, counted in its netlist
+# through the tree's buffers and clock gates. Macros and clock gates are not
+# registers here, as in the mean clock arrival that the budgets count from.
+proc partition_registers {netlist clocks} {
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  set db [ord::get_db]
+  set masters [dict create]
+  set loads [dict create]
+  set drives [dict create]
+  foreach {-> master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);} $text] {
+    set cell [$db findMaster $master]
+    if {$cell eq "NULL"} continue
+    dict set masters $name $cell
+    foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+|[^\s()]+)\s*\)} $body] {
+      set term [$cell findMTerm $pin]
+      if {$term eq "NULL"} {
+        error "$netlist: $master has no pin $pin"
+      }
+      switch [$term getIoType] {
+        INPUT { dict lappend loads $net [list $name $pin] }
+        OUTPUT { dict lappend drives $name $net }
       }
     }
-    set total [expr {$total + $value}]
   }
-  return [expr {$total / 2}]
+  set counts {}
+  foreach clock $clocks {
+    set registers [dict create]
+    set nets [list $clock]
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen $net] || ![dict exists $loads $net]} continue
+      dict set seen $net 1
+      foreach load [dict get $loads $net] {
+        lassign $load name pin
+        set cell [dict get $masters $name]
+        set master [$cell getName]
+        if {[$cell isBlock]} continue
+        if {[string match INV* $master]} {
+          error "$netlist: $clock is inverted at $name, which the count does not follow"
+        }
+        set inputs [llength [lmap term [$cell getMTerms] {
+          expr {[$term getIoType] eq "INPUT" && [$term getSigType] ni {POWER GROUND} ? $term : [continue]}
+        }]]
+        if {[string match ICG* $master] || (![$cell isSequential] && $inputs == 1 && [dict exists $drives $name])} {
+          lappend nets {*}[dict get $drives $name]
+        } elseif {[$cell isSequential]
+                  && [get_property [lindex [get_lib_pins */$master/$pin] 0] is_register_clock]} {
+          dict set registers $name 1
+        }
+      }
+    }
+    if {![dict size $registers]} {
+      error "$netlist: no register is clocked by $clock"
+    }
+    dict set counts $clock [dict size $registers]
+  }
+  return $counts
+}
+
+# The clock's arrival at the top's registers in one scene, each as early and
+# late, and the means that the two readings take: the midpoint over the
+# top's registers, as the constraints take it, and the early and late
+# arrival over both levels' registers. The top's registers are those that
+# the constraints' mean takes. Each partition's registers come in at its
+# clock pin's early and late arrival plus the view's early and late clock
+# tree path at the pin's slew, once for every register of its netlist.
+proc clock_means {clock scene registers} {
+  global part_liberty
+  set corner [lindex [split $scene _] end]
+  set windows [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set window [rising_window $pin $scene $clock]
+    if {[llength $window]} {
+      dict set windows [get_full_name $pin] $window
+    }
+  }
+  set count [dict size $windows]
+  if {!$count} {
+    error "no register of the top is clocked by $clock in $scene"
+  }
+  set early [tcl::mathop::+ 0.0 {*}[lmap window [dict values $windows] { lindex $window 0 }]]
+  set late [tcl::mathop::+ 0.0 {*}[lmap window [dict values $windows] { lindex $window 1 }]]
+  set top_mean [expr {($early + $late) / 2 / $count}]
+  set per_partition [dict get $registers $clock]
+  foreach pin [get_pins u_part*/$clock] {
+    set slew [rising_slew $pin $scene]
+    lassign [rising_window $pin $scene $clock] pin_early pin_late
+    set early [expr {$early + $per_partition * ($pin_early + [partition_tree_path $part_liberty($corner) $slew $clock min])}]
+    set late [expr {$late + $per_partition * ($pin_late + [partition_tree_path $part_liberty($corner) $slew $clock max])}]
+    incr count $per_partition
+  }
+  return [dict create windows $windows top $top_mean early [expr {$early / $count}] late [expr {$late / $count}]]
+}
+
+# The top's register nearest a mean at every scene, ranked by its largest
+# gap over them as the constraints rank theirs, by its midway arrival
+# against the top's mean, or by its early or late arrival against both
+# levels' mean. On the early or late side a register that lies beyond the
+# mean at every scene, earlier or later, goes first, so that the reading is
+# never kinder than the mean. Returns the pin and its gap.
+proc nearest_register {scenes side} {
+  set gaps [dict create]
+  set beyond [dict create]
+  foreach scene $scenes {
+    set mean [dict get $scene [expr {$side eq "mid" ? "top" : $side}]]
+    dict for {pin window} [dict get $scene windows] {
+      switch $side {
+        early { set time [lindex $window 0] }
+        late { set time [lindex $window 1] }
+        mid { set time [expr {[tcl::mathop::+ {*}$window] / 2}] }
+      }
+      dict lappend gaps $pin [expr {abs($time - $mean)}]
+      if {($side eq "early" && $time > $mean) || ($side eq "late" && $time < $mean)} {
+        dict set beyond $pin 0
+      } elseif {![dict exists $beyond $pin]} {
+        dict set beyond $pin 1
+      }
+    }
+  }
+  set ranked {}
+  dict for {pin values} $gaps {
+    if {[llength $values] == [llength $scenes]} {
+      lappend ranked [list $pin [tcl::mathfunc::max {*}$values] [expr {$side eq "mid" || [dict get $beyond $pin]}]]
+    }
+  }
+  set ranked [lsort -real -index 1 [lsort -index 0 $ranked]]
+  set first [lsearch -exact -index 2 -inline $ranked 1]
+  if {$first eq ""} {
+    set first [lindex $ranked 0]
+  }
+  return [lrange $first 0 1]
+}
+
+# Sum of a register's early or late arrival over the scenes.
+proc arrival_sum {scenes pin side} {
+  set index [dict get {early 0 late 1} $side]
+  return [tcl::mathop::+ {*}[lmap scene $scenes { lindex [dict get $scene windows $pin] $index }]]
+}
+
+# The partitions' views hold no registers, so the constraints' mean clock
+# arrival covers the top's registers alone, and sign-off reads the top so,
+# while flat timing's mean covers both levels. On the layouts of release
+# 1.1 the partitions' registers came 25 ps after the top's at FF, flat
+# timing read hold at the response outputs 7.4 ps below the timing ECO, and
+# sign-off read hold at the scan inputs 9 ps below flat timing. Every port
+# check is therefore timed from the harsher of the two readings' reference
+# registers: the constraints' own, nearest the top's mean, and the one whose
+# arrival at that side of the clock lies nearest both levels' mean.
+# Input setup and output hold take the later of the two, input hold and
+# output setup the earlier. Where no register of the top arrives as late as
+# both levels' late mean (at FF on release 1.1), the shortfall is kept for
+# each mode and clock. The constraints are then read again.
+proc place_port_budgets {modes sdc} {
+  global budget_reference budget_shortfall partition_register_counts
+  if {![info exists partition_register_counts]} {
+    set partition_register_counts [partition_registers $::env(PART_NETLIST) {clk ring_clk}]
+    puts "partition registers: [join [lmap {clock count} $partition_register_counts { string cat "$count on $clock" }] {, }]"
+  }
+  foreach mode $modes {
+    set scene_names [lmap scene [get_scenes -modes $mode] { $scene name }]
+    foreach clock {clk ring_clk} {
+      set scenes [lmap scene $scene_names { clock_means $clock $scene $partition_register_counts }]
+      set own [lindex [nearest_register $scenes mid] 0]
+      foreach side {late early} {
+        lassign [nearest_register $scenes $side] both gap
+        set later [expr {[arrival_sum $scenes $both $side] > [arrival_sum $scenes $own $side]}]
+        set budget_reference($mode,$clock,$side) [expr {$later == ($side eq "late") ? $both : $own}]
+        if {$side eq "late"} {
+          set budget_shortfall($mode,$clock) [tcl::mathfunc::max 0.0 {*}[lmap scene $scenes {
+            expr {[dict get $scene late] - [lindex [dict get $scene windows $budget_reference($mode,$clock,late)] 1]}
+          }]]
+        }
+        puts [format "budgets of %s on %s, %s side: %s; both levels' register %s, %.1f ps off; means %s" \
+          $mode $clock $side $budget_reference($mode,$clock,$side) $both $gap \
+          [join [lmap name $scene_names scene $scenes { format "%s %.1f, top alone %.1f" $name [dict get $scene $side] [dict get $scene top] }] {; }]]
+      }
+    }
+    read_mode_constraints $mode $sdc
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
 }
 
 # The kit and the partition's timing view at each corner, and a scene for
@@ -187,9 +398,35 @@ proc read_scenes {modes corners sdc} {
 # Any warning while the constraints are read means an object that they
 # name is missing. Behind the tree the budgets time the design while it is
 # read, which brings the timer's notes on the partition's model and on a
-# mode with several scenes; those go by the tool's own hook.
-proc read_mode_constraints {mode sdc} {
-  set ::env(SIGNOFF_MODE) $mode
+# mode with several scenes; those go by the tool's own hook. A mode of the
+# timer may stand for one scene of a mode of the constraints, which is named
+# at its first reading. The registers that place_port_budgets chose for the
+# mode go to the constraints as SDC_CLK_LATE, SDC_CLK_EARLY, SDC_RING_LATE
+# and SDC_RING_EARLY, and the mode's output_hold_relief, where a stage sets
+# one, as SDC_OUTPUT_HOLD.
+proc read_mode_constraints {mode sdc {constraint_mode ""}} {
+  global budget_reference constraint_mode_of output_hold_relief
+  if {$constraint_mode ne ""} {
+    set constraint_mode_of($mode) $constraint_mode
+  } elseif {![info exists constraint_mode_of($mode)]} {
+    set constraint_mode_of($mode) $mode
+  }
+  set ::env(SIGNOFF_MODE) $constraint_mode_of($mode)
+  foreach {clock prefix} {clk SDC_CLK ring_clk SDC_RING} {
+    foreach side {late early} {
+      set name ${prefix}_[string toupper $side]
+      if {[info exists budget_reference($mode,$clock,$side)]} {
+        set ::env($name) $budget_reference($mode,$clock,$side)
+      } else {
+        unset -nocomplain ::env($name)
+      }
+    }
+  }
+  if {[info exists output_hold_relief($mode)]} {
+    set ::env(SDC_OUTPUT_HOLD) $output_hold_relief($mode)
+  } else {
+    unset -nocomplain ::env(SDC_OUTPUT_HOLD)
+  }
   with_output_to_variable text [list read_sdc -mode $mode $sdc]
   puts -nonewline $text
   if {[regexp -line {^.*(WARNING|ERROR).*$} [drop_tool_notes $text] line]} {
@@ -446,19 +683,3 @@ proc partition_budget_report {file modes corners {floor 0.0}} {
   return $misses
 }
 
-# Flat timing bounds rst_n from the port to each partition's synchronizer at
-# one period, the port's 380 ps included. The partition's view folds its own
-# clock latency into the pin's check, so the top saw that path with some
-# 200 ps to spare, repair left it on small buffers, and flat timing missed it
-# by 2.2 ps. The layout stages bound the top's side to the period less
-# 40 ps, which leaves the partition's input buffer (30.5 ps), the later
-# reference of flat timing (9 ps) and a little margin. The bound is a
-# setting of the layout stages alone; sign-off and flat timing keep the
-# constraints as they are.
-proc bound_reset_release {modes} {
-  foreach mode $modes {
-    set_mode $mode
-    set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_part*/rst_n] 903
-  }
-  set_mode [lindex $modes 0]
-}
