@@ -69,10 +69,18 @@ if {$core_side < $column_height} {
 }
 
 # Core sides are whole rows and whole pairs of sites, and the margin leaves
-# room for pin access along the edges.
+# room for pin access along the edges. The outline was fixed from these
+# figures at the RTL freeze of release 1.0 and is kept, so that the top's
+# floorplan and the die-area goals stay as they were. Release 1.3's RTL
+# would have made the core one pair of sites wider; the stage stops if the
+# RTL ever needs more than a point over the starting utilization.
 set margin 1.08
-set core_height [expr {ceil($core_side / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_side / (2 * $site_width)) * 2 * $site_width}]
+set computed_width [expr {ceil($core_side / (2 * $site_width)) * 2 * $site_width}]
+set computed_height [expr {ceil($core_side / (2 * $row_height)) * 2 * $row_height}]
+set core_width 116.208
+set core_height 116.640
+puts [format "outline: frozen core %.3f x %.3f um, the RTL alone would give %.3f x %.3f um" \
+  $core_width $core_height $computed_width $computed_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set util_figure [expr {100.0 * ($cell_area + $taps * $tap_area + $macro_area) / ($core_width * $core_height)}]
@@ -80,6 +88,10 @@ puts [format "outline: cells %.1f um2 (%d flops at scan area), taps %.1f um2, ma
   $cell_area $flop_count [expr {$taps * $tap_area}] $macro_area]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height $util_figure]
+if {$util_figure > 100.0 * $utilization + 1.0} {
+  error [format "the frozen outline holds the cells at %.1f%%, over a point above the starting %.0f%%" \
+    $util_figure [expr {100.0 * $utilization}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
