@@ -18,6 +18,7 @@ module tle_top_tb;
   localparam int RING_CLEAR_LATEST = 4;
   localparam int DRAIN_MARGIN = 5;
   localparam int QUEUE_ENTRIES = 32;
+  localparam int EGRESS_ROWS = 64;
 
   localparam logic [1:0] OP_NONE = 2'b00;
   localparam logic [1:0] OP_PAUSE = 2'b01;
@@ -262,6 +263,9 @@ module tle_top_tb;
   bit core_ready_seen = 1'b0;
   bit core_paused = 1'b1;
 
+  // set while a pause that the ring lost must keep lookups stopped, cleared by the next resume taken
+  bit hold_paused = 1'b0;
+
   // scoreboard
   typedef struct {
     logic [31:0] key;
@@ -282,6 +286,10 @@ module tle_top_tb;
   int latency_max = 0;
   int latency_min = 1000;
   bit latency_exact = 1'b0;
+
+  // order of the first key of a stalled fill, -1 when none runs
+  longint fill_start = -1;
+  bit fill_single = 1'b0;
 
   // lanes that each key came back through, and misses by key sign and direction bit
   bit track_lanes = 1'b0;
@@ -413,6 +421,9 @@ module tle_top_tb;
     if (latest_grant > latest_resume) begin
       fail("beat accepted after a granted pause and before resume");
     end
+    if (hold_paused) begin
+      fail("beat accepted after a pause taken just before a ring reset and before the next resume");
+    end
     for (int i = 0; i < SLOTS; i++) begin
       if (req_keep[i]) begin
         pending_t entry;
@@ -478,6 +489,21 @@ module tle_top_tb;
           end
           lanes_seen[entry.key][i % 2] = 1'b1;
         end
+        if (fill_start >= 0) begin
+          longint position;
+          int lane;
+          position = entry.order - fill_start;
+          lane = -1;
+          if (fill_single) begin
+            lane = (position <= EGRESS_ROWS) ? 0 : (position <= 2 * EGRESS_ROWS) ? 1 : -1;
+          end else if (position < 2 * EGRESS_ROWS) begin
+            lane = int'(position % 2);
+          end
+          if (lane >= 0 && i % 2 != lane) begin
+            fail($sformatf("key %0d of a stalled fill of partition %0d came back through lane %0d, expected lane %0d",
+                           position, entry.expected.part, i % 2, lane));
+          end
+        end
         if (entry.order <= last_order[i]) begin
           fail($sformatf("egress slot %0d returns key %08h out of its lane's order", i, entry.key));
         end
@@ -530,6 +556,9 @@ module tle_top_tb;
       if (core_low_edges >= RESET_ACTED && rsp_valid !== 1'b0) begin
         fail($sformatf("rsp_valid %b high in core reset", rsp_valid));
       end
+      if (hold_paused && req_ready !== 1'b0) begin
+        fail("req_ready high after a pause taken just before a ring reset and before the next resume");
+      end
 
       // presented egress beat holds while stalled
       if (rsp_prev_stall && core_low_edges == 0) begin
@@ -572,12 +601,14 @@ module tle_top_tb;
   typedef struct {
     logic [79:0] frame;
     bit must_fail;
+    bit must_allow;
   } send_t;
 
   typedef struct {
     int kind;
     logic [79:0] frame;
     bit must_fail;
+    bit must_allow;
     realtime sampled;
   } sent_t;
 
@@ -595,6 +626,26 @@ module tle_top_tb;
 
   realtime latest_pause_done = -1.0;
   int resumes_returned = 0;
+
+  // writes of node field 2047 sent in a load and not yet back
+  int nameless_open = 0;
+  int nameless_taken = 0;
+  int nameless_back = 0;
+
+  // frames taken after ring_rst_n fell, before the ring cleared
+  int reset_taken = 0;
+  int reset_taken_edge = 0;
+
+  // write outcomes around the last core reset pulse
+  realtime core_fall = -1.0;
+  realtime core_rise = -1.0;
+  int refused_in_reset = 0;
+  int taken_near_reset = 0;
+  int taken_after_fall = 0;
+  int busy_near_reset = 0;
+  int refused_near_reset = 0;
+  int pauses_in_reset = 0;
+
   bit writes_active = 1'b0;
   bit write_done [NODES];
   int writes_confirmed = 0;
@@ -693,17 +744,35 @@ module tle_top_tb;
     return make_frame(OP_WRITE, node, word[63:32], word[31:0]);
   endfunction
 
-  function automatic void send_frame(logic [79:0] frame, bit must_fail = 1'b0);
+  function automatic void send_frame(logic [79:0] frame, bit must_fail = 1'b0, bit must_allow = 1'b0);
     send_t item;
     item.frame = frame;
     item.must_fail = must_fail;
+    item.must_allow = must_allow;
     send_queue.push_back(item);
   endfunction
 
+  // a write of node field 2047 is never sent again, whether it returns or is lost
   function automatic void frame_lost(sent_t entry);
+    if (entry.frame[78:77] == OP_WRITE && writes_active && entry.frame[74:64] == NODES && nameless_open > 0) begin
+      nameless_open--;
+    end
     if (entry.frame[78:77] == OP_WRITE && writes_active && entry.frame[74:64] < NODES && !write_done[int'(entry.frame[74:64])]) begin
       resend.push_back({entry.frame[79:77], 2'b00, entry.frame[74:0]});
     end
+  endfunction
+
+  // From the point where a core reset has reached the ring side until rst_n rises, every write is
+  // refused and no pause is granted. The drained acknowledge clears by the fourth clk edge after the
+  // fall and takes up to three ring edges to reach the entry stage.
+  function automatic bit in_core_reset(realtime sampled);
+    return core_fall >= 0.0 && sampled > core_fall + 5.0 * clk_period_ns + 3.0 * ring_period_ns
+           && (core_rise < core_fall || sampled < core_rise);
+  endfunction
+
+  function automatic bit near_core_reset(realtime sampled);
+    return core_fall >= 0.0 && sampled > core_fall - RING_STAGES * ring_period_ns && !in_core_reset(sampled)
+           && sampled < core_fall + 5.0 * clk_period_ns + 3.0 * ring_period_ns;
   endfunction
 
   // after a granted frame no beat may enter, and no key may be left in the engine
@@ -772,11 +841,17 @@ module tle_top_tb;
       OP_PAUSE: begin
         if (!done) begin
           pauses_not_done++;
+          if (in_core_reset(entry.sampled)) begin
+            pauses_in_reset++;
+          end
         end
         if (done) begin
           pauses_done++;
           if (entry.must_fail) begin
             fail("pause sampled while a resume was in progress returned done");
+          end
+          if (in_core_reset(entry.sampled)) begin
+            fail($sformatf("pause sampled at %0.3f ns in a core reset returned done", entry.sampled));
           end
           frame_granted(entry.sampled);
           if (entry.sampled > latest_pause_done) begin
@@ -787,6 +862,36 @@ module tle_top_tb;
       OP_WRITE: begin
         if (done && !allowed) begin
           fail($sformatf("write of node %0d returned done without allowed", node));
+        end
+        if (in_core_reset(entry.sampled)) begin
+          if (allowed || done) begin
+            fail($sformatf("write of node %0d sampled at %0.3f ns in a core reset returned allowed %0d done %0d",
+                           node, entry.sampled, allowed, done));
+          end else begin
+            refused_in_reset++;
+          end
+        end else if (near_core_reset(entry.sampled)) begin
+          if (done) begin
+            taken_near_reset++;
+            if (entry.sampled > core_fall) begin
+              taken_after_fall++;
+            end
+          end else if (allowed) begin
+            busy_near_reset++;
+          end else begin
+            refused_near_reset++;
+          end
+        end
+        if (node >= NODES) begin
+          if (entry.must_allow && !allowed) begin
+            fail("write of node field 2047 in a paused and drained engine returned without allowed");
+          end
+          if (writes_active) begin
+            nameless_back++;
+            if (nameless_open > 0) begin
+              nameless_open--;
+            end
+          end
         end
         if (done && node >= NODES) begin
           fail("write of node field 2047 returned done");
@@ -963,6 +1068,7 @@ module tle_top_tb;
     sample.kind = SENT_EMPTY;
     sample.frame = '0;
     sample.must_fail = 1'b0;
+    sample.must_allow = 1'b0;
     sample.sampled = $realtime;
     if (ring_ready === 1'b1 && ring_in[79] === 1'b1) begin
       if (send_queue.size() == 0 || send_queue[0].frame !== ring_in) begin
@@ -971,13 +1077,28 @@ module tle_top_tb;
         sample.kind = SENT_FRAME;
         sample.frame = ring_in;
         sample.must_fail = send_queue[0].must_fail;
+        sample.must_allow = send_queue[0].must_allow;
         void'(send_queue.pop_front());
         early_frame = 1'b0;
         if (ring_in[78:77] == OP_RESUME) begin
           latest_resume = $realtime;
           resume_times.push_back($realtime);
+          hold_paused = 1'b0;
           if (rst_n) begin
             core_paused = 1'b0;
+          end
+        end
+        if (ring_in[78:77] == OP_WRITE && ring_in[74:64] == NODES && writes_active) begin
+          nameless_taken++;
+        end
+
+        // a frame taken after ring_rst_n fell is cleared with the ring and never returns
+        if (ring_low_edges > 0) begin
+          reset_taken++;
+          reset_taken_edge = ring_low_edges;
+          if (ring_low_edges > 1) begin
+            frame_lost(sample);
+            sample.kind = SENT_EMPTY;
           end
         end
       end
@@ -1057,18 +1178,29 @@ module tle_top_tb;
     int resets_seen = ring_resets;
     int stage;
     logic [79:0] frame;
+    int named = 0;
+    int taken_before = nameless_taken;
+    int ring_resets_before = ring_resets;
+    int core_resets_before = core_resets;
     resend.delete();
     waiting.delete();
     writes_confirmed = 0;
+    nameless_open = 0;
     foreach (write_list[i]) begin
-      write_done[write_list[i]] = 1'b0;
-      waiting.push_back(write_frame(write_list[i], source));
+      if (write_list[i] < NODES) begin
+        write_done[write_list[i]] = 1'b0;
+        waiting.push_back(write_frame(write_list[i], source));
+        named++;
+      end else begin
+        waiting.push_back(make_frame(OP_WRITE, NODES, signed_key(), random32()));
+        nameless_open++;
+      end
     end
     for (int i = 0; i < 5; i++) begin
       last_sent[i] = -1000;
     end
     writes_active = 1'b1;
-    while (writes_confirmed < write_list.size()) begin
+    while (writes_confirmed < named || nameless_open > 0) begin
       if (ring_resets != resets_seen) begin
         resets_seen = ring_resets;
         wait (ring_rst_n);
@@ -1088,7 +1220,8 @@ module tle_top_tb;
         for (int i = 0; i < waiting.size() && i < 64; i++) begin
           stage = owner_stage(int'(waiting[i][74:64]));
           if (ring_edge - last_sent[stage] >= owner_gap) begin
-            send_frame(waiting[i]);
+            send_frame(waiting[i], 1'b0, waiting[i][74:64] == NODES && ring_resets == ring_resets_before
+                       && core_resets == core_resets_before);
             waiting.delete(i);
             last_sent[stage] = ring_edge;
             break;
@@ -1100,9 +1233,13 @@ module tle_top_tb;
       end
       ring_step();
       guard++;
-      if (guard > 40000) abort($sformatf("tree load stuck with %0d of %0d writes done", writes_confirmed, write_list.size()));
+      if (guard > 40000) abort($sformatf("tree load stuck with %0d of %0d writes done", writes_confirmed, named));
     end
     writes_active = 1'b0;
+    if (nameless_taken - taken_before > write_list.size() - named
+        || (ring_resets == ring_resets_before && nameless_taken - taken_before != write_list.size() - named)) begin
+      fail($sformatf("%0d writes of node field 2047 taken in a load that listed %0d", nameless_taken - taken_before, write_list.size() - named));
+    end
   endtask
 
   task automatic host_resume();
@@ -1213,9 +1350,11 @@ module tle_top_tb;
     #(clk_period_ns * 0.3);
     rst_n = 1'b0;
     core_resets++;
+    core_fall = $realtime;
     clk_step(cycles);
     #(clk_period_ns * 0.4);
     rst_n = 1'b1;
+    core_rise = $realtime;
   endtask
 
   task automatic pulse_ring_reset(int cycles, bit early);
@@ -1229,6 +1368,118 @@ module tle_top_tb;
     end
     #(ring_period_ns * 0.4);
     ring_rst_n = 1'b1;
+  endtask
+
+  // ring reset right behind a pause or resume taken at the first or second ring edge after the fall
+  task automatic ring_reset_behind(logic [1:0] op, int edge_number);
+    int taken_before;
+    wait_ring_ready();
+    ring_step();
+    taken_before = reset_taken;
+    #(ring_period_ns * 0.3);
+    ring_rst_n = 1'b0;
+    ring_step(edge_number - 1);
+    early_frame = 1'b1;
+    send_frame(control_frame(op));
+    ring_step();
+    if (reset_taken != taken_before + 1 || reset_taken_edge != edge_number || send_queue.size() != 0) begin
+      fail($sformatf("frame of op %0d not taken at ring edge %0d after ring_rst_n fell", op, edge_number));
+      send_queue.delete();
+      early_frame = 1'b0;
+    end
+    ring_step(6 - edge_number);
+    #(ring_period_ns * 0.4);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // A pause that the ring reset loses stops a running engine, and beats stay out until the host has
+  // paused and resumed. The write in between shows that the engine drained and is allowed to load.
+  task automatic pause_lost_in_ring_reset(int edge_number);
+    longint beats_before;
+    longint returned_before;
+    int leaf;
+    int source;
+    note($sformatf("pause taken at ring edge %0d after ring_rst_n fell, lookups running", edge_number));
+    stream_mode = STREAM_UNIFORM;
+    wait_ready();
+    clk_step(100);
+    if (accepted_beats == 0 || req_ready !== 1'b1) begin
+      fail("engine not running before the ring reset");
+    end
+    ring_reset_behind(OP_PAUSE, edge_number);
+    hold_paused = 1'b1;
+    beats_before = accepted_beats;
+    wait_ring_ready();
+    clk_step(200);
+    if (pending.size() != 0) begin
+      fail($sformatf("%0d keys accepted before the lost pause had not returned %0d cycles after the ring reset",
+                     pending.size(), 200));
+    end
+    leaf = leaf_of_partition(random_below(4));
+    source = other_tree(leaf);
+    host_pause();
+    write_list.delete();
+    write_list.push_back(leaf);
+    host_writes(source);
+    if (!hold_paused || accepted_beats != beats_before) begin
+      fail("lookups ran after a pause lost in a ring reset, before the host resumed them");
+    end
+    returned_before = returned_keys;
+    host_resume();
+    wait_ready();
+    repeat (4) key_queue.push_back(model_key[leaf]);
+    clk_step(100);
+    stream_mode = STREAM_OFF;
+    wait_idle();
+    if (returned_keys - returned_before < 400) begin
+      fail($sformatf("%0d lookups returned after the resume that followed a lost pause", returned_keys - returned_before));
+    end
+  endtask
+
+  // A resume that the ring reset loses still releases a paused, drained engine, on the tree as loaded
+  // before it. The host then restarts with a pause and a resume.
+  task automatic resume_lost_in_ring_reset(int edge_number);
+    longint beats_before;
+    longint returned_before;
+    int leaf;
+    int guard = 0;
+    note($sformatf("resume taken at ring edge %0d after ring_rst_n fell, engine paused", edge_number));
+    stream_mode = STREAM_UNIFORM;
+    leaf = leaf_of_partition(random_below(4));
+    host_pause();
+    write_list.delete();
+    write_list.push_back(leaf);
+    host_writes(other_tree(leaf));
+    clk_step(20);
+    beats_before = accepted_beats;
+    returned_before = returned_keys;
+    if (req_ready !== 1'b0 || pending.size() != 0) begin
+      fail("engine not paused and drained before the ring reset");
+    end
+    ring_reset_behind(OP_RESUME, edge_number);
+
+    // no frame from here until the keys below have returned
+    while (req_ready !== 1'b1) begin
+      clk_step();
+      guard++;
+      if (guard > 50) begin
+        fail("req_ready still low 50 cycles after a ring reset that followed a resume");
+        host_pause();
+        host_resume();
+        wait_ready();
+      end
+    end
+    repeat (4) key_queue.push_back(model_key[leaf]);
+    clk_step(100);
+    stream_mode = STREAM_OFF;
+    wait_idle();
+    if (accepted_beats - beats_before < 20 || returned_keys - returned_before < 160) begin
+      fail($sformatf("%0d beats accepted and %0d lookups returned after a resume lost in a ring reset",
+                     accepted_beats - beats_before, returned_keys - returned_before));
+    end
+    host_pause();
+    host_resume();
+    wait_ready();
   endtask
 
   // runs
@@ -1302,6 +1553,42 @@ module tle_top_tb;
     end
   endtask
 
+  // From an idle engine behind a stalled port, one partition's keys pair up in queue order with lane 0
+  // taking the head, until both lanes have spent their egress credits.
+  task automatic stalled_fill(int part);
+    wait_idle();
+    fill_start = accepted_keys;
+    ready_mode = READY_LOW;
+    stream_part = part;
+    repeat (24) beat_queue.push_back({1'b1, 8'hff});
+    clk_step(400);
+    ready_mode = READY_HIGH;
+    wait_idle();
+    fill_start = -1;
+  endtask
+
+  // Single keys of one partition behind a stalled port, each alone in the queue, go to lane 0 until it
+  // has used its 64 egress credits and the one that its first result freed by moving into the empty
+  // output register. The next 64 go to lane 1, whose results find that register full.
+  task automatic single_key_fill(int part);
+    wait_idle();
+    fill_start = accepted_keys;
+    fill_single = 1'b1;
+    ready_mode = READY_LOW;
+    beat_keys = 1;
+    for (int k = 0; k < 2 * EGRESS_ROWS + 5; k++) begin
+      key_queue.push_back(key_in_partition(part));
+      wait (key_queue.size() == 0);
+      clk_step(2);
+    end
+    clk_step(40);
+    ready_mode = READY_HIGH;
+    beat_keys = SLOTS;
+    wait_idle();
+    fill_start = -1;
+    fill_single = 1'b0;
+  endtask
+
   task automatic run_backpressure();
     start_engine();
     strict_drain = 1'b0;
@@ -1313,12 +1600,10 @@ module tle_top_tb;
 
     // one partition at a time behind a stalled port, with more keys than its lanes and queue hold
     for (int part = 0; part < 4; part++) begin
-      ready_mode = READY_LOW;
-      stream_part = part;
-      repeat (24) beat_queue.push_back({1'b1, 8'hff});
-      clk_step(400);
-      ready_mode = READY_HIGH;
-      wait_idle();
+      stalled_fill(part);
+    end
+    for (int part = 0; part < 4; part++) begin
+      single_key_fill(part);
     end
     ready_mode = READY_RANDOM;
 
@@ -1621,9 +1906,10 @@ module tle_top_tb;
     wait_idle();
 
     // one negative key written at each level of the top and of each partition
-    note("negative key written at one node of each level");
+    note("negative key written at one node of each level, and a write of node field 2047");
     host_pause();
     plan_negative_edits();
+    write_list.insert(random_below(write_list.size()), NODES);
     host_writes(TREE_EDIT);
     host_resume();
     wait_ready();
@@ -1641,8 +1927,12 @@ module tle_top_tb;
         add_part_key(key - 32'd1);
       end
     end
+    add_tree_keys();
     queue_part_keys();
     wait_idle();
+    if (nameless_back != 1) begin
+      fail($sformatf("%0d writes of node field 2047 came back, expected 1", nameless_back));
+    end
 
     $display("misses below and above: negative keys %0d %0d, positive keys %0d %0d",
              misses_seen[1][0], misses_seen[1][1], misses_seen[0][0], misses_seen[0][1]);
@@ -1676,7 +1966,8 @@ module tle_top_tb;
     foreach (paused_ops[i]) begin
       for (int round = 0; round < 16; round++) begin
         key = (round < 8) ? EDGE_KEYS[round] : signed_key();
-        send_frame(make_frame(paused_ops[i], (paused_ops[i] == OP_WRITE) ? NODES : int'(random32() % 2048), key, random32()));
+        send_frame(make_frame(paused_ops[i], (paused_ops[i] == OP_WRITE) ? NODES : int'(random32() % 2048), key, random32()),
+                   1'b0, paused_ops[i] == OP_WRITE);
         ring_step(1 + random_below(3));
       end
     end
@@ -1751,9 +2042,10 @@ module tle_top_tb;
     send_ring_frames();
 
     // the writes held for idle slots and pauses, which return done in a paused and drained engine
-    note("pauses in mid-load between idle slots");
+    note("pauses in mid-load between idle slots, and a write of node field 2047");
     stream_mode = STREAM_UNIFORM;
     list_tree_nodes();
+    write_list.push_back(NODES);
     host_pause();
     fork
       host_writes(TREE_SECOND);
@@ -1779,6 +2071,9 @@ module tle_top_tb;
       end
     join
     finish_load();
+    if (nameless_back != 1) begin
+      fail($sformatf("%0d writes of node field 2047 came back, expected 1", nameless_back));
+    end
 
     // lookups stay paused through the ring reset
     note("ring reset in mid-load");
@@ -1965,6 +2260,21 @@ module tle_top_tb;
     end
   endtask
 
+  // one and two keys of each partition in an idle engine take their exact lanes and latency, which
+  // needs every lane's egress credits back after a core reset
+  task automatic check_idle_lanes();
+    wait_idle(40);
+    latency_exact = 1'b1;
+    for (int part = 0; part < 4; part++) begin
+      stream_part = part;
+      beat_queue.push_back({1'b1, 8'(1 << random_below(SLOTS))});
+      wait_idle(20);
+      beat_queue.push_back({1'b1, 8'h81});
+      wait_idle(20);
+    end
+    latency_exact = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     start_engine();
 
@@ -1987,18 +2297,50 @@ module tle_top_tb;
       key_queue.push_back(model_key[n]);
     end
     wait_idle();
+    check_idle_lanes();
+    for (int part = 0; part < 4; part++) begin
+      single_key_fill(part);
+    end
 
-    // reset mid-load, after the roots are written
+    // resets mid-load, after the roots are written, with a write at every ring edge and the fall at
+    // a different point of the ring cycle each time
     stream_mode = STREAM_UNIFORM;
     list_tree_nodes();
     host_pause();
     fork
       host_writes(TREE_SECOND);
       begin
-        wait (writes_confirmed >= 600);
-        pulse_core_reset(12);
+        for (int pulse = 0; pulse < 4; pulse++) begin
+          int refused_before;
+          int taken_before;
+          wait (writes_confirmed >= 400 + 400 * pulse);
+          refused_before = refused_in_reset;
+          taken_before = taken_near_reset;
+          #(ring_period_ns * random_below(100) / 100.0);
+          fork
+            pulse_core_reset(20);
+            begin
+              clk_step(12);
+              send_frame(control_frame(OP_PAUSE));
+            end
+          join
+          ring_step(RING_STAGES + 2);
+          note($sformatf("core reset %0d in mid-load: %0d writes refused in the reset, %0d taken around its start",
+                         pulse, refused_in_reset - refused_before, taken_near_reset - taken_before));
+          if (refused_in_reset == refused_before) begin
+            fail("no write was sampled and refused while the core was in reset");
+          end
+        end
       end
     join
+    $display("writes around the core resets: %0d taken (%0d after rst_n fell), %0d busy, %0d refused; %0d refused in the resets",
+             taken_near_reset, taken_after_fall, busy_near_reset, refused_near_reset, refused_in_reset);
+    if (taken_after_fall == 0) begin
+      fail("no write sampled after rst_n fell returned done");
+    end
+    if (pauses_in_reset != 4) begin
+      fail($sformatf("%0d of 4 pauses sent in a core reset returned without done", pauses_in_reset));
+    end
     host_resume();
     wait_ready();
     clk_step(100);
@@ -2011,7 +2353,12 @@ module tle_top_tb;
       repeat (16) key_queue.push_back(key_in_partition(part));
     end
     wait_idle();
-    if (core_resets != 2) fail("core reset pulses missing");
+
+    // pause and resume lost in a ring reset while the ring clock is close to clk
+    stream_mode = STREAM_UNIFORM;
+    pause_lost_in_ring_reset(2);
+    resume_lost_in_ring_reset(2);
+    if (core_resets != 5) fail("core reset pulses missing");
   endtask
 
   task automatic run_ring_reset();
@@ -2062,9 +2409,15 @@ module tle_top_tb;
     host_resume();
     wait_ready();
     clk_step(100);
+
+    // pause or resume taken just before the ring clears
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      pause_lost_in_ring_reset(edge_number);
+      resume_lost_in_ring_reset(edge_number);
+    end
     stream_mode = STREAM_OFF;
     wait_idle();
-    if (ring_resets != 3) fail("ring reset pulses missing");
+    if (ring_resets != 7) fail("ring reset pulses missing");
   endtask
 
   // watchdog
@@ -2100,6 +2453,7 @@ module tle_top_tb;
       history[i].kind = SENT_EMPTY;
       history[i].frame = '0;
       history[i].must_fail = 1'b0;
+      history[i].must_allow = 1'b0;
       history[i].sampled = 0.0;
     end
     $readmemh("tests/cases/tree_signed.hex", tree_first);
