@@ -12,9 +12,10 @@ are in a third.
 
 Bench runs are named by their test (``test=workload``, ``test=repeat``,
 ``test=latency``, ``test=backpressure``, ``test=load_busy``,
-``test=core_reset``, ``test=ring_reset``, ``test=misses``, ``test=drain``).
-Every one of them passes in the whole sign-off runs of both levels. Layout
-runs are named as in the Runs table (P1 to P6, T1 to T5, S1 and S2).
+``test=core_reset``, ``test=ring_reset``, ``test=misses``, ``test=drain``,
+``test=compare``, ``test=signed``, ``test=idle_keys``). Every one of them
+passes in the whole sign-off runs of both levels. Layout runs are named as in
+the Runs table (P1 to P8, T1 to T8, S1 to S5).
 
 Architecture
 ============
@@ -439,3 +440,111 @@ mid-load, pause in mid-load, and the encoding's order and equality at -2^31,
        equivalence with the resynthesised release 1.2 RTL, and flat timing
        with the unchanged partition.
      - Run record E1 and run S4.
+
+Idle ring slots (release 1.3)
+=============================
+
+The change that carries idle ring slots as sent was reviewed on the
+Carline-TLE specification and interface and the change's plan alone, without
+the RTL or the testbench. The review worked each frame op, idle slots, frames
+offered while ``ring_ready`` is low, a ring reset alone and a core reset alone
+in mid-load, a pause in mid-load, a write whose owner is busy and node 2047
+edge by edge through the ring, and recomputed the change's cost. It found the
+nine faults below. In release 1.3 the checks of ``test=ring_keys`` are part of
+``test=idle_keys``, so that sign-off keeps twelve runs, and the bench's ring
+monitor checks every slot in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a ring reset the partitions' slot registers hold zero, which the
+       exit register decodes as key bit 31 set, so ``ring_out`` shows
+       ``80'h0000_8000_0000_0000_0000`` on the nine edges before the first
+       slot taken after the reset returns.
+     - medium
+     - Every slot register inside the ring clears to the encoded all-zero
+       slot (bit 63 set). The exit and ``ring_out`` registers clear to zero.
+     - The ring monitor in ``test=idle_keys``: ``ring_out`` all zero from the
+       edge after the top's internal ring reset asserts until the slot taken
+       at the fifth edge after the rise returns. The four-state reset run
+       checks all 80 bits of ``ring_out``.
+   * - R2
+     - ``ring_ready`` is cleared by the internal reset at the same edge as
+       the entry register, so a frame at that edge meets ``ring_ready`` high
+       and is accepted into a domain in reset. ``req_ready`` behaves the same
+       way at a core reset.
+     - medium
+     - Each reset synchronizer gives a ready reset one edge ahead of the
+       internal reset, which clears ``ring_ready`` and ``req_ready``.
+     - The ring monitor and ``test=core_reset``: each ready low from the edge
+       where its domain's internal reset asserts.
+   * - R3
+     - A pause accepted just before a ring reset sets the pause request,
+       which crosses into ``clk`` before the reset clears it, so lookups stay
+       paused although the frame never returns, against "lookups go on".
+     - medium
+     - The interface says that such a frame's pause, resume or write can
+       still take effect, and that the host restarts every load after a
+       ring reset and ends it with a resume.
+     - ``test=ring_reset`` and ``test=core_reset``: a pause taken at the
+       first or second ring edge after ``ring_rst_n`` falls never returns,
+       and ``req_ready`` stays low after the reset until the host pauses and
+       resumes. A resume taken there on a paused engine releases it, and the
+       lookups that follow return correct results.
+   * - R4
+     - An unknown bit that the host sends in an idle slot now reaches
+       ``ring_out``, and a ring reset after power-up without a core reset
+       leaves the pause grant unknown.
+     - low
+     - The interface asks for known bits on ``ring_in``, says that op, node,
+       key and value return exactly as sent, and that the status bits are
+       defined once both resets have been applied.
+     - The four-state reset run drives known slots and finds no unknown bit
+       on ``ring_out``.
+   * - R5
+     - The first edge at which ``ring_ready`` is high after a ring reset
+       could be read as the twelfth or the thirteenth.
+     - low
+     - The interface gives it: high after the twelfth edge after
+       ``ring_rst_n`` rises, first frame accepted at the thirteenth, counted
+       from the first edge that sees the pin high.
+     - The ring monitor checks ``ring_ready`` from the twelfth edge.
+   * - R6
+     - The interface bounds neither the wait after a core reset before
+       writes are refused nor a holding register's busy time.
+     - low
+     - None. Either outcome inside those windows is correct by the interface,
+       and the bench's host resends until done.
+     - ``test=core_reset``: four core resets in one load with a write at
+       every ring edge. Each write sampled inside a reset is refused, each
+       write that returned done is found by lookups after the resume, and a
+       pause sent inside a reset returns without done.
+   * - R7
+     - A write to node 2047 returns without done, so a host that resends
+       every write without done never ends the load.
+     - low
+     - The host protocol says that a write to node 2047 is never taken and
+       must not be sent again.
+     - ``test=idle_keys`` and ``test=signed``: a write to node 2047 in a
+       load returns allowed without done, is sent once, and every node key
+       is looked up afterwards.
+   * - R8
+     - The plan did not name the new layout and sign-off that 150 gates a
+       partition need, beyond the spares.
+     - low
+     - Both levels are laid out again and signed off in release 1.3.
+     - Runs P8, T8 and S5.
+   * - R9
+     - "Every ring register clears to zero" disagrees with the write holding
+       registers, which keep their data, and names no level's reset.
+     - low
+     - The specification names the slot path's registers and the top's
+       internal ring reset.
+     - Covered by the test of R1.
