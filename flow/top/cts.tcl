@@ -189,17 +189,19 @@ estimate_parasitics -placement
 # The output register's clock gates stand a subtree ahead of their
 # registers, which left rsp_ready 35 ps short into their enables at SS in
 # sign-off. Each gate is delayed a tree buffer at a time until its registers
-# reach 244 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
-# and registers estimated at 264 ps here came out at 250 ps after routing,
-# so they stay under the port bound of 250 ps. At 232 ps the gates took no
-# buffer in run T7a, whose partitions were clocked 28 ps later than P6's,
-# and rsp_ready met the enables by 12.3 ps.
+# reach 240 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
+# and routing takes about 12 ps off this estimate (264 to 250 ps in run T7,
+# 262.9 to 251.1 ps in run T8, where a stop at 244 ps left them over the
+# port bound of 250 ps), so a last buffer from just under 240 ps stays
+# under the bound. At 232 ps the gates took no buffer in run T7a, whose
+# partitions were clocked 28 ps later than P6's, and rsp_ready met the
+# enables by 12.3 ps.
 set gate_delays 0
 foreach gate [get_cells u_egress.g_output*.u_gate.u_icg] {
   set gate_name [get_full_name $gate]
   set registers [register_clock_pins [gated_registers $gate_name]]
   set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  while {[lindex [arrival_summary $registers func_ss] 3] < 244.0} {
+  while {[lindex [arrival_summary $registers func_ss] 3] < 240.0} {
     if {$gate_delays >= 40} {
       error "the output register's clock gates take more than 40 delay buffers"
     }

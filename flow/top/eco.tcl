@@ -92,7 +92,8 @@ dict for {scene slacks} $before {
 set block [ord::get_db_block]
 set cells {}
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [$inst getOrient]]
 }
 set wired [net_pins]
 
@@ -106,10 +107,12 @@ global_route -start_incremental
 # On the T3 layout this extraction read hold at most 3.8 ps better than
 # sign-off's at any endpoint within 40 ps of a miss (median under 1 ps),
 # and setup at most 4.1 ps better. Hold is repaired to 14 ps, which keeps
-# the 10 ps that sign-off and flat timing must show at FF, and setup to 5.
+# the 10 ps that sign-off and flat timing must show at FF, and setup to
+# 34 ps, which keeps the 30 ps that both must show at SS (run T8 reached
+# the ECO at 29.0 ps on a root compare, which a margin of 5 ps left alone).
 set hold_aim 10
 set hold_margin 14
-set setup_margin 5
+set setup_margin 34
 set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 0 }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap {scene slacks} $before { lindex $slacks 1 }]]
 
@@ -212,6 +215,7 @@ puts "output ports: $port_swaps buffers made delay cells, $port_cells delay cell
 if {$worst_hold < $hold_margin} {
   repair_hold $hold_margin [hold_missed_only]
 }
+set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} [worst_slacks $modes $corners] { lindex $slacks 0 }]]
 if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
@@ -263,17 +267,20 @@ read_again $scenes $env(TOP_SDC) $build/eco_before.spef
 # limits of the new cells' nets
 repair_design
 
-# Only new and resized cells move. Repair may shift other cells to make
-# room, so those go back to where they were routed, and all of them are
-# locked while the rows are legalized and placed again afterwards.
+# Only new and resized cells move. Repair may shift or flip other cells to
+# make room, so those go back to where and how they were routed (a cell
+# put back without its orientation broke the row check in run T8), and all
+# of them are locked while the rows are legalized and placed again
+# afterwards.
 set locked {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} continue
-  lassign [dict get $cells $name] master location status
+  lassign [dict get $cells $name] master location status orient
   if {$status ne "PLACED" || $master ne [[$inst getMaster] getName]} continue
-  if {$location ne [$inst getLocation]} {
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    $inst setOrient $orient
     $inst setLocation {*}$location
     incr moved
   }
