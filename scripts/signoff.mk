@@ -231,7 +231,14 @@ VIEW_COMPARE_TOLERANCE_PS := 5
 # the traced reason. With the view stage's correction of the reset checks,
 # rst_n stays kinder by at most flat timing's later reference, because flat
 # timing counts the partitions' registers into the mean clock arrival.
-VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)}
+# key_data and res_credit keep input buffers up to 83 um inside the pin in
+# run P8, and the view shows that wire to the top's driver as a lumped pin;
+# a trial with the input buffers held at their pins matched flat timing
+# within 2.2 ps at every group but needed 534 delay cells at the partition
+# pins and left the top at +5.0 ps of hold (run record P8).
+VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)} \
+  key_data 7 {hold: the wire from the pin to an input buffer placed up to 70 um inside, which the view shows as a lumped pin (run P8)} \
+  res_credit 6 {hold: the wire from the pin to an input buffer placed up to 83 um inside, which the view shows as a lumped pin (run P8)}
 view_compare_env = COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
   COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
 view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
