@@ -5,7 +5,7 @@ RECORD_ABSTRACT ?= $(BUILD)/part/tle_part.lef
 RECORD_SCRIPT := $(ROOT)/scripts/floorplan_record.tcl
 DOC_IMAGES := $(ROOT)/doc/images
 
-.PHONY: floorplan-record floorplan-record-fail doc-pictures doc-picture-spares doc-picture-eco
+.PHONY: floorplan-record floorplan-record-fail doc-pictures doc-picture-spares
 
 $(RECORD_BUILD) $(DOC_IMAGES):
 	mkdir -p $@
