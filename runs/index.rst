@@ -349,3 +349,25 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P7, E1
      - ``s4_release.rst``
+   * - P8
+     - 602a56d
+     - partition GDS from release 1.3's RTL in the frozen outline; SIGNOFF
+       PASS in a whole run
+     - +103.4
+     - 0
+     - +10.9
+     - none
+     - 0
+     - 3,880
+     - ``p8_partition_release13.rst``
+   * - T8
+     - 82c1f26
+     - top GDS from release 1.3's RTL on P8; SIGNOFF PASS in a whole run;
+       flat timing passes
+     - +47.7
+     - 0
+     - +12.1
+     - 0.6% of the die above 100% (C11)
+     - 0
+     - 3,716
+     - ``t8_top_release13.rst``
