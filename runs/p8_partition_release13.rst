@@ -31,8 +31,20 @@ Three things failed on the first tries and were fixed in the flow:
 The timing views are corrected at ``rst_n`` and ``ring_rst_n`` in the view
 stage (run record C15). On P8 and T8 the view comparison passes: the worst
 view-less-flat difference is +9.1 ps at SS and +10.3 ps at FF at ``rst_n``
-(listed, flat timing's later reference) and +3.8 ps at ``ring_rst_n``, and
-no other pin group is kinder than flat timing by more than 5 ps.
+(listed, flat timing's later reference) and +3.8 ps at ``ring_rst_n``. Two
+hold groups are kinder by more than 5 ps, ``key_data`` by up to 6.8 ps at
+SS (``key_data[133]`` of each placement) and ``res_credit`` by up to 5.3
+ps, at pins with 57 to 180 ps of hold. Placement left their input buffers
+65 um (``key_data[133]``) and 81 to 83 um (``res_credit``) inside the pins,
+and the view shows that wire to the top's driver as a lumped pin, where
+flat timing times it with the driver (13.3 ps and then 16.7 ps of wire
+delay, against 19.9 ps and 1.8 ps in the view, for ``u_part1``). Both groups
+are listed in the comparison with allowances of 7 and 6 ps. A trial that
+held every input buffer at its pin through global placement matched flat
+timing within 2.2 ps at every pin group, ``rst_n`` included, but the top
+then needed 534 delay cells at the partition pins (298 on P8) and came out
+at +5.0 ps of hold at FF in its own reading, 3,012 hold cells in all, so it
+was not kept.
 
 .. list-table:: Sign-off, whole runs (estimates on the abstract SRAM views)
    :header-rows: 1

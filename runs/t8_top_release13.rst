@@ -162,13 +162,13 @@ Figures
      - T8 (release 1.3)
    * - Verdict
      - SIGNOFF PASS
-     - TOP_VERDICT
+     - SIGNOFF PASS, 29 checks
    * - Setup at SS, sign-off
      - +39.7 ps
-     - TOP_SETUP
+     - +47.7 ps
    * - Hold at FF, sign-off
      - +12.5 ps
-     - TOP_HOLD
+     - +12.1 ps
    * - Flat timing, ``func``
      - +31.5 ps setup, +10.6 ps hold
      - +34.9 ps setup, +11.5 ps hold, 0 budget misses
