@@ -406,8 +406,9 @@ mid-load, pause in mid-load, and the encoding's order and equality at -2^31,
        releases; the specification now says so.
      - ``test=ring_keys``: every valid frame's bits as sent and every idle
        slot's as the specification gives them, on releases 1.1 and 1.2.
-       ``test=idle_keys``, which asks for idle slots as sent, fails on both
-       releases and is listed in ``tb/pending``.
+       ``test=idle_keys``, which asks for idle slots as sent, failed on both
+       releases and was listed in release 1.2's ``tb/pending``. It passes
+       in release 1.3 (table Idle ring slots).
    * - S2
      - The plan did not say whether the root writes' holding register takes
        the key before or after the exit stage decodes it. Taken after, node

@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run T7c, drawn without its supply grid and wiring. The
+   The routed top of run T8, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -26,10 +26,8 @@ Views
 
 ``make views`` copies or writes the hand-off views of both levels from the
 routed layouts into ``build/views/tle_part/`` and ``build/views/tle_top/``,
-each folder with a README of its own. The top's views are those of release
-1.2, which is release 1.1's routed top with the signed-key change on its
-spare cells (``build/eco/final``), and the partition's are release 1.1's,
-which release 1.2 keeps.
+each folder with a README of its own, from the final layouts of both levels
+(``build/part/final`` and ``build/top/final``).
 
 .. list-table::
    :header-rows: 1
@@ -61,14 +59,28 @@ Flat timing reads both netlists, links ``tle_top`` and reads the top's
 parasitics together with the partition's for each of ``u_part0`` to
 ``u_part3``.
 
-The partition's Liberty views agree with flat timing within 1.7 ps at every
-pin group, setup and hold, at SS and FF, except at ``rst_n`` and
-``ring_rst_n`` (run record C15). There the view's setup check carries the
-reset synchronizers' clock latency, so the view reads 200.4 ps more slack
-than flat timing at ``rst_n`` and 91.9 ps more at ``ring_rst_n`` at SS. No
-path fails: flat timing has +98.8 ps and +590.9 ps. Integration should time
-the resets in flat timing. The next base-layer release corrects the two
-checks in the written views.
+The partition's Liberty views agree with flat timing within 5 ps at every
+pin group, setup and hold, at SS and FF, in both modes (runs P8 and T8, the
+view comparison among the sign-off scripts). The view stage corrects the
+setup checks of ``rst_n`` and ``ring_rst_n``, which the writer gives the
+release flops' clock latency, by adding the clock pin's minimum tree path
+back (run record C15). ``rst_n`` then stays up to 9.1 ps (SS) and 10.3 ps
+(FF) kinder than flat timing, which is flat timing's later reference for the
+input delay, because flat timing counts the partitions' registers into the
+mean clock arrival, and not the view. No reset path is short: flat timing
+has +70.0 ps on ``rst_n`` and +574.9 ps on ``ring_rst_n`` at SS.
+
+The views are written with ``scan_en`` and ``test_mode`` held at 0, so they
+carry no timing check at either pin. Both pins are static in each
+signed-off mode, at 0 in ``func`` and at 1 in ``shift``, and the delivered
+constraints hold them there by case analysis in sign-off, in flat timing and
+in the top's clock tree, route and ECO stages. Only their design repair sets
+the pins free, because case analysis would hide the slew of their buffer
+trees. The top's placement reads the constraints with both pins free, and
+its timing-driven passes find no check at these two partition pins, which
+no later stage relies on. The partition's own timing-driven placement holds
+both at 0. An integrator should hold both pins by case analysis in the same
+way and judge any path from them in flat timing.
 
 Clocks
 ======
@@ -101,11 +113,11 @@ root buffer at the centre of the cross, where the four partition clock pins
 meet. The partitions' insertion delays are balanced from that point, and the
 top's registers that face the partitions, or launch into them, are brought to
 within 15 ps ahead of the partition's clock latency from its timing view at SS
-(10.3 to 10.5 ps ahead in flat timing of run S3). The port registers of
+(5.6 ps ahead on the mean in flat timing of run S5). The port registers of
 ``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
 insertion delay at SS, because the egress budget leaves no room for a later
 clock over the 115 um M7 run to the response pins. The ``clk`` insertion delay
-at SS is 210.8 ps inside the partition and 307.0 ps at the top (run S3), both
+at SS is 197.3 ps inside the partition and 300.5 ps at the top (run S5), both
 estimates (see `Estimates`_).
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
@@ -188,31 +200,60 @@ budgets is ``constraints/tle_part.sdc`` and of the top's
 
 The partition's budgets are one set that holds in all four placements,
 because every orientation presents the same pins to the same centre. Flat
-timing with extracted parasitics across both levels (run S3, on P7 and T7c)
+timing with extracted parasitics across both levels (run S5, on P8 and T8)
 checks each partition pin of all four placements against them, and shows the
 top meeting them in each.
 
-Hold at the engine's outputs is taken from flat timing, which reads +10.6 ps
-at FF at ``rsp_data[126]`` in ``func`` and ``shift`` (runs S3 and S4, an
-estimate on the abstract SRAM views). Flat timing places each output delay
-at the register nearest the mean clock arrival of the registers of both
-levels, about 20 ps after the mean of the top's own registers at FF, takes
-that register's late clock arrival for hold and its early one for setup, and
-credits their common path. The top's own sign-off reads +45.5 ps at
-``rsp_data[188]``. Of the difference, 21.6 ps comes from the sign-off timer,
-which times an output delay against the early arrival at its reference pin
-for hold and the late one for setup without that credit, 11.7 ps from the
-partitions' registers in flat timing's mean, and 1.5 ps from the two
-extractions (run record C14). The top's sign-off figures at its outputs are
-therefore not margins for integration. It also reads more slack than flat
-timing at the setup of the ``req_`` inputs, ``rsp_ready``, the scan inputs
-and the resets' recovery (4 to 40 ps), at every output (11 to 40 ps) and at
-the ring ports (2 to 15 ps), and flat timing, which passes at each, is the
-figure to use there. At the hold of the ``clk`` inputs the top's own sign-off
-is the lower figure (``rsp_ready`` +42.6 ps, scan inputs +16.4 ps at FF) and
-is the one to use. In the next base-layer release the timing ECO reads the
-outputs with both levels and gives a delay cell to every output under 14 ps
-in that reading.
+The top's own sign-off places each port budget at the register nearest the
+mean clock arrival of the top's registers, and flat timing at the one
+nearest the mean over the registers of both levels, which lies about 13 ps
+(SS) to 20 ps (FF) later. The sign-off command's timer also takes the
+reference's early arrival for an output's hold and its late one for an
+output's setup, without common-path credit, where the flow's timer, which
+flat timing uses, takes the other sides with credit (run record C14). The
+top's timing ECO repairs every port check on the harsher of the two
+references, so that flat timing keeps the margins at every port group (run
+record T8). On T8 flat timing gives the lower figure at every port group, so
+it is the one integration should use, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 36
+
+   * - Ports
+     - Check
+     - Flat timing, T8
+     - Why the top's own reading is higher
+   * - ``req_valid``, ``req_keep``, ``req_data``; ``rsp_ready``
+     - setup, SS
+     - +141.7 ps; +40.1 ps
+     - Flat timing's later reference makes the inputs arrive later.
+   * - ``req_valid``, ``req_keep``, ``req_data``; ``rsp_ready``;
+       ``scan_in[0]`` to ``[7]``
+     - hold, FF
+     - +48.4 ps; +58.8 ps; +22.7 ps
+     - The flow's timer credits the common clock path against the
+       reference register of the top's own mean.
+   * - ``rsp_valid``, ``rsp_keep``, ``rsp_data``; ``req_ready``;
+       ``scan_out[0]`` to ``[7]``
+     - hold, FF
+     - +11.5 ps; +74.5 ps; +26.9 ps
+     - The sign-off timer reads the outputs' hold about 35 ps kinder, and
+       flat timing's reference is later.
+   * - The same outputs
+     - setup, SS
+     - +262.0 ps; +278.2 ps; +255.2 ps
+     - The sign-off timer reads the outputs' setup 26 to 40 ps kinder.
+   * - ``rst_n``; ``ring_rst_n``
+     - recovery, SS
+     - +70.0 ps; +574.9 ps
+     - The views' corrected checks carry none of flat timing's later
+       reference.
+   * - ``ring_in``, ``scan_in[8]``; ``ring_out``, ``ring_ready``,
+       ``scan_out[8]``
+     - hold, FF
+     - +16.3 ps; +46.8 ps
+     - The flow's extraction at these ports is the harsher one.
 
 Every output of the partition is driven by a ``BUFx6f`` of its own, held at
 its pin, so the partition's timing views show that buffer as the driver of
@@ -323,11 +364,10 @@ At the top, ``rst_n`` and ``ring_rst_n`` are also bounded as in the
 partition (943 ps in ``func`` and 5 ns in ``shift`` for ``rst_n``, 5 ns for
 ``ring_rst_n``, hold not checked). They carry the input delays of the table
 as well, because the partitions' timing views give their reset pins setup
-checks, which would otherwise be left without an arrival. Flat timing counts
-the partition's own input buffer into the 943 ps, which the views do not
-show, so the top's layout holds its side of ``rst_n`` into each partition
-40 ps inside the bound. Paths between
-``clk`` and ``ring_clk`` are bounded to one ``clk`` period in both
+checks, which would otherwise be left without an arrival. The corrected
+views carry the partition's input buffer and its recovery check, so the
+top's layout needs no bound of its own on them. Paths between ``clk`` and
+``ring_clk`` are bounded to one ``clk`` period in both
 directions, and their hold is not checked, because the crossings are
 four-phase handshakes through two-flop synchronizers with their data held,
 and the static ``part_id`` strap.
@@ -398,13 +438,13 @@ A partition's scan pins therefore face only a register of the top or the
 neighbouring partition across a 10 um channel, and the top's own scan port
 budgets never add to the partition's. The top has 5,379 scan flops, its 18
 head and gap registers and 27 spare flops among them, and its segments hold
-209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T7c).
+209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T8).
 
 Within a level the order of the flops is set by the layout. The partition
-holds 5,548 scan flops, 28 of them spare flops, with 663 or 664 on each of
-chains 0 to 7 and 243 on chain 8 (run P7). A chain through the engine
+holds 5,549 scan flops, 29 of them spare flops, with 663 or 664 on each of
+chains 0 to 7 and 243 on chain 8 (run P8). A chain through the engine
 therefore holds 3,283 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
-as the scan shift simulation of run S3 counted them.
+as the scan shift simulation of run S5 counted them.
 
 Spare cells
 ===========
@@ -452,8 +492,10 @@ ECO that uses it moves ``D`` off the tie net and takes ``QN``, which stays on
 the chain. The level's scan flop count includes one spare flop per cluster.
 
 The clusters are placed after global placement, on a square lattice over the
-row area that lies within 10 um of a placed cell, with further clusters
-wherever that area is more than 24 um from one. The lattice pitch is chosen
+row area, with further clusters wherever that area is more than 24 um from
+one. At the top the row area is the part within 10 um of a placed cell. In
+the partition it is every row, because its tree stage puts hold buffers in
+the strips beside the SRAMs, where placement puts no cell. The lattice pitch is chosen
 so that the spares come to about 1.5% of each level's cells at placement.
 The distance
 from a cell to a cluster is the Manhattan distance from the cell's centre to
@@ -473,64 +515,62 @@ on a cluster that has lost a cell.
      - Spare cells
      - Share of placed cells
      - Farthest cell
-   * - ``tle_part``, P7
-     - 28
-     - 364
-     - 1.55% of 23,531
-     - 23.7 um
-   * - ``tle_top``, T7c
+   * - ``tle_part``, P8
+     - 29
+     - 377
+     - 1.64% of 23,033
+     - 22.2 um
+   * - ``tle_top``, T8
      - 27
      - 351
-     - 1.48% of 23,773
-     - 25.0 um
+     - 1.48% of 23,755
+     - 24.5 um
 
 .. figure:: images/tle_top_spares.png
    :width: 640
    :alt: the top's arm with its spare clusters highlighted and numbered
 
-   The arm of the routed top of run T7c, with the spare cells highlighted
+   The arm of the routed top of run T8, with the spare cells highlighted
    and each cluster labelled with its number at the mean of its cells, as
    in the record's table of the top's spare clusters. All of the top's
    spares stand in the arm, and the partitions above and below it are shown
    as their abstract.
 
-Release 1.2 uses ten of the top's spare gates, found by the ECO stage as
-the nearest free gate of the kind to the nets it joins (run record E1), and
-none of the partition's. The clusters below lost gates, and every other
-cluster of the top keeps all eleven of its gates and its flop.
+Every spare cell of both levels is free in release 1.3. Release 1.2 used ten
+of release 1.1's top's spare gates for its metal-only change (run record E1).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
+Metal-only changes
+==================
 
-   * - Cluster
-     - Used by release 1.2
-     - Gates left
-   * - ``spare_1``
-     - ``inv_x4``
-     - 10: ``inv_x2`` and every gate but ``inv_x4``
-   * - ``spare_2``
-     - ``inv_x2``, ``inv_x4``
-     - 9, no inverter
-   * - ``spare_3``
-     - ``inv_x2``, ``inv_x4``
-     - 9, no inverter
-   * - ``spare_10``
-     - ``xor2``
-     - 10, no exclusive-OR
-   * - ``spare_13``
-     - ``inv_x2``
-     - 10: ``inv_x4`` and every gate but ``inv_x2``
-   * - ``spare_18``
-     - ``inv_x4``
-     - 10: ``inv_x2`` and every gate but ``inv_x4``
-   * - ``spare_24``
-     - ``inv_x2``, ``inv_x4``
-     - 9, no inverter
+A metal-only change of release 1.3's top is a script ``flow/eco/NAME.tcl``
+on the final top database, with any RTL and bench change as a patch
+``eco/NAME.patch`` that the build applies to a copy of the tree. ``make
+ECO=NAME eco-gds`` builds it into ``build/eco/NAME``, with ``eco-synth`` (the
+changed RTL synthesized again, which equivalence compares with),
+``eco-bench``, ``eco-changes`` (the change against its start, by layer) and
+``eco-picture``. The script takes its steps from ``flow/eco/procs.tcl``:
+``eco_open`` reads the final top with every scene, ``nearest_spare`` and
+``gate_ahead`` find the nearest free spare of a kind by query and put it in
+front of a pin, ``rewire`` moves a pin to another net, ``cheapest_place``
+picks the net of a buffer chain with the fewest wire layers, ``eco_route``
+routes the touched nets again on M2 up to the lowest layer their pins allow,
+``eco_check`` stops on a changed cell count, router violations, open wiring
+or antennas, and ``eco_write`` and ``eco_report`` write the database, DEF,
+netlist, parasitics, timing and the record. The change is signed off by a
+configuration of its own, ``signoff/tle_top_NAME.toml``, that includes the
+top's locked limits and freezes the rest of the layout::
 
-The top keeps 287 of its 297 spare gates and all 27 spare flops. The used
-gates' outputs are now loaded, so the read-back counts 287 open spare
-outputs at the top.
+    [frozen]
+    start = "build/top/final.def"
+    keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+    layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+    reason = "a metal-only change on the spare cells"
+
+with goals of at most 0 for ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved``. The ``layers`` key names the layers
+that must stay as they were, so the list holds the layers above the change's
+masks. Release 1.2's change (commit e3f54ea) is the worked example. The
+procedures were last run there, on release 1.1's top.
 
 Power and bumps
 ===============
@@ -546,7 +586,7 @@ through the bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 two levels add. The top takes 2% and the partition 1%. The partition's drop is
-0.348% and the top's 1.72% on VDD and 1.86% on VSS (run S3). Both rest on the
+0.348% and the top's 1.72% on VDD and 1.86% on VSS (run S5). Both rest on the
 specification's power estimates for the macros and on the abstract SRAM views,
 so they are estimates.
 
@@ -609,7 +649,7 @@ Floorplan record
    :width: 400
    :alt: routed partition with its two macro columns
 
-   The routed partition of run P7 in its R0 frame, drawn without its supply
+   The routed partition of run P8 in its R0 frame, drawn without its supply
    grid and wiring. The two lane columns of SRAM macros stand at the west
    edge, and the cells gather toward the port corner at the north-east, where
    the key and result pins lie along the north edge and the clock, reset,

@@ -8,6 +8,194 @@ both layouts with their views and the budgets that the partition signed off
 with, and is taken from a run of ``make signoff`` with the sign-off
 command's release bars and ``make views`` from a clean checkout.
 
+Release 1.3
+===========
+
+Release 1.3 is a base-layer release: both levels are laid out again from one
+RTL, in the same outlines and against the same targets. It holds release
+1.2's signed keys in the RTL, carries idle ring slots as sent, corrects the
+partition's timing views at the resets, closes the top's port paths on both
+levels' reading and makes no cell without a load. It is taken from run S5,
+a clean checkout of commit S5_COMMIT with ``make signoff`` and the release
+bars, and ``make views``, on the layouts of runs P8 and T8. The repository
+tags it ``v1.3``, on the commit RELEASE_COMMIT. Release 1.2 is built from its
+own commit (e3f54ea, tag ``v1.2``), where ``make eco-gds`` makes its top
+from release 1.1's, and release 1.1 from commit 91ccc97 (tag ``v1.1``).
+
+What changed
+------------
+
+Each change names its reason, and the RTL changed only for the first three.
+
+Signed keys in the RTL (release 1.2's change). The ingress buffer's write
+port, the ring's entry and exit registers and the root writes' holding
+register carry key bit 31 inverted as in release 1.2 (the Carline-TLE
+specification, section Key order), now as ordinary source. The encoding
+stays on the write side of the ingress buffer, because the worst setup
+paths of flat timing start at ``u_root.g_node[*].key_q`` and
+``u_ingress.beat_data`` and an inversion behind the buffer would lengthen
+them. The patches, the copy in ``build/eco`` and the signed-key ECO script
+and its sign-off configuration are gone, while the ECO procedures (spare
+search by query, rewiring, incremental routing on chosen layers, the DEF
+comparison) stay in ``flow/eco`` for a later metal-only change (the
+integration notes, section Metal-only changes).
+
+Idle ring slots carried as sent (release 1.2's failing ``test=idle_keys``).
+The partitions' ring stages load every slot's node, key and value at every
+edge, valid or not, and every slot register of the ring clears to an
+all-zero slot on a ring reset. Every slot returns ten ring edges later with
+its op, node, key and value as sent, idle slots and frames offered while
+``ring_ready`` is low with valid, done and allowed low, and ``ring_out`` is
+never unknown after a ring reset (the Carline-TLE interface, sections Tree
+loading and Resets). The review of the change (``doc/design_review.rst``,
+table Idle ring slots) found nine faults. Two changed the RTL: the slot
+registers inside the ring clear to the encoded all-zero slot, so that
+``ring_out`` shows zeros after a reset (R1), and ``req_ready`` and
+``ring_ready`` are cleared one edge ahead of their domain's internal reset,
+so that no port accepts a transfer at the edge where the registers behind it
+clear (R2). The others changed the interface's text and the bench. At
+100 MHz the change costs about 25 uW in each partition's power run (the
+body flops 19.2 uW against 0.4 uW, the ring clock tree 12.3 uW against
+6.3 uW), 0.1 mW for the engine (estimate, TT, the ring idle).
+
+The testbench takes release 1.2's bench as source, with a ring monitor in
+every run and ``test=idle_keys`` among the twelve runs that sign-off takes
+(it takes in ``test=ring_keys``). All twelve fail on release 1.2's RTL.
+
+Timing views at the resets (run record C15). The view stage adds the clock
+pin's minimum tree path back into the setup checks of ``rst_n`` and
+``ring_rst_n``, which the writer writes with the release flops' latency
+subtracted, by a script that changes exactly those two groups. The view
+comparison is among the sign-off scripts and fails past 5 ps.
+
+Ports on both levels' reading (run record C14). The timing ECO times every
+port check from the harsher of the top's own reference and the mean clock
+arrival over both levels' registers, and repairs the outputs' hold to 10 ps
+in that reading (the specification, section Hold margins). The layout
+stages' bound on ``rst_n``, which made up for the uncorrected views, is gone.
+
+Cells without loads (run record C16). The top's placement removes the
+drivers that timing-driven placement's rebuffering leaves without loads, in
+the stage that makes them.
+
+Layout. The partition floorplan keeps release 1.0's frozen outline instead
+of sizing the core from the synthesized cells, which the new RTL would have
+widened by one pair of sites. Its spare clusters cover every row, since
+hold buffers beside the SRAMs ended up to 34.6 um from the nearest cluster
+on a first try, and its timing-driven placement holds ``scan_en`` and
+``test_mode`` at 0. The top's clock tree stops delaying the output
+register's gates at 240 ps, and its timing ECO repairs setup to 34 ps (runs
+P8 and T8).
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.3 come from run S5 on P8 and T8 (the
+sign-off command's whole runs and the project's sign-off scripts) and those
+of release 1.2 from run S4 on P7 and E1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.2 (P7, E1)
+     - 1.3 (P8, T8)
+     - Limit or target
+   * - Sign-off, partition and top
+     - SIGNOFF PASS, 29 and 31 checks
+     - SIGNOFF PASS, S5_CHECKS_SHORT
+     -
+   * - Partition setup at SS and hold at FF
+     - +98.8 ps, +13.4 ps
+     - +103.4 ps, +10.9 ps
+     - at least +30 and +10 ps
+   * - Top setup at SS and hold at FF
+     - +39.8 ps, +12.5 ps
+     - +47.7 ps, +12.1 ps
+     - at least +30 and +10 ps
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +31.5 ps, +10.6 ps
+     - +34.9 ps, +11.5 ps
+     - at least +30 and +10 ps, every partition budget met
+   * - Flat timing, hold at the response outputs
+     - +10.6 ps (sign-off: +45.5 ps)
+     - +11.5 ps
+     - at least +10 ps
+   * - Port registers' insertion at SS
+     - 214.7 to 244.0 ps
+     - 224.6 to 241.6 ps
+     - at most 250 ps
+   * - Static IR drop, partition and top (worse rail)
+     - 0.35%, 1.86%
+     - 0.35%, 1.86%
+     - 1% and 2%
+   * - Power at TT on the workload, partition and engine
+     - 50.39 mW, 326.8 mW
+     - 50.15 mW, 325.7 mW
+     -
+   * - Synthesized cells, partition and top
+     - 17,706, 17,847
+     - 17,805, 17,864
+     - 36,000 and 34,000
+   * - Placed cells, partition and top, spares among them
+     - 23,531 (364), 23,773 (351)
+     - 23,033 (377), 23,755 (351)
+     -
+   * - Repair and hold cells, top
+     - 2,962 and 2,045 (as release 1.1)
+     - 3,032 and 2,127
+     - no more than release 1.1's
+   * - Repair and hold cells, partition
+     - 1,839 and 3,197
+     - 1,975 and 2,472
+     - no more than P7's
+   * - Nets without loads at the top
+     - 54, six of them behind cells that serve nothing
+     - 48, none behind such a cell
+     -
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.20 and 2.00
+     - 7.20 and 2.00
+     - at least 6 and 2
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     - 20 cycles
+     - at most 24
+
+Views against flat timing, the worst view-less-flat difference of each pin
+group at SS and FF (positive where the view is kinder): ``rst_n`` +200.4 ps
+in release 1.2 and +9.1 ps (SS) and +10.3 ps (FF) in release 1.3, where the
+rest is flat timing's later reference for the input delay and is listed in
+the comparison; ``ring_rst_n`` +91.9 ps and +3.8 ps; every other group within
+1.7 ps in release 1.2 and within 5 ps (largest +4.2 ps, ``res_credit`` hold
+at SS) in release 1.3.
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views and is an estimate.
+- Cell counts. The top has 3,032 repair and 2,127 hold cells against
+  release 1.1's 2,962 and 2,045, and the partition 1,975 repair cells
+  against P7's 1,839 (its hold cells fell from 3,197 to 2,472). These are
+  misses of release 1.3's targets, with their causes in run records P8 and
+  T8.
+- The top's global route still leaves 0.6% of the die above 100% of what
+  detailed routing can fill (run record C11, measured again on T8).
+- The partition's hold in its own sign-off is +10.9 ps, at ``scan_in[4]``
+  into the first register of chain 4, against +13.4 ps in P7.
+- The port registers' insertion reaches 241.6 ps against the 250 ps bound.
+- The DRC deck samples windows at each level, and the two surviving mutants
+  are settled by the project's proofs, which the sign-off command does not
+  read.
+- The view comparison has no TT session, and the top's own Liberty views
+  are not compared with flat timing.
+- The bench does not control whether a reset asserts at the second or third
+  edge, and checks the actions of frames lost in a ring reset only at the
+  first and second edges after the fall.
+
 Release 1.2
 ===========
 
@@ -17,9 +205,9 @@ taken from run S4, a clean checkout of commit 0584a07 with ``make signoff`` and
 the release bars, and ``make views``. Its partition is release 1.1's (run
 P7), unchanged, and its top is release 1.1's (run T7c) with the change of
 run E1. The repository tags release 1.2 ``v1.2``, on the commit that records
-run S4. Release 1.1 is built from the same tree: ``make top-gds`` builds its
-top from release 1.1's RTL and scripts, which stay as they are, and ``make
-eco-gds`` makes release 1.2's top from it.
+run S4. In release 1.2's tree (commit e3f54ea), release 1.1 is built from
+the same sources: ``make top-gds`` builds its top from release 1.1's RTL and
+scripts, and ``make eco-gds`` makes release 1.2's top from it.
 
 What changed
 ------------
@@ -61,10 +249,10 @@ strict check that idle slots return their bits as sent is kept as a listed
 miss (``test=idle_keys``), which fails on both releases (run record B1).
 
 Sign-off of the changed top. The changed top has a sign-off configuration of
-its own (``signoff/tle_top_eco.toml``) with the top's locked limits, a frozen
-table against release 1.1's final layout, equivalence with the resynthesised
-release 1.2 RTL and the ``rtl`` check with that RTL, and goals that no cell
-is added, removed, moved or resized.
+its own (``signoff/tle_top_eco.toml`` in release 1.2's tree) with the top's
+locked limits, a frozen table against release 1.1's final layout, equivalence
+with the resynthesised release 1.2 RTL and the ``rtl`` check with that RTL, and
+goals that no cell is added, removed, moved or resized.
 
 Review findings. The response outputs' hold in the top's sign-off and in
 flat timing is traced term by term (run record C14), and the integration

@@ -732,11 +732,11 @@ enters at the north end of the channel and has a separate small tree.
 
 Each slot of the egress output register is clocked through a gate that
 stands a subtree ahead of its registers. Each gate is delayed one tree buffer
-at a time until its registers reach 244 ps at SS on the clock-tree stage's
-estimate. A buffer adds up to 20 ps, and registers estimated at 264 ps there
-came out at 250 ps after routing, so they stay within the 250 ps bound. The
-delay gives ``rsp_ready`` the time to settle at the gate enables. In run T7c
-the port registers reach 214.7 to 244.0 ps at SS after routing.
+at a time until its registers reach 240 ps at SS on the clock-tree stage's
+estimate. A buffer adds up to 20 ps and routing takes about 12 ps off the
+estimate, so the registers stay within the 250 ps bound. The delay gives
+``rsp_ready`` the time to settle at the gate enables. In run T8 the port
+registers reach 224.6 to 241.6 ps at SS after routing.
 
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
 the SRAM macros are clocked from the same tree as the registers.
@@ -788,8 +788,8 @@ Both levels carry spare cells for metal-only ECOs. They stand in clusters of
 placed after global placement on a lattice, so that no cell of the level
 is farther than 30 um (Manhattan) from a cluster. The spares make up 1% to
 2% of each level's placed cells. The spare flops are clocked and on the scan
-chains like any other. Run P7 has 28 clusters with 364 spare cells (1.55% of
-its 23,531 placed cells) and run T7c 27 with 351 (1.48% of 23,773). The
+chains like any other. Run P8 has 29 clusters with 377 spare cells (1.64% of
+its 23,033 placed cells) and run T8 27 with 351 (1.48% of 23,755). The
 kinds, names and connections, and the rules that the layout stages check,
 are given in the Carline-TLE integration notes, section Spare cells.
 
@@ -1001,19 +1001,25 @@ margin, so that pins already held are not padded.
      - 14 ps
    * - Timing ECO, output ports
      -
-     - 18 ps
+     - 10 ps in both levels' reading
 
 The partition's 18 ps allows for the 4.4 ps by which flat timing read P6's
 block worse than its own sign-off. The top's 14 ps in the ECO is meant to
-leave 10 ps at FF in its sign-off and in flat timing. Flat timing counts the
-partitions' registers into the mean clock arrival that the top's port
-budgets are taken from, so it reads hold at the top's outputs about 4 ps
-worse than the layout stages do. The ECO therefore puts a delay cell ahead
-of the port buffer of every output port with less than 18 ps of hold at FF.
-Run T7b, without those cells, came out at +6.8 ps in flat timing at the
-``rsp_data`` outputs. Run T7c has 135 of them, and run S3 on P7 and T7c
-came out at +13.4 ps and +12.5 ps at FF in sign-off and at +10.6 ps in flat
-timing.
+leave 10 ps at FF in its sign-off and in flat timing, and its setup margin of
+34 ps leaves 30 ps at SS in both. The ECO times every port check from the
+harsher of two references, the register nearest the mean clock arrival of
+the top's registers, as sign-off places the budgets, and the register
+nearest the mean over the registers of both levels, as flat timing places
+them. It finds the second mean from the partitions' netlist, which gives
+their register count, and from the views, which give their clock latency.
+Only flat timing judges hold at the outputs, because the sign-off timer
+reads it about 35 ps higher (run record C14), so the outputs are repaired to
+10 ps in that reading. While repair runs their hold is relieved by the 4 ps
+of the margin that covers sign-off's own extraction. An output still short
+first has the hold buffers on its path turned into slower delay cells and
+then gets a delay cell ahead of its port buffer. Release 1.1's ECO instead
+gave a delay cell to every output under 18 ps at FF in the top's own
+reading, which left +10.6 ps in flat timing.
 
 Power estimates
 ---------------
@@ -1117,10 +1123,15 @@ followed: the top's scan head and gap registers (see `Scan`_), because flat
 timing found the first partition's ``scan_in`` at 4.14 ns against its 4 ns
 budget in ``shift`` (run S1), and segments stitched into the partitions' scan
 inputs by the layout alone failed sign-off's equivalence checks on those
-inputs (run T5e).
+inputs (run T5e). Release 1.3 froze its RTL again with three changes, each
+with its reason: release 1.2's signed keys, idle ring slots carried as sent
+(release 1.2's failing ``test=idle_keys``), and the review's two fixes of
+that change, the ring's encoded zero slot and the ready resets
+(``doc/design_review.rst``, table Idle ring slots).
 
 The frozen netlist gives the partition a starting utilization of 51.8% in the
-outline of `Partition outline`_, so that outline is frozen: a die of 118.368
+outline of `Partition outline`_ (51.9% with release 1.3's RTL), so that
+outline is frozen: a die of 118.368
 by 118.8 um around a core of 116.208 by 116.64 um. The top's die follows at
 246.78 by 285.66 um (aspect ratio 1.158), with a channel of 10.008 um and an
 arm of 48.024 um (run T4).
@@ -1128,58 +1139,53 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Release 1.2 is signed off on the layouts of runs P7 and E1, the changed top
-with its own configuration, whose frozen table holds it to release 1.1's
-layout of run T7c, and flat timing across both levels meets every partition
-budget in every session. ``make signoff`` from a clean checkout (run S4)
-rebuilt every level and ran the sign-off command with its release bars, the
-project's scripts and flat timing, and its figures are those of release
-1.1 below, but for setup at the top (+39.8 ps) and the top's synthesized
-cells (17,847, from the release 1.2 RTL). Release 1.1 was signed off on the
-layouts of runs P7 and T7c (run S3), and release 1.0 on runs P6 and T5 (run
-S2). The figures below come from run S3, rest on the abstract SRAM views and
-are estimates. Runs are named as in the Runs table.
+Release 1.3 is signed off on the layouts of runs P8 and T8, and flat timing
+across both levels meets every partition budget in every session. ``make
+signoff`` from a clean checkout (run S5) rebuilt every level and ran the
+sign-off command with its release bars, the project's scripts and flat
+timing. Release 1.2 was signed off on runs P7 and E1 (run S4), release 1.1
+on runs P7 and T7c (run S3) and release 1.0 on runs P6 and T5 (run S2). The
+figures below come from run S5, rest on the abstract SRAM views and are
+estimates. Runs are named as in the Runs table.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
-     - Partition, run P7
-     - Top, run T7c
+     - Partition, run P8
+     - Top, run T8
      - Limit
    * - Setup slack at SS, ``func``
-     - +98.8 ps
-     - +39.7 ps
+     - +103.4 ps
+     - +47.7 ps
      - at least 0
    * - Hold slack at FF
-     - +13.4 ps
-     - +12.5 ps
+     - +10.9 ps
+     - +12.1 ps
      - at least 0
    * - ``clk`` insertion delay at SS
-     - 210.8 ps
-     - 307.0 ps
+     - 197.3 ps
+     - 300.5 ps
      -
    * - Static IR drop
      - 0.348%
      - 1.86%
      - 1% (partition), 2% (top)
    * - Power at TT on the workload
-     - 50.4 mW
-     - 326.8 mW
+     - 50.2 mW
+     - 325.7 mW
      -
    * - Placed cells, without fill, decaps and taps
-     - 23,531
-     - 23,773
+     - 23,033
+     - 23,755
      -
 
-The engine places 117,897 cells (four partitions of 23,531 and the top's
-23,773), fewer than the specification's about 121,000, because the repair and
-hold cells that the top's layout stages had added were recovered at their
-causes.
+The engine places 115,887 cells (four partitions of 23,033 and the top's
+23,755), fewer than the specification's about 121,000.
 
-Flat timing across both levels (run S3) meets setup at SS by 31.5 ps and hold
-at FF by 10.6 ps in ``func``, and setup by 519.2 ps and hold by 10.6 ps in
+Flat timing across both levels (run S5) meets setup at SS by 34.9 ps and hold
+at FF by 11.5 ps in ``func``, and setup by 507.0 ps and hold by 11.5 ps in
 ``shift``. The worst hold is at the ``rsp_data`` outputs. Every partition pin
-of all four placements meets the partition's budgets, the nearest by 1.4 ps
-(the minimum output delay at ``u_part1/res_data[38]``, at TT).
+of all four placements meets the partition's budgets, the nearest by 2.9 ps
+(the minimum output delay at ``u_part3/res_data[1]``, at TT).

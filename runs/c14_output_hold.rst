@@ -330,3 +330,16 @@ at FF and, for setup, at one pin at SS. The group table takes each group's
 worst path in each reading, which can end at different pins. The planned
 fixes were not tried. Timing rests on the abstract SRAM views and is an
 estimate.
+
+Release 1.3
+===========
+
+Release 1.3 builds a fix at the cause of the 11.7 ps term rather than the
+planned delay cells: the top's timing ECO finds the mean clock arrival over
+both levels' registers and repairs every port check on the harsher of the
+two references, with the outputs' hold repaired to 10 ps in flat timing's
+reading (the Carline-TLE specification, section Hold margins). On run T8
+flat timing reads +11.5 ps of hold at FF at the response outputs, and every
+port group keeps its margin in flat timing (run record T8). The sign-off
+timer's reading of output delays, the 21.6 ps term, is the sign-off
+command's and stays.

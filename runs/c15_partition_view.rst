@@ -399,3 +399,17 @@ on a pin group that matches no pin (``key_address``) and on a session file
 with a slack written as ``12,5``.
 The report check was also seen to stop, on a copy of the script that asked
 for the full report format, at its first line.
+
+Release 1.3
+===========
+
+The correction is built into the view stage (``flow/part/reset_checks.tcl``,
+run from ``flow/part/views.tcl``), and the comparison is among the sign-off
+scripts with a tolerance of 5 ps. On runs P8 and T8 ``ring_rst_n`` is within
++3.8 ps, ``rst_n`` is +9.1 ps kinder at SS and +10.3 ps at FF (listed as
+flat timing's later reference, allowance 13 ps), and two hold groups are
+listed with a traced cause: ``key_data`` (+6.8 ps) and ``res_credit``
+(+5.3 ps), whose input buffers P8 placed 65 to 83 um inside the pins (run
+record P8). The top's layout stages no longer add a bound of their own on
+``rst_n``. The scan controls are described in the integration notes,
+section Views.

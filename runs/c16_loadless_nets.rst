@@ -361,3 +361,13 @@ of its cell. The partition's nets without loads were not classified, and
 the script was not run on the partition. ``make loadless-nets`` runs the
 script on the top's final database and its stages, and CI does not run it.
 The removal of the six cells was not tried on a layout.
+
+Release 1.3
+===========
+
+The top's place stage now removes the drivers that timing-driven
+placement's rebuffering leaves without loads, in the stage that makes them.
+On run T8 ``make loadless-nets`` lists 48 nets: 32 unused register-file
+read bits, 14 adder carries and the 2 unread ring status inputs, with no
+removable cell, and 299 open output pins, 297 of them the spare gates' and
+2 the second outputs of two-output cells.
