@@ -569,8 +569,13 @@ top's locked limits and freezes the rest of the layout::
 with goals of at most 0 for ``cells_added``, ``cells_removed``,
 ``cells_resized`` and ``cells_moved``. The ``layers`` key names the layers
 that must stay as they were, so the list holds the layers above the change's
-masks. Release 1.2's change (commit e3f54ea) is the worked example. The
-procedures were last run there, on release 1.1's top.
+masks. Release 1.2's change (commit e3f54ea) is the worked example, where
+every procedure ran on release 1.1's top. On run T8's final top the
+session and query procedures (``eco_open``, ``register_pin``,
+``gate_input``, ``chain_places``, ``cheapest_place``, ``nearest_spare`` and
+``pin_slacks``) were run by hand without a change, and found the spare
+inverter nearest the ring entry's key bit 31 14.4 um away. The editing,
+routing and writing procedures have not been run on release 1.3.
 
 Power and bumps
 ===============
