@@ -12,15 +12,15 @@ Release 1.3
 ===========
 
 Release 1.3 is a base-layer release: both levels are laid out again from one
-RTL, in the same outlines and against the same targets. It holds release
-1.2's signed keys in the RTL, carries idle ring slots as sent, corrects the
+RTL, in the same outlines and against the same targets. It holds release 1.2's
+signed keys in the RTL, carries idle ring slots as sent, corrects the
 partition's timing views at the resets, closes the top's port paths on both
-levels' reading and makes no cell without a load. It is taken from run S5,
-a clean checkout of commit S5_COMMIT with ``make signoff`` and the release
-bars, and ``make views``, on the layouts of runs P8 and T8. The repository
-tags it ``v1.3``, on the commit RELEASE_COMMIT. Release 1.2 is built from its
-own commit (e3f54ea, tag ``v1.2``), where ``make eco-gds`` makes its top
-from release 1.1's, and release 1.1 from commit 91ccc97 (tag ``v1.1``).
+levels' reading and makes no cell without a load. It is taken from run S5, a
+clean checkout of commit de4a383 with ``make signoff`` and the release bars,
+and ``make views``, on the layouts of runs P8 and T8. The repository tags it
+``v1.3``, on the commit that records run S5. Release 1.2 is built from its own
+commit (e3f54ea, tag ``v1.2``), where ``make eco-gds`` makes its top from
+release 1.1's, and release 1.1 from commit 91ccc97 (tag ``v1.1``).
 
 What changed
 ------------
@@ -105,7 +105,7 @@ of release 1.2 from run S4 on P7 and E1.
      - Limit or target
    * - Sign-off, partition and top
      - SIGNOFF PASS, 29 and 31 checks
-     - SIGNOFF PASS, S5_CHECKS_SHORT
+     - SIGNOFF PASS, 29 and 30 checks
      -
    * - Partition setup at SS and hold at FF
      - +98.8 ps, +13.4 ps

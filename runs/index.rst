@@ -371,3 +371,14 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,716
      - ``t8_top_release13.rst``
+   * - S5
+     - de4a383
+     - make signoff with the release bars and make views from a clean
+       checkout; partition and top SIGNOFF PASS
+     - +47.7 top, +103.4 partition
+     - 0
+     - +12.1 top, +10.9 partition
+     - as T8
+     - 0
+     - as P8, T8
+     - ``s5_release.rst``
