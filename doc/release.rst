@@ -18,7 +18,7 @@ partition's timing views at the resets, closes the top's port paths on both
 levels' reading and makes no cell without a load. It is taken from run S5, a
 clean checkout of commit de4a383 with ``make signoff`` and the release bars,
 and ``make views``, on the layouts of runs P8 and T8. The repository tags it
-``v1.3``, on the commit that records run S5. Release 1.2 is built from its own
+``v1.3``, on commit e6eac1c, which records run S5. Release 1.2 is built from its own
 commit (e3f54ea, tag ``v1.2``), where ``make eco-gds`` makes its top from
 release 1.1's, and release 1.1 from commit 91ccc97 (tag ``v1.1``).
 
