@@ -3,8 +3,8 @@
   "files": [
     "rtl/tle_pkg.sv",
     "rtl/tle_clock_gate.sv",
+    "rtl/tle_key_compare.sv",
     "rtl/tle_part.sv",
-    "rtl/tle_part_compare.sv",
     "rtl/tle_part_dispatch.sv",
     "rtl/tle_part_flop_level.sv",
     "rtl/tle_part_flop_tree.sv",

@@ -5,7 +5,7 @@ STAMP ?= $(FLOW_COMMON)/stamp.sh
 
 # the partition is a black box here: its RTL gives the ports and its views give the rest
 TOP_RTL := $(ROOT)/rtl/tle_pkg.sv $(sort $(wildcard $(ROOT)/rtl/tle_top*.sv)) $(ROOT)/rtl/tle_part.sv \
-  $(ROOT)/rtl/tle_regfile_64x64.sv $(ROOT)/rtl/tle_clock_gate.sv $(ROOT)/rtl/tle_sync.sv \
+  $(ROOT)/rtl/tle_regfile_64x64.sv $(ROOT)/rtl/tle_clock_gate.sv $(ROOT)/rtl/tle_key_compare.sv $(ROOT)/rtl/tle_sync.sv \
   $(ROOT)/rtl/tle_reset_sync.sv
 TOP_SDC := $(ROOT)/constraints/tle_top.sdc
 PART_LEF ?= $(BUILD)/part/tle_part.lef

@@ -36,7 +36,7 @@ module tle_part_flop_level #(
     assign node = candidates[in_path[LEVEL-3:0]];
   end
 
-  tle_part_compare u_compare (
+  tle_key_compare u_compare (
     .key      (in_key),
     .node_key (node[63:32]),
     .equal    (equal),

@@ -40,7 +40,7 @@ module tle_part_last_level (
     .rdata (node)
   );
 
-  tle_part_compare u_compare (
+  tle_key_compare u_compare (
     .key      (in_key),
     .node_key (node[63:32]),
     .equal    (equal),

@@ -44,7 +44,7 @@ module tle_part_sram_level #(
   );
 
   // compare at the macro pins
-  tle_part_compare u_compare (
+  tle_key_compare u_compare (
     .key      (in_key),
     .node_key (node[63:32]),
     .equal    (equal),

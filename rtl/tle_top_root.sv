@@ -113,15 +113,33 @@ module tle_top_root
   // an equal key turns left at both root levels and carries the node value in its key field
   // the key is also compared with both level-1 nodes here, so that the level-1 stage only
   // selects a result and the rank logic behind it starts early in the cycle
+  // the compares are tree instances, because synthesis builds the == and > operators
+  // as a ripple chain that misses the 1.2 GHz clock
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_level0
     assign beat_key[slot] = beat_data[slot][KEY_BITS-1:0];
-    assign level0_hit[slot] = beat_key[slot] == node_key[0];
-    assign level0_next_right[slot] = beat_key[slot] > node_key[0];
+
+    tle_key_compare u_root_compare (
+      .key      (beat_key[slot]),
+      .node_key (node_key[0]),
+      .equal    (level0_hit[slot]),
+      .greater  (level0_next_right[slot])
+    );
+
+    tle_key_compare u_left_compare (
+      .key      (beat_key[slot]),
+      .node_key (node_key[1]),
+      .equal    (next_left_hit[slot]),
+      .greater  (next_left_right[slot])
+    );
+
+    tle_key_compare u_right_compare (
+      .key      (beat_key[slot]),
+      .node_key (node_key[2]),
+      .equal    (next_right_hit[slot]),
+      .greater  (next_right_right[slot])
+    );
+
     assign level0_next_field[slot] = level0_hit[slot] ? node_value[0] : beat_key[slot];
-    assign next_left_hit[slot] = beat_key[slot] == node_key[1];
-    assign next_left_right[slot] = beat_key[slot] > node_key[1];
-    assign next_right_hit[slot] = beat_key[slot] == node_key[2];
-    assign next_right_right[slot] = beat_key[slot] > node_key[2];
   end
 
   tle_clock_gate u_level0_gate (

@@ -1,4 +1,4 @@
-module tle_part_compare (
+module tle_key_compare (
   input  logic [31:0] key,
   input  logic [31:0] node_key,
   output logic        equal,
