@@ -23,10 +23,20 @@ module tle_top_egress
   localparam int COUNT_BITS = ROW_BITS + 1;
 
   logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] result_data;
-  logic [SLOTS-1:0]                    head_valid;
   logic [SLOTS-1:0]                    taken;
   logic [SLOTS-1:0][RSP_SLOT_BITS-1:0] head_data;
-  logic                                load;
+
+  // rsp_ready arrives late, so every register and clock gate that it steers takes one of
+  // two next values formed from registers alone, for a ready and a stalled port, and
+  // rsp_ready chooses in the last gate. The values are kept wires, and the reset is
+  // folded into them, because synthesis otherwise merged them back into a deeper cone.
+  (* keep *) logic [SLOTS-1:0]         head_valid;
+  (* keep *) logic [SLOTS-1:0]         taken_if_stall;
+  (* keep *) logic [SLOTS-1:0]         credit_if_stall;
+  (* keep *) logic                     valid_if_ready;
+  (* keep *) logic                     valid_if_stall;
+  (* keep *) logic [SLOTS-1:0]         keep_if_ready;
+  (* keep *) logic [SLOTS-1:0]         keep_if_stall;
 
   // result input register
   always_ff @(posedge clk) begin
@@ -55,9 +65,6 @@ module tle_top_egress
     assign result_data[fifo] = data_q;
   end
 
-  // the output register loads when it is empty or its beat is taken
-  assign load = !rsp_valid || rsp_ready;
-
   // one fifo per partition lane
   // reads are chosen from registers alone, so that rsp_ready reaches no macro pin. A read
   // result that is not taken at once moves to the held register. While both are full the
@@ -79,6 +86,13 @@ module tle_top_egress
     logic [63:0]               read_data;
     logic [63-RSP_SLOT_BITS:0] unused_bits;
 
+    (* keep *) logic           pending_if_ready;
+    (* keep *) logic           pending_if_stall;
+    (* keep *) logic           held_valid_if_ready;
+    (* keep *) logic           held_valid_if_stall;
+    (* keep *) logic           load_held_if_ready;
+    (* keep *) logic           load_held_if_stall;
+
     // the top bits of each row are written as zero and never read
     assign unused_bits = read_data[63:RSP_SLOT_BITS];
 
@@ -88,8 +102,19 @@ module tle_top_egress
     assign fetch = !refetch && unread != '0;
     assign head_valid[fifo] = held_valid || pending;
     assign head_data[fifo] = held_valid ? held_data : read_data[RSP_SLOT_BITS-1:0];
-    assign taken[fifo] = load && head_valid[fifo];
-    assign load_held = pending && (held_valid == taken[fifo]);
+
+    // a ready port takes every head, a stalled one only into an empty output register
+    assign taken_if_stall[fifo] = head_valid[fifo] && !rsp_valid;
+    assign taken[fifo] = taken_if_stall[fifo] || (rsp_ready && head_valid[fifo]);
+
+    // a head that is not taken stays, and a read result behind it moves to the held register
+    assign pending_if_ready = rst_n && fetch;
+    assign pending_if_stall = rst_n && (fetch || (refetch && rsp_valid));
+    assign load_held_if_ready = refetch;
+    assign load_held_if_stall = pending && (held_valid != rsp_valid);
+    assign held_valid_if_ready = rst_n && refetch;
+    assign held_valid_if_stall = rst_n && ((held_valid && rsp_valid) || load_held_if_stall);
+    assign load_held = rsp_ready ? load_held_if_ready : load_held_if_stall;
 
     tle_regfile_64x64 u_fifo (
       .clk   (clk),
@@ -106,15 +131,16 @@ module tle_top_egress
         write_pointer <= '0;
         read_pointer <= '0;
         unread <= '0;
-        pending <= 1'b0;
-        held_valid <= 1'b0;
       end else begin
         write_pointer <= write_pointer + {{(ROW_BITS-1){1'b0}}, result_valid[fifo]};
         read_pointer <= read_pointer + {{(ROW_BITS-1){1'b0}}, fetch};
         unread <= fetch ? unread_less : unread_more;
-        pending <= fetch || (refetch && !taken[fifo]);
-        held_valid <= (held_valid && !taken[fifo]) || load_held;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      pending <= pending_if_stall && (pending_if_ready || !rsp_ready);
+      held_valid <= held_valid_if_stall && (held_valid_if_ready || !rsp_ready);
     end
 
     always_ff @(posedge clk) begin
@@ -144,23 +170,23 @@ module tle_top_egress
   end
 
   // egress credits go back one cycle after the take, from a register
+  // a ready port takes every head, so its credits are the new keep bits
+  assign credit_if_stall = rst_n ? taken_if_stall : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      res_credit <= '0;
-    end else begin
-      res_credit <= taken;
-    end
+    res_credit <= credit_if_stall | ({SLOTS{rsp_ready}} & keep_if_ready);
   end
 
   // output register
+  // it loads when it is empty or its beat is taken
+  assign valid_if_ready = rst_n && head_valid != '0;
+  assign valid_if_stall = rst_n && (rsp_valid || head_valid != '0);
+  assign keep_if_ready = rst_n ? head_valid : '0;
+  assign keep_if_stall = rst_n ? (rsp_valid ? rsp_keep : head_valid) : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_keep <= '0;
-    end else if (load) begin
-      rsp_valid <= head_valid != '0;
-      rsp_keep <= head_valid;
-    end
+    rsp_valid <= valid_if_stall && (valid_if_ready || !rsp_ready);
+    rsp_keep <= rsp_ready ? keep_if_ready : keep_if_stall;
   end
 
   for (genvar fifo = 0; fifo < SLOTS; fifo++) begin : g_output
