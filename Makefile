@@ -24,21 +24,51 @@ include scripts/checks.mk
 include scripts/signoff.mk
 
 # Every level to GDS, the partition first because the top reads its views
-# and its verdict. The top's layout runs beside the partition's sign-off.
+# and its verdict. The layout is signed off at both grades: the
+# specification's 1.06 GHz and the 1.2 GHz grade (the _1200 configurations).
+# Both partition runs go beside the top's layout, on half the jobs each. The
+# tops run one at a time, because each run checks the whole engine's GDS
+# (about 121,000 cells) and two side by side could run out of memory.
 SIGNOFF_RUN_JOBS ?= 8
+SIGNOFF_PART_JOBS ?= 4
 # a release run adds --release here, which bars any open item
 SIGNOFF_RUN_FLAGS ?=
+SIGNOFF_CONFIGS := tle_part tle_part_1200 tle_top tle_top_1200
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+signoff_log = $(BUILD)/signoff_$(1).log
+signed_off = tail -n 1 $(call signoff_log,$(1)) | grep -q '^SIGNOFF PASS '
 
+.PHONY: $(SIGNOFF_RUNS) signoff-verdicts
+
+# The sign-off runs and the scripts go through make, so that make -n
+# signoff lists them without running them. The scripts run with -k, so that
+# one failing script still leaves the figures of the rest.
 signoff:
 	$(MAKE) part-gds part-views
-	signoff run signoff/tle_part.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_part.log 2>&1 & part=$$!; \
-	  $(MAKE) top-gds; flow=$$?; wait $$part; tail -n 1 $(BUILD)/signoff_tle_part.log; [ $$flow -eq 0 ]
-	signoff run signoff/tle_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_tle_top.log 2>&1; \
-	  tail -n 1 $(BUILD)/signoff_tle_top.log
-	$(MAKE) signoff-scripts CHECKS_TOP_STAGE=final
-	@grep -h '^SIGNOFF' $(BUILD)/signoff_tle_part.log $(BUILD)/signoff_tle_top.log
-	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_part.log && grep -q '^SIGNOFF PASS' $(BUILD)/signoff_tle_top.log \
-	  || { echo "a level is not signed off"; exit 1; }
+	$(MAKE) --no-print-directory -j 3 -O signoff-run-tle_part signoff-run-tle_part_1200 top-gds
+	@$(call signed_off,tle_part) && $(call signed_off,tle_part_1200) \
+	  || { echo "a partition run is not signed off, so neither top is run"; exit 1; }
+	$(MAKE) signoff-run-tle_top
+	$(MAKE) signoff-run-tle_top_1200
+	$(MAKE) -k signoff-scripts CHECKS_TOP_STAGE=final; \
+	  $(MAKE) --no-print-directory signoff-verdicts SIGNOFF_SCRIPTS_STATUS=$$?
+
+# A failing run does not stop make: the verdicts are judged afterwards.
+$(SIGNOFF_RUNS): signoff-run-%:
+	signoff run signoff/$*.toml -j $(if $(filter tle_part%,$*),$(SIGNOFF_PART_JOBS),$(SIGNOFF_RUN_JOBS)) \
+	  $(SIGNOFF_RUN_FLAGS) > $(call signoff_log,$*) 2>&1; tail -n 1 $(call signoff_log,$*)
+
+SIGNOFF_SCRIPTS_STATUS ?= 0
+
+signoff-verdicts:
+	@misses=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  grep -h '^SIGNOFF' $(BUILD)/signoff_$$config.log || echo "no verdict in $(BUILD)/signoff_$$config.log"; \
+	  tail -n 1 $(BUILD)/signoff_$$config.log | grep -q '^SIGNOFF PASS ' || misses=$$((misses + 1)); \
+	done; \
+	[ $(SIGNOFF_SCRIPTS_STATUS) -eq 0 ] || echo "a sign-off script failed"; \
+	[ $$misses -eq 0 ] || echo "$$misses of $(words $(SIGNOFF_CONFIGS)) sign-off runs are not SIGNOFF PASS"; \
+	[ $(SIGNOFF_SCRIPTS_STATUS) -eq 0 ] && [ $$misses -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)/*

@@ -7,8 +7,16 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# func runs clk at the specification's 943 ps, or at the 1.2 GHz grade's 833 ps when SDC_CLK_PERIOD asks for it; the layout is built at 833 and signed off at both
+set func_period 943
+if {[info exists ::env(SDC_CLK_PERIOD)]} {
+    set func_period $::env(SDC_CLK_PERIOD)
+}
+if {$func_period ni {943 833}} {
+    error "tle_part.sdc: no grade with a $func_period ps clock"
+}
 if {$mode eq "func"} {
-    set clk_period 943
+    set clk_period $func_period
 } else {
     set clk_period 10000
 }

@@ -7,8 +7,16 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# func runs clk at the specification's 943 ps, or at the 1.2 GHz grade's 833 ps when SDC_CLK_PERIOD asks for it; the layout is built at 833 and signed off at both
+set func_period 943
+if {[info exists ::env(SDC_CLK_PERIOD)]} {
+    set func_period $::env(SDC_CLK_PERIOD)
+}
+if {$func_period ni {943 833}} {
+    error "tle_top.sdc: no grade with a $func_period ps clock"
+}
 if {$mode eq "func"} {
-    set clk_period 943
+    set clk_period $func_period
 } else {
     set clk_period 10000
 }
@@ -72,7 +80,8 @@ if {[info exists ::env(SDC_OUTPUT_HOLD)]} {
 if {$mode eq "func"} {
     set request_budget 380
     set response_budget 470
-    set scan_budget 380
+    # the remaining ports get 40% of the period, rounded up to 10 ps
+    set scan_budget [expr {int(ceil(0.4 * $clk_period / 10.0)) * 10}]
 } else {
     set request_budget 4000
     set response_budget 4000

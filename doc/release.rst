@@ -17,10 +17,10 @@ signed keys in the RTL, carries idle ring slots as sent, corrects the
 partition's timing views at the resets, closes the top's port paths on both
 levels' reading and makes no cell without a load. It is taken from run S5, a
 clean checkout of commit de4a383 with ``make signoff`` and the release bars,
-and ``make views``, on the layouts of runs P8 and T8. The repository tags it
-``v1.3``, on commit e6eac1c, which records run S5. Release 1.2 is built from its own
-commit (e3f54ea, tag ``v1.2``), where ``make eco-gds`` makes its top from
-release 1.1's, and release 1.1 from commit 91ccc97 (tag ``v1.1``).
+and ``make views``, on the layouts of runs P8 and T8. It is commit
+e6eac1c (``git checkout e6eac1c``), which records run S5. Release 1.2 is
+built from its own commit (e3f54ea), where ``make eco-gds`` makes its top from
+release 1.1's, and release 1.1 from commit 91ccc97.
 
 What changed
 ------------
@@ -204,8 +204,8 @@ value, as a metal-only change of release 1.1's top on its spare cells. It is
 taken from run S4, a clean checkout of commit 0584a07 with ``make signoff`` and
 the release bars, and ``make views``. Its partition is release 1.1's (run
 P7), unchanged, and its top is release 1.1's (run T7c) with the change of
-run E1. The repository tags release 1.2 ``v1.2``, on the commit that records
-run S4. In release 1.2's tree (commit e3f54ea), release 1.1 is built from
+run E1. Release 1.2 is built from commit e3f54ea (``git checkout
+e3f54ea``). In that tree, release 1.1 is built from
 the same sources: ``make top-gds`` builds its top from release 1.1's RTL and
 scripts, and ``make eco-gds`` makes release 1.2's top from it.
 
@@ -367,9 +367,9 @@ Release 1.1 is taken from run S3, on the layouts of runs P7 (commit 4e9b6bf)
 and T7c (commit 3ff9b13), which S3 rebuilt byte for byte from a clean
 checkout of commit e97af5c. Its RTL, constraints, testbench and port budgets
 are those of release 1.0, and it delivers the same views (listed under
-Release 1.0, Contents). Its layouts change as below. The repository tags
-release 1.1 ``v1.1``, on the commit that records run S3, whose flows are
-those of e97af5c. Release 1.0 stays buildable from its tag ``v1.0``.
+Release 1.0, Contents). Its layouts change as below. Release 1.1
+is built from commit 91ccc97 (``git checkout 91ccc97``), whose flows are
+those of e97af5c. Release 1.0 stays buildable from its commit, 90588c8.
 
 What changed
 ------------
@@ -552,7 +552,7 @@ Release 1.0
 
 Release 1.0 is taken from commit 90588c8, on which ``make signoff`` with the
 release bars and ``make views`` ran from a clean checkout (run S2), on the
-layouts of runs P6 and T5. The repository tags that commit ``v1.0``.
+layouts of runs P6 and T5. It is checked out with ``git checkout 90588c8``.
 
 Contents
 --------

@@ -39,23 +39,3 @@ tle_top,setup_slack_ns,0.047749
 tle_top,synth_cells,17864
 tle_top,timed_endpoints,27316
 tle_top,wire_length_um,389831
-tle_top_eco,bench_cycles,10007
-tle_top_eco,bench_latency_max_cycles,20
-tle_top_eco,bench_latency_min_cycles,20
-tle_top_eco,bench_repeat_per_cycle,2
-tle_top_eco,bench_uniform_per_cycle,7.2
-tle_top_eco,bench_window_end_ns,9320
-tle_top_eco,bench_window_start_ns,6491
-tle_top_eco,cell_area_um2,3719.56
-tle_top_eco,core_area_um2,11527.1
-tle_top_eco,die_area_um2,70495.2
-tle_top_eco,excepted_endpoints,852
-tle_top_eco,exceptions,9
-tle_top_eco,hold_slack_ns,0.012514
-tle_top_eco,max_delays_ns,15.943
-tle_top_eco,period_ns,0.943
-tle_top_eco,power_mw,326.788
-tle_top_eco,setup_slack_ns,0.039753
-tle_top_eco,synth_cells,17847
-tle_top_eco,timed_endpoints,27316
-tle_top_eco,wire_length_um,385174

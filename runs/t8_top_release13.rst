@@ -162,7 +162,8 @@ Figures
      - T8 (release 1.3)
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks in T8's run with ``--record``, where the record
+       check only writes the figures (S5 judges it too: 30 checks)
    * - Setup at SS, sign-off
      - +39.7 ps
      - +47.7 ps

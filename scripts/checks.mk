@@ -3,13 +3,17 @@ RUN_CHECKS := $(ROOT)/scripts/run_checks.sh
 EXPECT_FAILURE := $(ROOT)/scripts/expect_failure.sh
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+SIGNOFF_GRADE := lock,design,bench
 
 include $(ROOT)/tools/equiv.mk
 
 TEST_CHECKS := \
   check-model \
+  check-lock \
   check-function-part \
   check-function-top \
+  check-grade-part \
+  check-grade-top \
   check-flow-part \
   part-equiv \
   check-early-part \
@@ -55,6 +59,27 @@ check-function-part:
 check-function-top:
 	mkdir -p $(CHECKS)/signoff
 	$(call signoff_run,signoff/tle_top.toml --only $(SIGNOFF_FUNCTION),$(CHECKS)/signoff/top_function)
+
+# every configuration against the lock
+LOCK_CONFIGS := $(sort $(basename $(notdir $(filter-out %.limits.toml %_body.toml,$(wildcard $(ROOT)/signoff/*.toml)))))
+LOCK_CHECKS := $(addprefix check-lock-,$(LOCK_CONFIGS))
+
+.PHONY: $(LOCK_CHECKS)
+
+check-lock: $(LOCK_CHECKS)
+
+$(LOCK_CHECKS): check-lock-%:
+	mkdir -p $(CHECKS)/signoff
+	$(call signoff_run,signoff/$*.toml --only lock,$(CHECKS)/signoff/$*_lock)
+
+# the 1.2 GHz grade's bench at its own clock
+check-grade-part:
+	mkdir -p $(CHECKS)/signoff
+	$(call signoff_run,signoff/tle_part_1200.toml --only $(SIGNOFF_GRADE),$(CHECKS)/signoff/part_grade)
+
+check-grade-top:
+	mkdir -p $(CHECKS)/signoff
+	$(call signoff_run,signoff/tle_top_1200.toml --only $(SIGNOFF_GRADE),$(CHECKS)/signoff/top_grade)
 
 # The partition flow stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro and an unconnected supply.

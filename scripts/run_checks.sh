@@ -9,10 +9,10 @@ mkdir -p "$log_dir"
 # A step that runs longer than this is stopped and fails.
 step_seconds=${CHECK_STEP_SECONDS:-3600}
 
-# Rows of signoff/pending whose key has no colon name the project's own checks
+# Rows of tb/pending whose key has no colon name the project's own checks
 # that are known to fail. Such a step still counts as failed, but does not fail
 # the run, and a listed step that passes fails it so that the row is removed.
-pending_file=${CHECK_PENDING:-signoff/pending}
+pending_file=${CHECK_PENDING:-tb/pending}
 declare -A pending=()
 if [ -f "$pending_file" ]; then
   while read -r key reason; do

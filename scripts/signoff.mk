@@ -134,22 +134,46 @@ FLAT_PART_NETLIST ?= $(BUILD)/part/final.v
 FLAT_PART_SPEF ?= $(BUILD)/part/tle_part.spef
 FLAT_CLOCKS ?= propagated
 FLAT_SESSIONS := func_ss func_tt func_ff shift_ss shift_tt shift_ff
-flat_env = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+flat_env = SDC_CLK_PERIOD=$(2) FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
   FLAT_TOP_SDC=$(ROOT)/constraints/tle_top.sdc FLAT_PART_SDC=$(ROOT)/constraints/tle_part.sdc \
   FLAT_PORT_INSERTION_PS=$(PORT_INSERTION_PS) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF)
 
-# Every session runs, so that one miss still leaves the figures of the rest.
-flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+# func periods of the two speed grades (ps), the specification's 1.06 GHz and
+# the 1.2 GHz grade, which the constraints take from SDC_CLK_PERIOD
+CHECKS_PERIODS := 943 833
+FLAT_GRADES := $(addprefix flat-timing-,$(CHECKS_PERIODS))
+flat_grade_sessions = $(addprefix flat-session-$(1)-,$(FLAT_SESSIONS))
+
+.PHONY: $(FLAT_GRADES)
+
+# Every session of every grade runs, so that one miss still leaves the
+# figures of the rest.
+define flat_verdict
 	@failed=0; \
-	for session in $(FLAT_SESSIONS); do \
-	  grep -q '^FLAT TIMING PASS$$' $(CHECKS_LOGS)/flat_$$session.log || failed=$$((failed + 1)); \
+	for period in $(1); do \
+	  for session in $(FLAT_SESSIONS); do \
+	    grep -q '^FLAT TIMING PASS$$' $(CHECKS_LOGS)/flat_$${period}_$$session.log \
+	      || { echo "flat timing failed at $$period ps in $$session"; failed=$$((failed + 1)); }; \
+	  done; \
 	done; \
-	[ $$failed -eq 0 ] || { echo "flat timing failed in $$failed of $(words $(FLAT_SESSIONS)) sessions"; exit 1; }
+	[ $$failed -eq 0 ] || { echo "flat timing failed in $$failed of $(words $(foreach period,$(1),$(FLAT_SESSIONS))) sessions"; exit 1; }
+endef
+
+flat-timing: $(foreach period,$(CHECKS_PERIODS),$(call flat_grade_sessions,$(period)))
+	$(call flat_verdict,$(CHECKS_PERIODS))
+
+$(FLAT_GRADES): flat-timing-%: $(call flat_grade_sessions,%)
+	$(call flat_verdict,$*)
+
+flat_period = $(word 1,$(subst -, ,$*))
+flat_session = $(word 2,$(subst -, ,$*))
+flat_name = flat_$(flat_period)_$(flat_session)
 
 flat-session-%: | $(CHECKS_LOGS)
-	-$(call run_check,flat_$*,$(call flat_env,$*) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PATHS=$(CHECKS_DIR)/flat_$*_paths.rpt $(CHECK_PNR) \
-	  $(CHECKS_SCRIPTS)/flat_timing.tcl,FLAT TIMING PASS)
+	@echo "flat timing at $(flat_period) ps, $(flat_session)"
+	-$(call run_check,$(flat_name),$(call flat_env,$(flat_session),$(flat_period)) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PATHS=$(CHECKS_DIR)/$(flat_name)_paths.rpt \
+	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,FLAT TIMING PASS)
 
 # A placed top has no clock tree and no parasitics, so these sessions give
 # figures with ideal clocks and always end incomplete.
@@ -207,21 +231,26 @@ outline-fail: | $(CHECKS_LOGS)
 	  OUTLINE_ASPECT=$(ASPECT_LIMIT) OUTLINE_CHANNEL=$(CHANNEL_LIMIT_UM) $(CHECK_PNR) \
 	  $(CHECKS_SCRIPTS)/top_outline.tcl,OUTLINE FAIL)
 
-# A missing netlist, then a period cut to 400 ps. The placed run always ends
-# incomplete, so the second must fail on its slack.
+# A missing netlist, a period of no grade, then the func period cut to
+# 400 ps. The placed run always ends incomplete, so the last must fail on its
+# slack.
 flat-fail: top-placed-netlist
-	$(call expect_failure,flat_fail_missing,env $(call flat_env,func_ss) FLAT_CLOCKS=propagated \
+	$(call expect_failure,flat_fail_missing,env $(call flat_env,func_ss,943) FLAT_CLOCKS=propagated \
 	  FLAT_TOP_NETLIST=$(CHECKS_DIR)/missing.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt \
 	  $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,ERROR: missing file)
-	sed 's/^    set clk_period 943$$/    set clk_period 400/' $(ROOT)/constraints/tle_top.sdc > $(CHECKS_DIR)/bad_period.sdc
+	$(call expect_failure,flat_fail_grade,env $(call flat_env,func_ss,900) FLAT_CLOCKS=ideal \
+	  FLAT_TOP_NETLIST=$(CHECKS_DIR)/top_placed.v FLAT_TOP_SPEF=$(BUILD)/top/placed.spef \
+	  FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,no grade with a 900 ps clock)
+	sed 's/^    set clk_period \$$func_period$$/    set clk_period 400/' $(ROOT)/constraints/tle_top.sdc > $(CHECKS_DIR)/bad_period.sdc
 	! cmp -s $(ROOT)/constraints/tle_top.sdc $(CHECKS_DIR)/bad_period.sdc || { echo "the period was not cut"; exit 1; }
-	$(call expect_failure,flat_fail_period,env $(call flat_env,func_ss) FLAT_TOP_SDC=$(CHECKS_DIR)/bad_period.sdc \
+	$(call expect_failure,flat_fail_period,env $(call flat_env,func_ss,943) FLAT_TOP_SDC=$(CHECKS_DIR)/bad_period.sdc \
 	  FLAT_CLOCKS=ideal FLAT_TOP_NETLIST=$(CHECKS_DIR)/top_placed.v FLAT_TOP_SPEF=$(BUILD)/top/placed.spef \
 	  FLAT_PATHS=$(CHECKS_DIR)/flat_fail_paths.rpt $(CHECK_PNR) $(CHECKS_SCRIPTS)/flat_timing.tcl,worst setup slack -)
 
 # The partition's timing view against flat timing at every pin group, each
-# session on one side, mode and corner, then the table of all of them.
-VIEW_COMPARE_DIR = $(CHECKS_DIR)/view_compare
+# session on one side, mode and corner, then the table of all of them, at
+# each grade.
+view_compare_dir = $(CHECKS_DIR)/view_compare_$(1)
 VIEW_COMPARE_SESSIONS := func_ss func_ff shift_ss shift_ff
 # The view's tables differ from flat timing by up to 1.7 ps either way (run
 # C15). A pin whose view is kinder than flat timing by more than this
@@ -239,7 +268,7 @@ VIEW_COMPARE_TOLERANCE_PS := 5
 VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)} \
   key_data 7 {hold: the wire from the pin to an input buffer placed up to 70 um inside, which the view shows as a lumped pin (run P8)} \
   res_credit 6 {hold: the wire from the pin to an input buffer placed up to 83 um inside, which the view shows as a lumped pin (run P8)}
-view_compare_env = COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
+view_compare_env = SDC_CLK_PERIOD=$(1) COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
   COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
 view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
   COMPARE_PART_LIB=$(BUILD)/part/tle_part_$(3).lib COMPARE_SLACKS=$(4).slacks COMPARE_PATHS=$(4)_paths.rpt
@@ -247,49 +276,55 @@ view_compare_table = COMPARE_STEP=table COMPARE_DIR=$(1) COMPARE_SESSIONS="$(VIE
   COMPARE_TABLE=$(1)/table.txt COMPARE_TOLERANCE_PS=$(VIEW_COMPARE_TOLERANCE_PS) COMPARE_KNOWN="$(VIEW_COMPARE_KNOWN)"
 VIEW_COMPARE_RUN = $(PNR) $(ROOT)/scripts/view_compare.tcl
 
-.PHONY: view-compare view-compare-fail view-correction-fail
+VIEW_COMPARE_GRADES := $(addprefix view-compare-,$(CHECKS_PERIODS))
 
-view-compare:
-	@mkdir -p $(VIEW_COMPARE_DIR)
+.PHONY: view-compare $(VIEW_COMPARE_GRADES) view-compare-fail view-correction-fail
+
+view-compare: $(VIEW_COMPARE_GRADES)
+
+$(VIEW_COMPARE_GRADES): view-compare-%:
+	@echo "view comparison at $* ps"
+	@mkdir -p $(call view_compare_dir,$*)
 	@for session in $(VIEW_COMPARE_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
 	  for side in view layout flat; do \
-	    name=$(VIEW_COMPARE_DIR)/$${side}_$$session; \
-	    env $(view_compare_env) $(call view_compare_time,$$side,$$mode,$$corner,$${name}) $(VIEW_COMPARE_RUN) \
-	      > $$name.log 2>&1 || { tail -n 5 $$name.log; echo "view comparison $$side $$session failed"; exit 1; }; \
+	    name=$(call view_compare_dir,$*)/$${side}_$$session; \
+	    env $(call view_compare_env,$*) $(call view_compare_time,$$side,$$mode,$$corner,$${name}) $(VIEW_COMPARE_RUN) \
+	      > $$name.log 2>&1 || { tail -n 5 $$name.log; echo "view comparison $$side $$session failed at $* ps"; exit 1; }; \
 	  done; \
 	done
-	@env $(view_compare_env) $(call view_compare_table,$(VIEW_COMPARE_DIR)) $(VIEW_COMPARE_RUN) \
-	  > $(VIEW_COMPARE_DIR)/table.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|known group|pin checks|VIEW COMPARE)' $(VIEW_COMPARE_DIR)/table.log; \
-	  [ $$status -eq 0 ] && grep -q '^VIEW COMPARE PASS$$' $(VIEW_COMPARE_DIR)/table.log \
-	  || { echo "view comparison failed, see $(VIEW_COMPARE_DIR)/table.txt"; exit 1; }
+	@env $(call view_compare_env,$*) $(call view_compare_table,$(call view_compare_dir,$*)) $(VIEW_COMPARE_RUN) \
+	  > $(call view_compare_dir,$*)/table.log 2>&1; status=$$?; \
+	  grep -E '^(ERROR|known group|pin checks|VIEW COMPARE)' $(call view_compare_dir,$*)/table.log; \
+	  [ $$status -eq 0 ] && grep -q '^VIEW COMPARE PASS$$' $(call view_compare_dir,$*)/table.log \
+	  || { echo "view comparison failed at $* ps, see $(call view_compare_dir,$*)/table.txt"; exit 1; }
 
 # seen to fail: a missing SPEF, a pin group that matches nothing, a session
 # file with a line that the table step cannot read, and one where a listed
-# group is kinder than its allowance
+# group is kinder than its allowance, all at 943 ps
 VIEW_COMPARE_FAULTS = $(CHECKS_DIR)/faults/view_compare
+VIEW_COMPARE_DIR = $(call view_compare_dir,943)
 
-view-compare-fail: view-compare view-correction-fail
+view-compare-fail: view-compare-943 view-correction-fail
 	rm -rf $(VIEW_COMPARE_FAULTS) && mkdir -p $(VIEW_COMPARE_FAULTS)
-	$(EXPECT_FAILURE) 'ERROR: missing file $(VIEW_COMPARE_FAULTS)/missing.spef' env $(view_compare_env) \
+	$(EXPECT_FAILURE) 'ERROR: missing file $(VIEW_COMPARE_FAULTS)/missing.spef' env $(call view_compare_env,943) \
 	  $(call view_compare_time,flat,func,ss,$(VIEW_COMPARE_FAULTS)/missing) COMPARE_PART_SPEF=$(VIEW_COMPARE_FAULTS)/missing.spef \
 	  $(VIEW_COMPARE_RUN)
-	$(EXPECT_FAILURE) 'ERROR: pin group key_address matches no pin of u_part0' env $(view_compare_env) \
+	$(EXPECT_FAILURE) 'ERROR: pin group key_address matches no pin of u_part0' env $(call view_compare_env,943) \
 	  $(call view_compare_time,view,func,ss,$(VIEW_COMPARE_FAULTS)/group) COMPARE_GROUPS=key_address $(VIEW_COMPARE_RUN)
 	cp $(VIEW_COMPARE_DIR)/*.slacks $(VIEW_COMPARE_FAULTS)/
 	sed '/^slack u_part0 key_data\[0\] input max /s/[-0-9.]*$$/12,5/' $(VIEW_COMPARE_DIR)/flat_func_ss.slacks \
 	  > $(VIEW_COMPARE_FAULTS)/flat_func_ss.slacks
 	! cmp -s $(VIEW_COMPARE_DIR)/flat_func_ss.slacks $(VIEW_COMPARE_FAULTS)/flat_func_ss.slacks \
 	  || { echo "the session file was not damaged"; exit 1; }
-	$(EXPECT_FAILURE) 'flat_func_ss.slacks: unparsed line' env $(view_compare_env) \
+	$(EXPECT_FAILURE) 'flat_func_ss.slacks: unparsed line' env $(call view_compare_env,943) \
 	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)) $(VIEW_COMPARE_RUN)
 	mkdir -p $(VIEW_COMPARE_FAULTS)/allowance && cp $(VIEW_COMPARE_DIR)/*.slacks $(VIEW_COMPARE_FAULTS)/allowance/
 	awk '$$2 == "u_part0" && $$3 == "rst_n" && $$5 == "max" { $$6 = sprintf("%.3f", $$6 + 20) } { print }' \
 	  $(VIEW_COMPARE_DIR)/view_func_ss.slacks > $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks
 	! cmp -s $(VIEW_COMPARE_DIR)/view_func_ss.slacks $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks \
 	  || { echo "the session file was not damaged"; exit 1; }
-	$(EXPECT_FAILURE) 'kinder (beyond the listed 13 ps): view func_ss setup u_part0/rst_n' env $(view_compare_env) \
+	$(EXPECT_FAILURE) 'kinder (beyond the listed 13 ps): view func_ss setup u_part0/rst_n' env $(call view_compare_env,943) \
 	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)/allowance) $(VIEW_COMPARE_RUN)
 
 # The view stage's correction of the reset checks, on the built view with
