@@ -51,7 +51,7 @@ eco-bench eco-bench-sim: eco-%: $(ECO_SRC)/applied
 
 # the changed RTL synthesised again, which equivalence compares against
 $(ECO_BUILD)/synth.stamp: $(ECO_SRC)/applied FORCE | $(ECO_BUILD)/logs
-	@$(STAMP) $@ "$(SYNTH) $(TOOL_VERSIONS)" $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(ECO_RTL) $(TOP_SDC) \
+	@$(STAMP) $@ "$(SYNTH) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(ECO_RTL) $(TOP_SDC) \
 	  $(wildcard $(PART_LIB))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
@@ -60,7 +60,7 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
 
 # the change on the final top's spare cells
 $(ECO_BUILD)/final.stamp: $(TOP_BUILD)/final.odb $(TOP_BUILD)/tle_top.spef FORCE | $(ECO_BUILD)/logs
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(ECO_SCRIPT) $(ECO_FLOW)/procs.tcl $(TOP_CLOSE) \
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(ECO_SCRIPT) $(ECO_FLOW)/procs.tcl $(TOP_CLOSE) \
 	  $(FLOW_COMMON)/spares.tcl $(TOP_BUILD)/final.odb $(TOP_BUILD)/tle_top.spef
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.stamp

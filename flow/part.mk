@@ -9,7 +9,10 @@ PART_RTL := $(ROOT)/rtl/tle_pkg.sv \
   $(filter-out $(ROOT)/rtl/tle_pkg.sv $(wildcard $(ROOT)/rtl/tle_top*.sv),$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 PART_SDC := $(ROOT)/constraints/tle_part.sdc
 
-PART_ENV := RESULTS_DIR=$(PART_BUILD) REPORTS_DIR=$(PART_BUILD)/reports SDC_FILE="$(PART_SDC)"
+# Both levels are laid out once, at the 1.2 GHz grade's clock, and that
+# layout is signed off at the specification's 1.06 GHz as well.
+LAYOUT_GRADE ?= SDC_CLK_PERIOD=833
+PART_ENV := RESULTS_DIR=$(PART_BUILD) REPORTS_DIR=$(PART_BUILD)/reports SDC_FILE="$(PART_SDC)" $(LAYOUT_GRADE)
 
 # stage commands, which enter the stamps too
 PART_SYNTH_RUN := SYNTH_TOP=tle_part SYNTH_RTL="$(PART_RTL)" SYNTH_SDC="$(PART_SDC)" \
@@ -64,31 +67,31 @@ define part_stage
 endef
 
 $(PART_BUILD)/synth.stamp: FORCE | $(PART_BUILD)/logs $(PART_BUILD)/reports
-	@$(STAMP) $@ '$(PART_SYNTH_RUN) $(TOOL_VERSIONS)' $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(PART_RTL) $(PART_SDC)
+	@$(STAMP) $@ '$(PART_SYNTH_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(PART_RTL) $(PART_SDC)
 
 $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.stamp
 	$(call part_stage,synth,$(PART_SYNTH_RUN),$@)
 
 $(PART_BUILD)/floorplan.stamp: $(PART_BUILD)/synth.v FORCE
-	@$(STAMP) $@ '$(PART_FLOORPLAN_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/floorplan.tcl $(FLOW_COMMON)/kit.tcl $<
+	@$(STAMP) $@ '$(PART_FLOORPLAN_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/floorplan.tcl $(FLOW_COMMON)/kit.tcl $<
 
 $(PART_BUILD)/floorplan.odb: $(PART_BUILD)/floorplan.stamp
 	$(call part_stage,floorplan,$(PART_FLOORPLAN_RUN),$@ $(PART_BUILD)/floorplan.def)
 
 $(PART_BUILD)/grid.stamp: $(PART_BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ '$(PART_GRID_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/grid.tcl $(FLOW_COMMON)/kit.tcl $<
+	@$(STAMP) $@ '$(PART_GRID_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/grid.tcl $(FLOW_COMMON)/kit.tcl $<
 
 $(PART_BUILD)/grid.odb: $(PART_BUILD)/grid.stamp
 	$(call part_stage,grid,$(PART_GRID_RUN),$@ $(PART_BUILD)/grid.def)
 
 $(PART_EARLY)/abstract.stamp: $(PART_BUILD)/grid.odb FORCE | $(PART_EARLY)
-	@$(STAMP) $@ '$(PART_EARLY_ABSTRACT_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/abstract.tcl $(FLOW_COMMON)/kit.tcl $<
+	@$(STAMP) $@ '$(PART_EARLY_ABSTRACT_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/abstract.tcl $(FLOW_COMMON)/kit.tcl $<
 
 $(PART_EARLY)/tle_part.lef: $(PART_EARLY)/abstract.stamp
 	$(call part_stage,early_abstract,$(PART_EARLY_ABSTRACT_RUN),$@)
 
 $(PART_BUILD)/place.stamp: $(PART_BUILD)/grid.odb FORCE
-	@$(STAMP) $@ '$(PART_PLACE_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/place.tcl $(FLOW_COMMON)/kit.tcl \
+	@$(STAMP) $@ '$(PART_PLACE_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/place.tcl $(FLOW_COMMON)/kit.tcl \
 	  $(FLOW_COMMON)/scan.tcl $(FLOW_COMMON)/spares.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/placed.odb: $(PART_BUILD)/place.stamp
@@ -100,28 +103,28 @@ $(PART_BUILD)/placed.png: $(PART_BUILD)/placed.odb
 # Timing views of the placed block, with ideal clocks, for the top's early
 # runs; one corner a session.
 $(PART_EARLY)/views.stamp: $(PART_BUILD)/placed.odb FORCE | $(PART_EARLY)
-	@$(STAMP) $@ '$(PART_EARLY_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
+	@$(STAMP) $@ '$(PART_EARLY_VIEWS_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
 	  $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
 
 $(PART_EARLY)/tle_part_%.lib: $(PART_EARLY)/views.stamp
 	$(call part_stage,early_views_$*,VIEW_CORNER=$* $(PART_EARLY_VIEWS_RUN),$@)
 
 $(PART_BUILD)/cts.stamp: $(PART_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ '$(PART_CTS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/cts.tcl $(FLOW_COMMON)/kit.tcl \
+	@$(STAMP) $@ '$(PART_CTS_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/cts.tcl $(FLOW_COMMON)/kit.tcl \
 	  $(FLOW_COMMON)/scan.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/cts.stamp
 	$(call part_stage,cts,$(PART_CTS_RUN),$@ $(PART_BUILD)/cts.def)
 
 $(PART_BUILD)/route.stamp: $(PART_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ '$(PART_ROUTE_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/route.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
+	@$(STAMP) $@ '$(PART_ROUTE_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/route.tcl $(FLOW_COMMON)/kit.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/routed.odb: $(PART_BUILD)/route.stamp
 	$(call part_stage,route,$(PART_ROUTE_RUN),$@ $(PART_BUILD)/routed.def)
 
 # The final stage also writes the netlist and the extracted parasitics.
 $(PART_BUILD)/final.stamp: $(PART_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ '$(PART_FINAL_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/final.tcl $(FLOW_COMMON)/kit.tcl $(FLOW_COMMON)/spares.tcl $(PART_SDC) $<
+	@$(STAMP) $@ '$(PART_FINAL_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/final.tcl $(FLOW_COMMON)/kit.tcl $(FLOW_COMMON)/spares.tcl $(PART_SDC) $<
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/final.stamp
 	$(call part_stage,final,$(PART_FINAL_RUN),$@ $(PART_BUILD)/final.def $(PART_BUILD)/final.v $(PART_BUILD)/tle_part.spef)
@@ -136,13 +139,13 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb $(PART_FLOW)/stream.py
 
 # hand-off views of the final layout
 $(PART_BUILD)/abstract.stamp: $(PART_BUILD)/final.odb FORCE
-	@$(STAMP) $@ '$(PART_ABSTRACT_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/abstract.tcl $(FLOW_COMMON)/kit.tcl $<
+	@$(STAMP) $@ '$(PART_ABSTRACT_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/abstract.tcl $(FLOW_COMMON)/kit.tcl $<
 
 $(PART_BUILD)/tle_part.lef: $(PART_BUILD)/abstract.stamp
 	$(call part_stage,abstract,$(PART_ABSTRACT_RUN),$@)
 
 $(PART_BUILD)/views.stamp: $(PART_BUILD)/final.odb $(PART_BUILD)/tle_part.spef FORCE
-	@$(STAMP) $@ '$(PART_VIEWS_RUN) $(TOOL_VERSIONS)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
+	@$(STAMP) $@ '$(PART_VIEWS_RUN) $(TOOL_VERSIONS) $(LAYOUT_GRADE)' $(PART_FLOW)/views.tcl $(PART_FLOW)/reset_checks.tcl \
 	  $(FLOW_COMMON)/kit.tcl $(PART_SDC) $(PART_BUILD)/final.odb $(PART_BUILD)/tle_part.spef
 
 $(PART_BUILD)/tle_part_%.lib: $(PART_BUILD)/views.stamp

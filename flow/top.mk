@@ -15,7 +15,7 @@ TOP_SOURCES := $(TOP_FLOW)/power_sources.toml
 TOP_PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(TOP_FLOW)/picture.tcl
 
 PART_BUDGETS ?= $(ROOT)/constraints/tle_part.sdc
-TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+TOP_ENV := $(LAYOUT_GRADE) TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
   PART_LEF=$(PART_LEF) PART_LIB=$(PART_LIB) PART_SDC=$(PART_BUDGETS)
 TOP_COMMON := $(FLOW_COMMON)/kit.tcl $(TOP_FLOW)/procs.tcl $(ROOT)/tools/pnr_hooks.tcl
 
@@ -42,7 +42,7 @@ define top_stage
 endef
 
 $(TOP_BUILD)/synth.stamp: FORCE | $(TOP_BUILD)/logs
-	@$(STAMP) $@ "$(SYNTH) $(TOOL_VERSIONS)" $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(TOP_RTL) $(TOP_SDC) \
+	@$(STAMP) $@ "$(SYNTH) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(SYNTH_SCRIPT) $(FLOW_COMMON)/kit.tcl $(TOP_RTL) $(TOP_SDC) \
 	  $(wildcard $(PART_LIB))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
@@ -50,14 +50,14 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	  SYNTH_LIBERTY="$(wildcard $(PART_LIB))" SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ $(SYNTH),$@)
 
 $(TOP_BUILD)/floorplan.stamp: $(TOP_NETLIST) FORCE | $(TOP_BUILD)/logs
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(PART_LEF) \
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/floorplan.tcl $(TOP_COMMON) $(TOP_SDC) $(PART_LEF) \
 	  $(wildcard $(PART_LIB)) $<
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(call top_stage,floorplan,$(PNR) $(TOP_FLOW)/floorplan.tcl,$@ $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/floorplan.rpt)
 
 $(TOP_BUILD)/grid.stamp: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/grid.tcl $(TOP_COMMON) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/grid.tcl $(TOP_COMMON) $<
 
 $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.stamp
 	$(call top_stage,grid,$(PNR) $(TOP_FLOW)/grid.tcl,$@ $(TOP_BUILD)/grid.def)
@@ -65,7 +65,7 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.stamp
 # The constraints leave scan_en and test_mode free here, so that repair also
 # sees the shift paths.
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/grid.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(FLOW_COMMON)/scan.tcl \
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/place.tcl $(TOP_COMMON) $(FLOW_COMMON)/scan.tcl \
 	  $(FLOW_COMMON)/spares.tcl $(TOP_SDC) $(wildcard $(PART_LIB)) $<
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.stamp
@@ -83,13 +83,13 @@ TOP_CORNERS_ENV := PART_LIB_SS=$(BUILD)/part/tle_part_ss.lib PART_LIB_TT=$(BUILD
 TOP_CLOSE := $(TOP_COMMON) $(TOP_FLOW)/timing.tcl $(FLOW_COMMON)/budgets.tcl $(TOP_SDC) $(PART_BUDGETS) $(PART_VIEWS)
 
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $(FLOW_COMMON)/scan.tcl $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/cts.tcl $(TOP_CLOSE) $(FLOW_COMMON)/scan.tcl $<
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
 	$(call top_stage,cts,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/cts.tcl,$@ $(TOP_BUILD)/cts.def $(TOP_BUILD)/cts_clock.rpt $(TOP_BUILD)/cts_timing.rpt)
 
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/route.tcl $(TOP_CLOSE) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/route.tcl $(TOP_CLOSE) $<
 
 $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/route.tcl,$@ $(TOP_BUILD)/routed.def)
@@ -100,14 +100,14 @@ $(TOP_BUILD)/routed.odb: $(TOP_BUILD)/route.stamp
 PART_NETLIST ?= $(BUILD)/part/final.v
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/routed.odb FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/eco.tcl $(TOP_CLOSE) $(PART_NETLIST) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/eco.tcl $(TOP_CLOSE) $(PART_NETLIST) $<
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco,$(TOP_CORNERS_ENV) PART_NETLIST=$(PART_NETLIST) $(PNR) $(TOP_FLOW)/eco.tcl,$@ $(TOP_BUILD)/eco.def)
 
 # The final stage also writes the netlist and the extracted parasitics.
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SOURCES) FORCE
-	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(FLOW_COMMON)/spares.tcl $(TOP_SOURCES) $<
+	@$(STAMP) $@ "$(PNR) $(TOOL_VERSIONS) $(LAYOUT_GRADE)" $(TOP_FLOW)/finish.tcl $(TOP_CLOSE) $(FLOW_COMMON)/spares.tcl $(TOP_SOURCES) $<
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.stamp
 	$(call top_stage,final,$(TOP_CORNERS_ENV) $(PNR) $(TOP_FLOW)/finish.tcl,$@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/tle_top.spef)

@@ -30,7 +30,7 @@ set out [need_env RECORD_OUT]
 
 # layout
 read_lef [need_file $tech_lef]
-foreach lef [concat $cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef] $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef [need_file $lef]
 }
 set abstract [need_file [need_env RECORD_ABSTRACT]]

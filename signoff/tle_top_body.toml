@@ -59,7 +59,7 @@ to_ns = "window_end_ns"
 # the request and response port registers sit on the clock tree's early branch
 [[timing.offset]]
 name = ["u_ingress.*", "u_egress.*"]
-reason = "the req_ and rsp_ port registers hang on an early branch of the clk tree with at most 0.25 ns of insertion delay at SS, so that a clock balanced to the partitions' latency does not use up the 0.47 ns egress budget over the M7 run across u_part1; they are about 124 ps ahead of the mean arrival at SS by design"
+reason = "the req_ and rsp_ port registers hang on an early branch of the clk tree with at most 0.34 ns of insertion delay at SS, so that a clock balanced to the partitions' latency does not use up the 0.47 ns egress budget over the M7 run across u_part1, and late enough that rsp_ready and the request inputs meet their registers at 0.833 ns; they stand about 60 to 80 ps ahead of the mean arrival at SS by design"
 
 # status bits of an incoming frame
 [[allow]]

@@ -7,7 +7,8 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
   $platform_dir/lef/fakeram7_128x64.lef \
   $platform_dir/lef/fakeram_256x64.lef \
@@ -24,7 +25,7 @@ set corner_tag(ff) FF
 set corner_tag(tt) TT
 
 # Logic and the clock gates are LVT. RVT is read only for the port driver
-# that the constraints name.
+# that the constraints name, and SLVT only for the top's last timing repair.
 proc kit_liberty {corner} {
   global platform_dir corner_tag
   set lib $platform_dir/lib/NLDM
@@ -37,6 +38,11 @@ proc kit_liberty {corner} {
     SIMPLE_LVT_%s_nldm_211120.lib.gz
     SEQ_LVT_%s_nldm_220123.lib
     INVBUF_RVT_%s_nldm_220122.lib.gz
+    AO_SLVT_%s_nldm_211120.lib.gz
+    INVBUF_SLVT_%s_nldm_220122.lib.gz
+    OA_SLVT_%s_nldm_211120.lib.gz
+    SIMPLE_SLVT_%s_nldm_211120.lib.gz
+    SEQ_SLVT_%s_nldm_220123.lib
   } {
     lappend files $lib/asap7sc7p5t_[format $group $tag]
   }
@@ -85,11 +91,12 @@ proc macro_view {file name} {
 
 # Plain flops are limited to those with an SDFH twin, so that every one can
 # become a scan flop after synthesis. Tiny cells are left out for routability.
-set dont_use {
+set slvt_cells {*_ASAP7_75t_SL}
+set dont_use [concat {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   SDF* ICG* DHL* DLL* DFFLQ* DFFHQx4*
   *_ASAP7_75t_R
-}
+} $slvt_cells]
 
 set port_buffer BUFx2_ASAP7_75t_L
 

@@ -1,7 +1,7 @@
 source [file dirname [file normalize [info script]]]/kit.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef] $macro_lefs] {
+foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 if {[info exists env(PICTURE_LEFS)]} {

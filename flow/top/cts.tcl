@@ -186,22 +186,46 @@ insert_buffer -load_pins [sta_pins $partition_pins] -buffer_cell $root_cell -loc
 propagate_clocks $modes
 estimate_parasitics -placement
 
+# At 0.833 ns rsp_ready missed its clock gates and registers by up to 43 ps
+# at SS with the port branch at about 250 ps, while the response outputs
+# kept about 150 ps. The whole early branch, the register files' early
+# clocks with it, is delayed a tree buffer at a time until the port
+# registers' mean reaches 305 ps at SS on this stage's estimate, which
+# moves that time from the outputs to the inputs. At 290 ps rsp_ready met
+# its clock gates by 21.4 ps and the outputs kept 125 ps.
+set port_pins [register_clock_pins $port_registers]
+set port_delays 0
+while {[lindex [arrival_summary $port_pins func_ss] 2] < 305.0} {
+  if {$port_delays >= 8} {
+    error "the port branch takes more than 8 delay buffers"
+  }
+  set tops {}
+  foreach iterm [[root_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && $inst ne $main_tap && ![string match clk_partitions* [$inst getName]]} {
+      lappend tops $iterm
+    }
+  }
+  insert_buffer -load_pins [sta_pins $tops] -buffer_cell $tree_cell -location $centre \
+    -buffer_name clk_port_delay -net_name clk_port_delay
+  incr port_delays
+  estimate_parasitics -placement
+}
+puts "port branch: $port_delays delay buffers"
+
 # The output register's clock gates stand a subtree ahead of their
 # registers, which left rsp_ready 35 ps short into their enables at SS in
 # sign-off. Each gate is delayed a tree buffer at a time until its registers
-# reach 240 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
+# reach 315 ps at SS on this stage's estimate. A buffer adds up to 20 ps,
 # and routing takes about 12 ps off this estimate (264 to 250 ps in run T7,
-# 262.9 to 251.1 ps in run T8, where a stop at 244 ps left them over the
-# port bound of 250 ps), so a last buffer from just under 240 ps stays
-# under the bound. At 232 ps the gates took no buffer in run T7a, whose
-# partitions were clocked 28 ps later than P6's, and rsp_ready met the
-# enables by 12.3 ps.
+# 262.9 to 251.1 ps in run T8), so a last buffer from just under 315 ps
+# stays under the port bound of 340 ps.
 set gate_delays 0
 foreach gate [get_cells u_egress.g_output*.u_gate.u_icg] {
   set gate_name [get_full_name $gate]
   set registers [register_clock_pins [gated_registers $gate_name]]
   set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  while {[lindex [arrival_summary $registers func_ss] 3] < 240.0} {
+  while {[lindex [arrival_summary $registers func_ss] 3] < 315.0} {
     if {$gate_delays >= 40} {
       error "the output register's clock gates take more than 40 delay buffers"
     }
@@ -375,7 +399,7 @@ foreach corner $corners {
 }
 close $report
 
-# The 250 ps bound on the port registers is held on the extracted layout in
+# The 340 ps bound on the port registers is held on the extracted layout in
 # the final stage. The placement estimate here read about 10 ps above the
 # routed figure, and a placement that came 0.6 ps over here met it after
 # routing.

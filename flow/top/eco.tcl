@@ -220,6 +220,32 @@ if {$worst_setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 
+# threshold swaps
+# rsp_ready ends on the output register's clock gates, whose 38 to 43 ps of
+# setup left about 22 ps at SS after the repair above with LVT cells alone.
+# Those gates become SLVT, and setup repair may then swap the cells of any
+# path still under the margin to SLVT, and nothing else.
+set slvt_gates 0
+foreach gate [get_cells u_egress.g_output*.u_gate.u_icg] {
+  set inst [sta::sta_to_db_inst $gate]
+  set twin [[ord::get_db] findMaster [string map {_ASAP7_75t_L _ASAP7_75t_SL} [[$inst getMaster] getName]]]
+  $inst swapMaster $twin
+  incr slvt_gates
+}
+set worst_setup [tcl::mathfunc::min {*}[lmap {scene slacks} [worst_slacks $modes $corners] { lindex $slacks 0 }]]
+if {$worst_setup < $setup_margin} {
+  unset_dont_use $slvt_cells
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  set_dont_use $slvt_cells
+}
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match $slvt_cells [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "threshold swaps: $slvt_gates clock gates made SLVT, $slvt SLVT cells in all"
+
 # partition budgets
 # The partition's view holds a pin to the partition's own hold, and flat
 # timing holds it to the partition's budget of 0 after its mean register

@@ -33,13 +33,13 @@ proc route_violations {file} {
 }
 
 # fill
-# Decaps go in first and one-site fillers close every row, in both
-# threshold flavours so that a gap takes its neighbours' implant. Decaps
+# Decaps go in first and one-site fillers close every row, in each
+# threshold flavour, so that a gap takes its neighbours' implant. Decaps
 # bring M1 shapes of their own, so if the router's checker then marks
 # anything the rows are filled again with plain fillers.
 set decaps {}
 set fillers {}
-foreach flavour {L R} {
+foreach flavour {L R SL} {
   foreach size {10 6 4 2 1} {
     lappend decaps DECAPx${size}_ASAP7_75t_$flavour
   }
@@ -113,9 +113,9 @@ set port_pins [register_clock_pins [port_registers]]
 foreach corner $corners {
   lassign [arrival_summary $port_pins func_$corner] count low mean high
   puts $report [format "%s: %d port registers, insertion min %.1f mean %.1f max %.1f ps" $corner $count $low $mean $high]
-  if {$corner eq "ss" && $high > 250.0} {
+  if {$corner eq "ss" && $high > 340.0} {
     close $report
-    error [format "port registers are clocked %.1f ps after clk at the slow corner, over 250 ps" $high]
+    error [format "port registers are clocked %.1f ps after clk at the slow corner, over 340 ps" $high]
   }
 }
 foreach corner $corners {

@@ -76,16 +76,26 @@ dict for {column_x orients} $part_columns {
   add_pdn_connect -grid $grid -layers {M7 M8}
 }
 
-# buffer macros: M5 straps across their M4 supply pins, and one more pair
+# buffer macros: M5 straps across their M4 supply pins, and a wider pair
 # astride the macro's centre, where the drop analysis joins their pins
+# Two M7 pairs over each macro take its current straight up to M8. With the
+# core's M7 alone, 10.8 um apart, the drop at the 1.2 GHz grade's power was
+# estimated at 2.2% of the supply, over the top's 2% share.
 set regfile_width [microns [[[ord::get_db] findMaster fakeregfile_64x64] getWidth]]
+set regfile_centre [expr {$regfile_width / 2}]
 define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -number_of_straps 1 \
-  -offset [expr {$regfile_width / 2 - 0.096}]
+add_pdn_stripe -grid regfile -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -number_of_straps 1 \
+  -offset [expr {$regfile_centre - 0.348}]
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+foreach {net offset} {VDD -0.9 VSS 0.356 VSS -3.0 VDD 2.456} {
+  add_pdn_stripe -grid regfile -layer M7 -width 0.544 -pitch 10.8 -number_of_straps 1 -nets $net \
+    -offset [expr {$regfile_centre + $offset}]
+}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 pdngen
 

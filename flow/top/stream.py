@@ -13,6 +13,7 @@ tech_lef = f"{platform}/lef/asap7_tech_1x_201209.lef"
 lefs = [
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
     f"{platform}/lef/fakeram7_128x64.lef",
     f"{platform}/lef/fakeram_256x64.lef",
     f"{platform}/lef/fakeregfile_64x64.lef",
@@ -21,6 +22,7 @@ lefs = [
 cell_gds = [
     f"{platform}/gds/asap7sc7p5t_28_L_220121a.gds",
     f"{platform}/gds/asap7sc7p5t_28_R_220121a.gds",
+    f"{platform}/gds/asap7sc7p5t_28_SL_220121a.gds",
 ]
 
 # The kit has no layout for the memory models, so they stay empty cells

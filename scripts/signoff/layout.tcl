@@ -40,8 +40,7 @@ proc need_file {path} {
 proc read_layout {def {abstracts {}}} {
   global tech_lef cell_lefs macro_lefs platform_dir
   read_lef [need_file $tech_lef]
-  set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  foreach lef [concat $cell_lefs [list $slvt_lef] $macro_lefs $abstracts] {
+  foreach lef [concat $cell_lefs $macro_lefs $abstracts] {
     read_lef [need_file $lef]
   }
   read_def [need_file $def]
