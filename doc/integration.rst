@@ -51,9 +51,15 @@ each folder with a README of its own, from the final layouts of both levels
    * - GDS
      - ``tle_part.gds``
      - ``tle_top.gds``, with the four partitions merged
-   * - Constraints, ``func`` and ``shift``
-     - ``tle_part_func.sdc``, ``tle_part_shift.sdc``
-     - ``tle_top_func.sdc``, ``tle_top_shift.sdc``
+   * - Constraints, ``func`` at 1.06 GHz
+     - ``tle_part_func.sdc``
+     - ``tle_top_func.sdc``
+   * - Constraints, ``func`` at 1.2 GHz
+     - ``tle_part_func_1200.sdc``
+     - ``tle_top_func_1200.sdc``
+   * - Constraints, ``shift``
+     - ``tle_part_shift.sdc``
+     - ``tle_top_shift.sdc``
 
 Flat timing reads both netlists, links ``tle_top`` and reads the top's
 parasitics together with the partition's for each of ``u_part0`` to
@@ -81,6 +87,57 @@ its timing-driven passes find no check at these two partition pins, which
 no later stage relies on. The partition's own timing-driven placement holds
 both at 0. An integrator should hold both pins by case analysis in the same
 way and judge any path from them in flat timing.
+
+Speed grades
+============
+
+The engine is delivered at two speed grades, the specification's 1.06 GHz
+(``clk`` at 0.943 ns in ``func``) and 1.2 GHz (0.833 ns). Both levels are
+laid out once, at 0.833 ns, and the one layout of each level is signed off
+at both grades. The abstracts, netlists, parasitics, GDS and Liberty views
+are therefore one set, and only the ``func`` constraints are delivered per
+grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Grade
+     - ``clk`` in ``func``
+     - ``tle_part``
+     - ``tle_top``
+   * - 1.06 GHz
+     - 0.943 ns
+     - ``tle_part_func.sdc``, ``tle_part_shift.sdc``
+     - ``tle_top_func.sdc``, ``tle_top_shift.sdc``
+   * - 1.2 GHz
+     - 0.833 ns
+     - ``tle_part_func_1200.sdc``, ``tle_part_shift.sdc``
+     - ``tle_top_func_1200.sdc``, ``tle_top_shift.sdc``
+
+At 1.2 GHz the ``func`` files carry the shorter ``clk`` period and the
+bounds that equal it, on ``rst_n`` and between ``clk`` and ``ring_clk``. At
+the top the scan, test and ``rst_n`` ports, whose budget is 40% of the
+period rounded up to 10 ps, take 340 ps in place of 380 ps. The ``req_``,
+``rsp_`` and ring budgets and the partition's port budgets are the same at
+both grades. ``shift`` runs both clocks at 100 MHz at either grade, so each
+level has one ``shift`` file.
+
+The partition's Liberty views are written by its own flow at the layout's
+clock of 0.833 ns, and the top's by the view stage from the constraints at
+0.943 ns. ``make views`` shows that one set serves both grades. It writes
+every Liberty view once more at the other grade's clock, and each
+``shift`` file once more at 0.833 ns, into ``build/views/grade_check/``, and
+stops unless each pair agrees: every table value within 0.5 ps or 1%,
+every other number within 1% and all text equal, and the ``shift`` files
+line for line. ``build/views/logs/check_grades.log`` gives the largest
+difference in each file. ``make check-views`` times each layout with every
+delivered constraint file and holds the worst setup and hold slack of each
+mode, grade and corner to those of the project's own constraints within
+0.5 ps. ``make views-fail`` shows the comparison failing on a copy of a
+partition view with one pin's setup table raised by 5%, and on a copy of a
+``shift`` file with one input delay changed, and the read-back failing on
+1.2 GHz constraints given the 0.943 ns clock.
 
 Clocks
 ======

@@ -468,28 +468,46 @@ proc worst_slack {scene side} {
   return $worst
 }
 
+# Each plain constraint file by its mode and clock period in ps. The shift
+# constraints serve both grades.
+set constraint_views {
+  func      func  943
+  func_1200 func  833
+  shift     shift 943
+}
+
+proc constraint_modes {} {
+  set modes {}
+  foreach {name mode period} $::constraint_views {
+    lappend modes view_$name project_$name
+  }
+  return $modes
+}
+
 # The plain constraints must time the layout as the project's own do, in
-# each mode and at each corner.
+# each mode and grade and at each corner.
 proc compare_constraints {design project_sdc corners} {
-  foreach mode {func shift} {
+  foreach {name mode period} $::constraint_views {
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) $mode
-    read_mode view_$mode [view $design/${design}_$mode.sdc]
-    read_mode project_$mode $project_sdc
+    set ::env(SDC_CLK_PERIOD) $period
+    read_mode view_$name [view $design/${design}_$name.sdc]
+    read_mode project_$name $project_sdc
     foreach corner $corners {
       foreach side {max min} {
-        set plain [worst_slack view_${mode}_$corner $side]
-        set own [worst_slack project_${mode}_$corner $side]
+        set plain [worst_slack view_${name}_$corner $side]
+        set own [worst_slack project_${name}_$corner $side]
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        puts [format "%s_%s.sdc %s %s: worst %s slack %.2f ps, %.2f ps with the project's constraints" \
-          $design $mode $mode $corner $check $plain $own]
+        set setting [expr {$mode eq "func" ? "func at $period ps" : $mode}]
+        puts [format "%s_%s.sdc %s, %s: worst %s slack %.2f ps, %.2f ps with the project's constraints" \
+          $design $name $setting $corner $check $plain $own]
         if {abs($plain - $own) > $::constraint_tolerance} {
-          fault "${design}_$mode.sdc gives a worst $check slack of $plain ps at $corner, the project's constraints $own ps"
+          fault "${design}_$name.sdc gives a worst $check slack of $plain ps at $corner, the project's constraints $own ps"
         }
       }
     }
   }
-  unset ::env(SIGNOFF_MODE)
+  unset ::env(SIGNOFF_MODE) ::env(SDC_CLK_PERIOD)
 }
 
 proc read_kit_lefs {} {
@@ -727,6 +745,112 @@ proc compare_arcs {liberty corner ports derates} {
   }
 }
 
+# views that serve both grades
+
+# A view's copy at the other grade's clock, in the scratch copy of its
+# folder.
+proc grade_copy {name} {
+  set path [file join $::views grade_check $name]
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "missing copy $path"
+  }
+  return $path
+}
+
+proc read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# Two Liberty views must hold the same text and numbers. A number of a
+# table (values) is a time in ps and may differ by 0.5 ps or 1%, and every
+# other number by 1%.
+proc compare_liberty {name period} {
+  set copy [grade_copy $name]
+  set delimiters {[^\s,"();:{}\\]+}
+  set own [regexp -all -inline $delimiters [read_text [view $name]]]
+  set other [regexp -all -inline $delimiters [read_text $copy]]
+  if {[llength $own] != [llength $other]} {
+    fault "[file tail $name] holds [llength $own] words, its copy at $period ps [llength $other]"
+    return
+  }
+  set pin ""
+  set type ""
+  set table ""
+  set attribute ""
+  set compared 0
+  set worst 0.0
+  set worst_at ""
+  set misses {}
+  set previous ""
+  foreach word $own theirs $other {
+    if {![string is double -strict $word] || ![string is double -strict $theirs]} {
+      if {$word ne $theirs} {
+        fault "[file tail $name] and its copy at $period ps differ in their text at pin $pin: $word against $theirs"
+        return
+      }
+      switch -- $previous {
+        pin { set pin $word; set type ""; set table "" }
+        timing_type { set type $word; set table "" }
+      }
+      if {$word in {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}} {
+        set table $word
+      }
+      set attribute $word
+      set previous $word
+      continue
+    }
+    incr compared
+    set difference [expr {abs($word - $theirs)}]
+    set allowed [expr {0.01 * max(abs($word), abs($theirs))}]
+    if {$attribute eq "values"} {
+      set allowed [expr {max($allowed, 0.5)}]
+    }
+    set place [string trim "pin $pin $type $table $attribute"]
+    if {$difference > $worst} {
+      set worst $difference
+      set worst_at $place
+    }
+    if {$difference > $allowed} {
+      lappend misses "$place: $word in the view, $theirs at $period ps"
+    }
+  }
+  if {$worst_at eq ""} {
+    puts [format "%s: %d numbers compared with its copy at %s ps, every one equal" [file tail $name] $compared $period]
+  } else {
+    puts [format "%s: %d numbers compared with its copy at %s ps, largest difference %.4f (%s)" \
+      [file tail $name] $compared $period $worst $worst_at]
+  }
+  foreach miss [lrange $misses 0 9] {
+    fault "[file tail $name] $miss"
+  }
+  if {[llength $misses] > 10} {
+    fault "[file tail $name]: [expr {[llength $misses] - 10}] more numbers differ"
+  }
+  if {!$compared} {
+    fault "[file tail $name]: no number was compared"
+  }
+}
+
+# The shift constraints do not depend on the func clock, so both copies
+# must be the same text.
+proc compare_text {name period} {
+  set copy [grade_copy $name]
+  set own [split [read_text [view $name]] \n]
+  set other [split [read_text $copy] \n]
+  set line 0
+  foreach mine $own theirs $other {
+    incr line
+    if {$mine ne $theirs} {
+      fault "[file tail $name] differs at $period ps from line $line on: $mine against $theirs"
+      return
+    }
+  }
+  puts "[file tail $name]: identical to its copy at $period ps, [llength $own] lines"
+}
+
 switch $step {
   part_layout {
     read_db $env(CHECK_PART_LAYOUT)
@@ -788,7 +912,7 @@ switch $step {
     foreach corner {ss tt ff} {
       check_liberty_pins [view tle_part/tle_part_$corner.lib] tle_part_$corner tle_part $ports
     }
-    foreach mode {view_func project_func view_shift project_shift} {
+    foreach mode [constraint_modes] {
       define_mode $mode {ss tt ff} $libraries
     }
     check_annotation [view tle_part/tle_part.spef]
@@ -803,7 +927,7 @@ switch $step {
     foreach corner {ss tt ff} {
       check_liberty_pins [view tle_top/tle_top_$corner.lib] tle_top_$corner tle_top $ports
     }
-    foreach mode {arcs view_func project_func view_shift project_shift} {
+    foreach mode [concat arcs [constraint_modes]] {
       define_mode $mode {ss tt ff} $libraries
     }
     check_annotation [view tle_top/tle_top.spef]
@@ -812,14 +936,32 @@ switch $step {
     # the ideal edge, which the model does not depend on
     set ::env(SDC_PORT_DRIVERS) 0
     set ::env(SIGNOFF_MODE) func
+    set ::env(SDC_CLK_PERIOD) 943
     set ::clock_tree_built 0
     read_mode arcs $root/constraints/tle_top.sdc
-    unset ::env(SDC_PORT_DRIVERS)
+    unset ::env(SDC_PORT_DRIVERS) ::env(SDC_CLK_PERIOD)
     foreach corner {ss tt ff} {
       compare_arcs [view tle_top/tle_top_$corner.lib] $corner $ports [derates [view tle_top/tle_top_func.sdc]]
     }
 
     compare_constraints tle_top $root/constraints/tle_top.sdc {ss tt ff}
+  }
+
+  grades {
+    set copies $env(CHECK_COPY_PERIODS)
+    if {![llength $copies]} {
+      error "no view copies to compare"
+    }
+    foreach {name period} $copies {
+      if {![regexp {^(tle_part|tle_top)_.*\.(lib|sdc)$} $name -> design type]} {
+        error "no level or kind in the view name $name"
+      }
+      if {$type eq "lib"} {
+        compare_liberty $design/$name $period
+      } else {
+        compare_text $design/$name $period
+      }
+    }
   }
 
   default {

@@ -258,16 +258,13 @@ VIEW_COMPARE_SESSIONS := func_ss func_ff shift_ss shift_ff
 VIEW_COMPARE_TOLERANCE_PS := 5
 # Each entry gives a group, the most by which its view may be kinder (ps) and
 # the traced reason. With the view stage's correction of the reset checks,
-# rst_n stays kinder by at most flat timing's later reference, because flat
-# timing counts the partitions' registers into the mean clock arrival.
-# key_data and res_credit keep input buffers up to 83 um inside the pin in
-# run P8, and the view shows that wire to the top's driver as a lumped pin;
-# a trial with the input buffers held at their pins matched flat timing
-# within 2.2 ps at every group but needed 534 delay cells at the partition
-# pins and left the top at +5.0 ps of hold (run record P8).
+# rst_n and ring_rst_n stay kinder by at most flat timing's later
+# reference, because flat timing counts the partitions' registers into the
+# mean clock arrival. The key_data and res_credit hold entries of release
+# 1.3 (input buffers up to 83 um inside the pin in run P8) are kinder
+# nowhere on P9, so they are gone.
 VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)} \
-  key_data 7 {hold: the wire from the pin to an input buffer placed up to 70 um inside, which the view shows as a lumped pin (run P8)} \
-  res_credit 6 {hold: the wire from the pin to an input buffer placed up to 83 um inside, which the view shows as a lumped pin (run P8)}
+  ring_rst_n 7 {flat timing's later ring_clk reference for the input delay, the partitions' ring registers clocked 4.1 to 5.3 ps after the top's at FF (run T9)}
 view_compare_env = SDC_CLK_PERIOD=$(1) COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
   COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
 view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
