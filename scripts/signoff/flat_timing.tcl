@@ -127,6 +127,42 @@ foreach check $checks {
 
 mark "boundary paths found"
 
+# the worst check of each group of the top's ports
+set port_groups {
+  {request inputs} from {req_valid req_keep* req_data*}
+  rsp_ready from rsp_ready
+  {response outputs} to {rsp_valid rsp_keep* rsp_data*}
+  req_ready to req_ready
+  {scan inputs} from {scan_en test_mode scan_in*}
+  {scan outputs} to {scan_out*}
+  rst_n from rst_n
+  ring_rst_n from ring_rst_n
+  {ring inputs} from {ring_in*}
+  {ring outputs} to {ring_out* ring_ready}
+}
+foreach check $checks {
+  set kind [expr {$check eq "max" ? "setup" : "hold"}]
+  say "worst $kind slack of each port group:"
+  foreach {group side ports} $port_groups {
+    set worst ""
+    foreach path_end [find_timing_paths -$side [get_ports $ports] -path_delay $check -group_path_count 1 \
+                        -endpoint_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+          [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+    if {$worst eq ""} {
+      say [format "  %-17s untimed" $group]
+    } else {
+      say [format "  %-17s %9.1f ps  %s -> %s" $group {*}$worst]
+    }
+  }
+}
+
+mark "port groups timed"
+
 # clock arrival at register clock pins, midway between early and late
 proc clock_arrival {pin} {
   set early [get_property $pin arrival_min_rise]
