@@ -549,3 +549,123 @@ monitor checks every slot in every run.
      - The specification names the slot path's registers and the top's
        internal ring reset.
      - Covered by the test of R1.
+
+1.2 GHz grade (release 1.4)
+===========================
+
+The plan for the 1.2 GHz grade was reviewed on the Carline-TLE specification
+and the architecture alone, without the RTL, the scripts or any run. The
+review worked the paths across the partition boundary at SS and FF, hold at
+both levels, the IR drop at the grade's power, the reset and ready paths and
+the SRAM-level path, each from release 1.3's figures less the 110 ps of the
+period. It found the twelve faults below. Layout runs P9 and T9 are the
+grade's layouts, and flat timing on them was run at both periods.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top's worst path of release 1.3, +34.9 ps in flat timing, is
+       not ``rsp_ready`` (+40.1 ps), and every endpoint under +140 ps at
+       0.943 ns misses the 30 ps margin at the grade. The plan listed none
+       of them.
+     - high
+     - The layout of release 1.3 was timed at 0.833 ns first. The root's
+       compares were the ripple chains (-75 ps), and every other top path
+       under the margin was closed by the timing ECO once the layout was
+       built at 0.833 ns. The 24 root compares are tree instances.
+     - Flat timing at 0.833 ns on T9: setup +30.8 ps at SS, the worst
+       path inside a partition; the top's own sign-off at 0.833 ns.
+   * - G2
+     - The partition's worst path of release 1.3 (+103.4 ps at 0.943 ns)
+       misses at the grade, and the plan named none of the candidates.
+     - high
+     - The path is the flop levels' node select and compare (level 5 to
+       level 6). The partition laid out at 0.833 ns closes it in placement
+       and repair without an RTL change.
+     - tle_part_1200 sign-off on P9: setup +41.0 ps at SS; flat timing on
+       T9 reads the same path at +30.8 ps.
+   * - G3
+     - ``rsp_ready`` needs about 100 ps at the grade, and cutting the logic
+       alone was not shown to give it.
+     - high
+     - The egress RTL lets ``rsp_ready`` enter one gate ahead of each
+       enable; the early branch is delayed to a 305 ps port-register mean
+       (bound 0.34 ns); the eight slot gates are SLVT.
+     - Flat timing at 0.833 ns on T9: ``rsp_ready`` +31.1 ps setup, +29.9
+       ps hold. The equivalence tool proves the egress equal to release
+       1.3's; the locked bench's stall runs pass at both periods.
+   * - G4
+     - The partition's inputs have 0.285 ns inside at the grade, and
+       ``key_data[33]`` came to about +17 ps through a hold buffer.
+     - medium
+     - The budgets are kept (0.52 ns outside at both grades), and the
+       partition's layout at 0.833 ns repairs its inputs for both checks.
+     - tle_part_1200 sign-off on P9 (setup +41.0, hold +15.9 ps); flat
+       timing on T9: input max 235.8 ps spare, every one of the 2,032 pin
+       checks inside its budget.
+   * - G5
+     - Reset recovery at the grade was 0.0 ps into the partitions and
+       +16.1 ps into the top's synchronizer.
+     - high
+     - The layout at 0.833 ns repairs the reset tree to the ECO's margin.
+       The bound of one period stays.
+     - Flat timing at 0.833 ns on T9: ``rst_n`` +35.2 ps into the
+       partitions' synchronizers.
+   * - G6
+     - The request inputs came to about +31.7 ps at the grade, and their
+       reference moves with the partitions' clock.
+     - medium
+     - The later early branch of G3 moves the port registers' capture.
+     - Flat timing at 0.833 ns on T9: request inputs +90.2 ps setup,
+       +19.2 ps hold.
+   * - G7
+     - The top's IR drop scales to about 2.1% at the grade, over its 2%
+       share, and the plan gave no change.
+     - high
+     - Two M7 pairs over each buffer macro, where the drop peaks.
+     - tle_top_1200 sign-off on T9 (IR drop within 2%); the floorplan
+       record lists the straps.
+   * - G8
+     - Setup repair at the grade can eat the thin hold margins of release
+       1.3 (partition +10.9 ps, top +12.1 ps, outputs +11.5 ps).
+     - medium
+     - The hold margins of the layout stages are kept, and the later
+       early branch gives the outputs more hold.
+     - Hold at FF: P9 sign-off +15.9 ps; flat timing on T9 +12.5 ps,
+       response outputs +29.0 ps.
+   * - G9
+     - The slot-gate delay rule left 2 ps under the 0.25 ns bound.
+     - low
+     - The rule stops at 315 ps on the clock-tree stage's estimate under a
+       bound of 340 ps, and the final stage stops above the bound.
+     - T9's final stage: port registers 296.3 to 313.3 ps at SS; flat
+       timing 298.1 to 304.6 ps.
+   * - G10
+     - "Cycle for cycle" rests on the bench alone.
+     - medium
+     - Each RTL change keeps every register and is proved equal to release
+       1.3's RTL by the equivalence tool (root compares, egress). A proof
+       that pairs every register could not be run: it ends undecided on
+       release 1.3's own RTL against its netlist as well.
+     - The proofs of the two RTL commits; the locked bench at 0.833 ns
+       (latency 20 cycles); flat timing at both periods.
+   * - G11
+     - The SRAM-level table left out skew and OCV, and its margins rest on
+       the 10% derate of the memories' typical view.
+     - low
+     - None in the design. The margins are estimates on the abstract SRAM
+       models, and sign-off times the derated views.
+     - tle_part_1200 sign-off on P9.
+   * - G12
+     - The grade's period was given only in the budgets, not with the
+       clocks.
+     - low
+     - The specification gives the grade in its clock section.
+     - None needed.

@@ -10,7 +10,8 @@ search tree. It resolves the upper eleven levels (0 to 10) of a 2,047-node tree
 on chip and returns either the node whose key equals the search key or the
 level-10 node at which the search leaves the chip. The host continues the
 search in DRAM from that node. Up to eight lookups start in each cycle of the
-1.06 GHz core clock.
+1.06 GHz core clock. A 1.2 GHz grade of the same engine, cycle for cycle, is
+signed off on the same layout.
 
 The approach follows "A Novel FPGA-Based High Throughput Accelerator For Binary
 Search Trees". The root levels are held in registers (Section II.C.1), the tree
@@ -143,7 +144,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 0.943 ns
+     - 0.943 ns, or 0.833 ns at the 1.2 GHz grade
      - 10 ns
      - Lookups, buffers, queues, tree storage, SRAMs, pause control
    * - ``ring_clk``
@@ -720,9 +721,12 @@ arrival, and with it every port budget, about 11 ps later, which the path
 from ``rsp_ready`` into the output register's clock gates cannot spare. The
 partition's hold budgets at those registers are held by the timing ECO
 instead. The port registers of
-``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
+``req_`` and ``rsp_`` hang on an earlier branch with at most 0.34 ns of
 insertion delay at SS, because a later clock would use up the egress budget
-over the 115 um M7 run. The paths between the buffers and the port registers
+over the 115 um M7 run. The branch is delayed one tree buffer at a time
+until the port registers' mean reaches 305 ps at SS on the clock-tree
+stage's estimate, so that ``rsp_ready`` and the request inputs meet their
+registers at 0.833 ns (see `Top port budgets`_). The paths between the buffers and the port registers
 absorb the skew between the two branches. A register that launches into a
 partition is clocked with the registers that face the partitions, even where
 a port loads it (the egress credits, which ``rsp_ready`` loads), because a
@@ -732,11 +736,13 @@ enters at the north end of the channel and has a separate small tree.
 
 Each slot of the egress output register is clocked through a gate that
 stands a subtree ahead of its registers. Each gate is delayed one tree buffer
-at a time until its registers reach 240 ps at SS on the clock-tree stage's
+at a time until its registers reach 315 ps at SS on the clock-tree stage's
 estimate. A buffer adds up to 20 ps and routing takes about 12 ps off the
-estimate, so the registers stay within the 250 ps bound. The delay gives
-``rsp_ready`` the time to settle at the gate enables. In run T8 the port
-registers reach 224.6 to 241.6 ps at SS after routing.
+estimate, so the registers stay within the 340 ps bound. The delay gives
+``rsp_ready`` the time to settle at the gate enables, and the eight gates are
+SLVT cells, whose setup at the enable is about 8 ps shorter than the LVT
+gate's 38 to 43 ps. In run T8 (release 1.3, 0.943 ns only) the port
+registers reached 224.6 to 241.6 ps at SS after routing.
 
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
 the SRAM macros are clocked from the same tree as the registers.
@@ -882,19 +888,32 @@ ratio 1.158), with a 10.04 um channel and a 48.06 um arm.
 SRAM-level timing
 -----------------
 
+Release 1.4 adds a 1.2 GHz grade of the same engine, cycle for cycle. Its
+core clock is 0.833 ns at SS, 0.63 V and 100 C. The latency of 20 cycles,
+the six-cycle key-credit loop, the uncertainties, OCV, the rules of the port
+budgets, the IR-drop shares, layers, outlines, macros and ports are those of
+1.06 GHz, and no pipeline stage is added. One layout is built at 0.833 ns
+and signed off at both periods, so its budgets are given for both grades.
+
 The SRAM-level path of `Lookup pipeline`_ has the following budget at SS. The
 macro's view is typical only, so its clock-to-output carries a 10% derate, and
 the result is an estimate.
 
-====================================================  ========
-Item                                                  ns
-====================================================  ========
-Period                                                0.943
-Setup uncertainty                                     -0.028
-Macro clock-to-output, 0.218 with 10% derate          -0.240
-Next macro's address setup                            -0.050
-Left for the compare, the address bit and the wire    0.625
-====================================================  ========
+====================================================  =============  ============
+Item                                                  1.06 GHz (ns)  1.2 GHz (ns)
+====================================================  =============  ============
+Period                                                0.943          0.833
+Setup uncertainty                                     -0.028         -0.028
+Macro clock-to-output, 0.218 with 10% derate          -0.240         -0.240
+Next macro's address setup                            -0.050         -0.050
+Left for the compare, the address bit and the wire    0.625          0.515
+====================================================  =============  ============
+
+The grade leaves 110 ps less for the compare, the address bit and the wire.
+In the partition's sign-off of run S5 the nearest SRAM-level path met setup
+at SS by 159.2 ps (the level-7 data into the level-8 address of lane 1), and
+the level-10 data into the lane result register by 147.0 ps, which leaves
+about 49 ps and 37 ps at the grade on the same layout (estimates).
 
 Top port budgets
 ----------------
@@ -928,6 +947,103 @@ insertion, its clock-to-output and the 115 um M7 run. With the insertion held
 to 0.25 ns, 0.195 ns is left for the register and the wire. A port register
 balanced to the partitions at 0.28 to 0.35 ns would leave only 0.095 to
 0.165 ns, which is why those registers hang on the earlier branch.
+
+At the 1.2 GHz grade the external delays are the same. The other ``clk``
+ports in ``func`` (``rst_n``, ``scan_en``, ``test_mode``, scan chains 0 to 7)
+carry 40% of the period, rounded up to 10 ps, which is 0.34 ns against
+0.38 ns at 1.06 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports at 1.2 GHz
+     - Period (ns)
+     - External (ns)
+     - Inside (ns)
+   * - ``req_*`` in and ``req_ready`` out
+     - 0.833
+     - 0.38
+     - 0.425
+   * - ``rsp_*`` out and ``rsp_ready`` in
+     - 0.833
+     - 0.47
+     - 0.335
+   * - Other ``clk`` ports in ``func``
+     - 0.833
+     - 0.34
+     - 0.465
+   * - ``ring_*``
+     - 10
+     - 4
+     - 5.97
+
+Counted from the ideal clock edge as above, the 0.335 ns less the 0.25 ns
+bound would leave only 0.085 ns for an ``rsp_`` output's register and wire.
+The budgets are taken from the mean clock arrival, however (the Carline-TLE
+integration notes, section Port budgets). In flat timing that reference lies
+at 321.8 ps at SS, between the top registers' mean of 299.3 ps and the
+partitions' 327.0 ps, and the port registers at 224.6 to 241.6 ps stand at
+least 80 ps ahead of it (run S5), so the measured margins are wider than
+that count. The external delays of ``req_`` and ``rsp_`` do not change with
+the grade, so each margin that release 1.3 measured there falls by the 110
+ps of the period. At ``rst_n`` the bound of one period falls by 110 ps and
+the input delay by 40 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - Ports
+     - Check at SS
+     - Flat timing at 0.943 ns, run S5
+     - At 0.833 ns (estimate)
+   * - ``rsp_valid``, ``rsp_keep``, ``rsp_data`` out
+     - setup
+     - +262.0 ps
+     - +152.0 ps
+   * - ``req_ready`` out
+     - setup
+     - +278.2 ps
+     - +168.2 ps
+   * - ``req_valid``, ``req_keep``, ``req_data`` in
+     - setup
+     - +141.7 ps
+     - +31.7 ps
+   * - ``rsp_ready`` in
+     - setup
+     - +40.1 ps
+     - -69.9 ps
+   * - ``rst_n`` into the partitions and into the top's reset synchronizer
+     - recovery
+     - +70.0 ps and +86.1 ps
+     - 0.0 ps and +16.1 ps
+
+Each picosecond of later clock at the port registers takes one from the
+outputs that they launch and gives one to the inputs that they capture. At
+the grade the outputs keep +152.0 ps with the latest port register at
+241.6 ps, so they stay above the project's setup margin of 30 ps up to an
+insertion of about 364 ps. ``rsp_ready`` is captured by the egress output
+register, its slot gates and the held and pending flags, and needs about
+100 ps more than release 1.3's layout gives it at the grade. A later clock
+alone would keep both sides inside only in a window of about 20 ps, one tree
+buffer. The grade therefore closes ``rsp_ready`` by three changes, none of
+them a pipeline stage:
+
+* The egress RTL lets ``rsp_ready`` enter last, one gate ahead of each
+  register or gate enable, where release 1.3's layout had up to six cells
+  (an input buffer, two OR2, an inverter, a buffer and an AO21).
+* The early branch is delayed until the port registers' mean reaches 305 ps
+  at SS on the clock-tree stage's estimate (see `Clocks`_). The port
+  registers' insertion bound is 0.34 ns at SS at both grades, which leaves
+  the outputs about 60 ps above their margin at the grade.
+* The eight slot gates are SLVT cells.
+
+In run T9 flat timing at 0.833 ns then gives ``rsp_ready`` +31.1 ps at the
+held registers' gates, the request inputs +90.2 ps and the response outputs
++94.5 ps, with the port registers at 298.1 to 304.6 ps. The reset path into
+the partitions, which had no margin left on release 1.3's layout at the
+grade, gives +35.2 ps.
 
 Partition port budgets
 ----------------------
@@ -975,6 +1091,43 @@ the 4 ns in ``shift`` is not shared with the top's own port budget. An
 earlier layout wired the first partition's ``scan_in`` straight to the top's
 port, and flat timing then measured 4.14 ns there against 4 ns.
 
+The budgets of the table are the same at the 1.2 GHz grade, so one set
+serves all four placements at both grades. The top keeps 0.52 ns, still
+more than half of the grade's period, and the partition's side shrinks by
+the 110 ps of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - ``key_`` and ``res_`` ports in ``func``
+     - 1.06 GHz (ns)
+     - 1.2 GHz (ns)
+   * - Period
+     - 0.943
+     - 0.833
+   * - Half the period
+     - 0.4715
+     - 0.4165
+   * - Top's side (the external delay)
+     - 0.52
+     - 0.52
+   * - Inside the partition, after 0.028 ns of uncertainty
+     - 0.395
+     - 0.285
+
+Flat timing measures the top's side of each partition pin from the
+partition's mean clock arrival, and the period drops out of that measure.
+In run S5 the top used at most 397.8 ps of the 520 ps behind an output
+(``u_part1/scan_out[6]``, 122.2 ps to spare) and 323.1 ps ahead of an input
+(``u_part2/res_credit[0]``, 196.9 ps to spare), so the top's side holds at
+the grade on the same wires and clocks. Inside the partition every input is
+registered beside its pin and every output leaves a register through its
+port buffer. In the partition's sign-off of run S5 the nearest input met
+its budget at SS by 126.7 ps (``key_data[33]``, through its input buffer and
+a hold buffer) and the nearest output by 149.4 ps (``scan_out[2]``), which
+leaves about +17 ps and +39 ps inside the grade's 0.285 ns (estimates).
+
 Hold margins
 ------------
 
@@ -1021,41 +1174,101 @@ then gets a delay cell ahead of its port buffer. Release 1.1's ECO instead
 gave a delay cell to every output under 18 ps at FF in the top's own
 reading, which left +10.6 ps in flat timing.
 
+The hold margins and the timing ECO's margins are the same at the 1.2 GHz
+grade, because hold does not depend on the period and the one layout is
+repaired for both grades.
+
 Power estimates
 ---------------
 
 The power analysis counts the macros at full rate as follows. These figures
-are estimates from the abstract SRAM models.
+are estimates from the abstract SRAM models. Because they are full-rate
+figures, the 1.2 GHz grade scales them by 0.943 / 0.833, as the grade's
+limits give them, to 31.78 mW at the top and 20.42 mW per partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 24 11 11 13 13 14 14
 
    * - Macro
      - mW each
+     - mW each, 1.2 GHz
      - Top
      - Per partition
      - Die
+     - Die, 1.2 GHz
    * - ``fakeregfile_64x64``
      - 2
+     - 2.27
      - 14 (28 mW)
      -
      - 28 mW
+     - 31.78 mW
    * - ``fakeram7_128x64``
      - 2
+     - 2.27
      -
      - 6 (12 mW)
      - 48 mW
+     - 54.48 mW
    * - ``fakeram_256x64``
      - 3
+     - 3.4
      -
      - 2 (6 mW)
      - 24 mW
+     - 27.20 mW
    * - Total
+     -
      -
      - 28 mW
      - 18 mW
      - 100 mW
+     - 113.46 mW
+
+Sign-off counts a level's power at TT on the bench's workload as the
+analysed power of its cells and macros plus these macro figures, and the
+top counts each partition at the figure of its own run. In run S5 leakage
+was 1.07 mW of the partition's 50.15 mW and 6.10 mW of the engine's
+325.7 mW (1.9%). The grade's workload is taken to have release 1.3's
+activity per cycle, because the engine is the same cycle for cycle, so
+everything but leakage scales with the clock, by 0.943 / 0.833, and the
+macro figures take the grade's values. The estimate leaves out any repair
+and SLVT cells that the grade's layout adds. The static drop scales with
+the current at the same supply, and so with the power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (estimates)
+     - Release 1.3 at 0.943 ns, run S5
+     - 1.2 GHz grade at 0.833 ns
+   * - Partition power
+     - 50.15 mW
+     - 56.7 mW
+   * - Top's own cells and macros
+     - 125.1 mW
+     - 141.5 mW
+   * - Engine, the top with its four partitions
+     - 325.7 mW
+     - 368.2 mW
+   * - Static IR drop of the partition, VDD and VSS
+     - 0.34% and 0.35%
+     - 0.39% and 0.39%, against 1%
+   * - Static IR drop of the top, VDD and VSS
+     - 1.72% and 1.86%
+     - 1.94% and 2.10%, against 2%
+
+The partition stays well inside its 1%. The top, at about 2.1% on VSS,
+would exceed its 2% share unless its grid changes. The drop peaks at the
+buffer macros in the arm, whose current the drop analysis joins at each
+macro's centre, and from there it reaches M8 only through the core's M7
+straps, 10.8 um apart. The grade's grid therefore adds two M7 pairs over
+each buffer macro, tied to M6 and M8. An analysis of the grid alone with the
+grade's macro powers estimated the top's worst drop at 2.21% on VDD and 2.06%
+on VSS before that change and 1.74% and 1.57% after it. The floorplan record
+lists the straps.
 
 Sustained rate
 --------------
