@@ -847,6 +847,11 @@ to [point [$core xMax] [$core yMax]]"] \
 partitions' abstracts included, comes within a wire's spacing of it anywhere across the die."]
 
   lappend text [table "Top supply straps" $strap_header [strap_rows]]
+  lappend text [paragraph "The 0.544 um M7 rows count the core's straps, 10.8 um apart, together with two\
+pairs over each buffer macro, tied to M6 below and M8 above. Those pairs were added for the 1.2 GHz grade\
+(release 1.4). The drop analysis joins each macro's current at its centre, and with the core's M7 alone\
+the top's worst drop at the grade's power was estimated at 2.2% of the supply, beside the buffer macros,\
+over the top's 2% share."]
   lappend text [table "Bump pins" $supply_header [supply_pin_rows pin]]
   lappend text [paragraph "A bump pin covers only the M9 straps of its net under the pad, so its\
 extent across the straps is less than the pad, and its centre in x can stand off the bump's. The pitch\
