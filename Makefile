@@ -26,11 +26,11 @@ include scripts/signoff.mk
 # Every level to GDS, the partition first because the top reads its views
 # and its verdict. The layout is signed off at both grades: the
 # specification's 1.06 GHz and the 1.2 GHz grade (the _1200 configurations).
-# Both partition runs go beside the top's layout, on half the jobs each. The
-# tops run one at a time, because each run checks the whole engine's GDS
-# (about 121,000 cells) and two side by side could run out of memory.
-SIGNOFF_RUN_JOBS ?= 8
+# Both partition runs go beside the top's layout, on four jobs each, and
+# then both top runs side by side on six jobs each, which took about 16 GB
+# together on the layouts of runs P9 and T9.
 SIGNOFF_PART_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 6
 # a release run adds --release here, which bars any open item
 SIGNOFF_RUN_FLAGS ?=
 SIGNOFF_CONFIGS := tle_part tle_part_1200 tle_top tle_top_1200
@@ -48,14 +48,13 @@ signoff:
 	$(MAKE) --no-print-directory -j 3 -O signoff-run-tle_part signoff-run-tle_part_1200 top-gds
 	@$(call signed_off,tle_part) && $(call signed_off,tle_part_1200) \
 	  || { echo "a partition run is not signed off, so neither top is run"; exit 1; }
-	$(MAKE) signoff-run-tle_top
-	$(MAKE) signoff-run-tle_top_1200
+	$(MAKE) --no-print-directory -j 2 -O signoff-run-tle_top signoff-run-tle_top_1200
 	$(MAKE) -k signoff-scripts CHECKS_TOP_STAGE=final; \
 	  $(MAKE) --no-print-directory signoff-verdicts SIGNOFF_SCRIPTS_STATUS=$$?
 
 # A failing run does not stop make: the verdicts are judged afterwards.
 $(SIGNOFF_RUNS): signoff-run-%:
-	signoff run signoff/$*.toml -j $(if $(filter tle_part%,$*),$(SIGNOFF_PART_JOBS),$(SIGNOFF_RUN_JOBS)) \
+	signoff run signoff/$*.toml -j $(if $(filter tle_part%,$*),$(SIGNOFF_PART_JOBS),$(SIGNOFF_TOP_JOBS)) \
 	  $(SIGNOFF_RUN_FLAGS) > $(call signoff_log,$*) 2>&1; tail -n 1 $(call signoff_log,$*)
 
 SIGNOFF_SCRIPTS_STATUS ?= 0

@@ -382,3 +382,25 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P8, T8
      - ``s5_release.rst``
+   * - P9
+     - 8ada4d5
+     - partition GDS at 0.833 ns in the frozen outline; SIGNOFF PASS in
+       whole runs at 0.943 and 0.833 ns
+     - +41.0 at 0.833 ns, +151.0 at 0.943 ns
+     - 0
+     - +15.9
+     - none
+     - 0
+     - 3,886
+     - ``p9_partition_grade.rst``
+   * - T9
+     - 8ada4d5
+     - top GDS at 0.833 ns on P9; SIGNOFF PASS in whole runs at 0.943 and
+       0.833 ns; flat timing passes at both
+     - +40.3 at 0.833 ns, +110.4 at 0.943 ns
+     - 0
+     - +11.8
+     - not measured
+     - 0
+     - 3,754
+     - ``t9_top_grade.rst``
