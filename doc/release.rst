@@ -8,6 +8,196 @@ both layouts with their views and the budgets that the partition signed off
 with, and is taken from a run of ``make signoff`` with the sign-off
 command's release bars and ``make views`` from a clean checkout.
 
+Release 1.4
+===========
+
+Release 1.4 adds a 1.2 GHz grade of the same engine, cycle for cycle: the
+core clock at 0.833 ns at SS, 0.63 V and 100 C, everything else as the
+specification has it at 1.06 GHz. Both levels are laid out once, at
+0.833 ns, in release 1.3's outlines, and that one layout is signed off at
+both grades, at 1.06 GHz by ``tle_part`` and ``tle_top`` and at 1.2 GHz by
+``tle_part_1200`` and ``tle_top_1200``, which include the grade's locked
+limits. It is taken from run S6, a clean checkout of commit c871fb2 with
+``make signoff`` and the release bars, and ``make views``, on the layouts of
+runs P9 and T9. Release 1.3 is built from its own commit, e6eac1c.
+
+What changed
+------------
+
+Each change names its reason. The RTL changed only for the first two, both
+keeping every register, and the testbench is release 1.3's, locked.
+
+Root compares (commit 2681f32). Synthesis built the root's 24 key compares
+as ripple chains, 18 cells from a node key to ``left_right``, the worst path
+of release 1.3 at the grade (+34.9 ps in flat timing at 0.943 ns). They are
+now instances of the partition's tree compare, renamed ``tle_key_compare``
+and shared by both levels, 8 cells on that path in synthesis.
+
+Egress ready path (commit 0de7c5f). ``rsp_ready`` passed up to six cells to
+the output register's enables (an input buffer, two OR2, an inverter, a
+buffer and an AO21). Every register and clock gate that it steers now takes
+one of two next values made from registers alone, which ``rsp_ready``
+chooses in one gate.
+
+Both RTL changes are proved equal to release 1.3's RTL by the equivalence
+tool (the root alone and the top with the partition as a black box, and the
+egress alone), each seen to fail on a copy with one gate changed.
+
+Early clock branch. The top's port registers now sit about level with its
+register tree: the early branch is delayed a tree buffer at a time to a
+305 ps mean at SS on the clock-tree stage's estimate, and the output
+gates' registers to 315 ps, under a bound of 340 ps on the routed layout
+(was 250 ps). That moves about 60 ps from the response outputs, which had
+about 150 ps to spare at the grade, to ``rsp_ready`` and the request
+inputs.
+
+SLVT output gates. The eight output-register clock gates end ``rsp_ready``'s
+paths on 38 to 43 ps of enable setup, and the timing ECO makes them SLVT,
+about 8 ps less, and may swap cells of paths still under its margin to
+SLVT. The kit reads the SLVT views for that step alone, and the final fill
+takes SLVT fillers beside them. T9 holds 17 SLVT cells.
+
+Grid over the buffer macros. The top's drop peaks at the 14 buffer macros,
+whose current the analysis joins at each macro's centre. Two M7 pairs over
+each macro take it to M8, where release 1.3's grid reached M8 only through
+the core's M7 straps, 10.8 um apart. The grid's estimated drop at the
+grade's power fell from 2.21% to 1.74% (the floorplan record lists the
+straps).
+
+Sign-off at both grades. The constraints take the ``func`` period from
+``SDC_CLK_PERIOD`` (943 by default, or 833), and the 40% port budgets
+follow it (380 and 340 ps). ``make signoff`` runs all four configurations,
+stops before the tops unless both partition runs pass, and runs flat timing
+and the view comparison at both periods. Flat timing now prints the worst
+check of every port group. CI checks every configuration against the lock
+and runs the grade's bench at 0.833 ns. ``make views`` writes the ``func``
+constraints of both grades and shows that one set of Liberty views serves
+both. The lock's ``tb/pending`` replaces ``signoff/pending``.
+
+Review of the plan. One round on the specification and the plan alone
+found twelve faults (``doc/design_review.rst``, table 1.2 GHz grade), each
+with the run that covers its fix.
+
+Release 1.3's review findings. The documents name every release by its
+commit, since a clone holds no tags. The rows of ``tle_top_eco``, a
+configuration that no longer exists, are gone from ``runs/signoff.csv``.
+Run record T8 says that its 29 checks come from its own whole run, where
+the record check only writes the figures, and S5's 30 from the release run.
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.4 come from run S6 on P9 and T9 (the
+sign-off command's whole runs and the project's sign-off scripts), and
+those of release 1.3 from run S5 on P8 and T8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.3 (P8, T8), 0.943 ns
+     - 1.4 (P9, T9), 0.943 ns
+     - 1.4 (P9, T9), 0.833 ns
+   * - Sign-off, partition and top
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, 29 and 30 checks
+   * - Partition setup at SS and hold at FF
+     - +103.4 ps, +10.9 ps
+     - +151.0 ps, +15.9 ps
+     - +41.0 ps, +15.9 ps
+   * - Top setup at SS and hold at FF
+     - +47.7 ps, +12.1 ps
+     - +110.4 ps, +11.8 ps
+     - +40.3 ps, +11.8 ps
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +34.9 ps, +11.5 ps
+     - +105.2 ps, +12.5 ps
+     - +30.8 ps, +12.5 ps
+   * - ``rsp_ready`` in flat timing, setup
+     - +40.1 ps
+     - +141.1 ps
+     - +31.1 ps
+   * - Response outputs in flat timing, setup and hold
+     - +262.0 ps, +11.5 ps
+     - +204.5 ps, +29.0 ps
+     - +94.5 ps, +29.0 ps
+   * - Port registers' insertion at SS (flow)
+     - 224.6 to 241.6 ps
+     - 296.3 to 313.3 ps
+     - 296.3 to 313.3 ps
+   * - Static IR drop, partition and top (worse rail)
+     - 0.35%, 1.86%
+     - 0.37%, 1.40%
+     - 0.42%, 1.58%
+   * - Power at TT on the workload, partition and engine
+     - 50.15 mW, 325.7 mW
+     - 50.05 mW, 325.4 mW
+     - 56.49 mW, 367.5 mW
+   * - Synthesized cells, partition and top
+     - 17,805, 17,864
+     - 17,893, 17,886
+     - as at 0.943 ns
+   * - Placed cells, partition and top, spares among them
+     - 23,033 (377), 23,755 (351)
+     - 22,711 (390), 23,802 (364)
+     - as at 0.943 ns
+   * - Repair and hold cells, top
+     - 3,032 and 2,127
+     - 2,278 and 2,881
+     - as at 0.943 ns
+   * - Repair and hold cells, partition
+     - 1,975 and 2,472
+     - 1,566 and 2,459
+     - as at 0.943 ns
+   * - SLVT cells, partition and top
+     - 0 and 0
+     - 0 and 17
+     - as at 0.943 ns
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.20 and 2.00
+     - 7.20 and 2.00
+     - 7.25 and 2.00
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     - 20 cycles
+     - 20 cycles
+
+The top's sign-off synthesizes the RTL itself, 17,886 cells, where the
+flow's synthesis gave 17,904. Power at the grade rises by 12.9% at the
+partition and the engine against the clock's 13.2%, as leakage does not
+scale. Views against flat timing: within 5 ps at every pin group at both
+grades but ``rst_n`` (+5.6 ps at SS) and ``ring_rst_n`` (+5.3 ps at FF),
+flat timing's later reference, traced and listed.
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views and is an estimate.
+- Flat timing at 0.833 ns meets the project's 30 ps setup margin by 0.8 ps,
+  at the partitions' level-5 to level-6 path, which the partition's own
+  sign-off reads at +41.0 ps overall. A flop-level rewrite proved equal to
+  release 1.3's moved that path by about 30 ps in a trial layout and was
+  not taken (run record P9).
+- The top has 2,881 hold cells against release 1.3's 2,127, with the cause
+  not traced by net (run record T9).
+- The top's global route still leaves 0.6% of the die above 100% of what
+  detailed routing can fill (run record C11, measured again on T9).
+- A proof that pairs every register of the changed RTL with release 1.3's
+  could not be run: it ends undecided on release 1.3's own RTL against its
+  netlist too, so the proofs compare outputs with every register free.
+- The DRC deck samples windows at each level, and the two surviving mutants
+  are settled by the project's proofs, which the sign-off command does not
+  read.
+- The view comparison has no TT session, and the top's own Liberty views
+  are not compared with flat timing.
+- The bench does not control whether a reset asserts at the second or third
+  edge, and checks the actions of frames lost in a ring reset only at the
+  first and second edges after the fall.
+
 Release 1.3
 ===========
 

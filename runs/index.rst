@@ -400,7 +400,7 @@ power rest on the abstract SRAM views, so they are estimates.
      - +40.3 at 0.833 ns, +110.4 at 0.943 ns
      - 0
      - +11.8
-     - not measured
+     - 0.6% of the die above 100% (C11)
      - 0
      - 3,754
      - ``t9_top_grade.rst``

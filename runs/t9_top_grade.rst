@@ -143,6 +143,9 @@ all six sessions; at 0.943 ns: +105.2 ps and +12.5 ps.
    * - Port registers at SS, final stage
      - 224.6 to 241.6 ps
      - 296.3 to 313.3 ps
+   * - Global route, area above 100%
+     - 0.6%, tightest 120% and 119%
+     - 0.6% after the first route and after repair, tightest 119% and 119%
 
 The hold cells rose by 754 and the repair cells fell by as many. Neither
 change was traced by net. The later early branch moves the port registers'
@@ -150,3 +153,11 @@ capture about 60 ps later at SS and 35 ps at FF, which takes hold margin
 from the request inputs (+48.4 to +19.2 ps in flat timing) and is the likely
 source of the added hold cells, and the tree compares leave the root less
 to repair, but both are unverified.
+
+The routing-room miss of run record C11 stays, measured again on T9: 0.6% of
+the die above 100% of what detailed routing can fill, the tightest areas at
+(69.5, 144.8) um after the first route and (80.9, 152.8) um after repair,
+beside the ingress register files as in releases 1.1 and 1.3. The M7 pairs
+over the buffer macros did not move it.
+
+The sign-off lines are kept in ``excerpts/p9_t9_signoff.txt``.
