@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run T8, drawn without its supply grid and wiring. The
+   The routed top of run T9, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -66,15 +66,17 @@ parasitics together with the partition's for each of ``u_part0`` to
 ``u_part3``.
 
 The partition's Liberty views agree with flat timing within 5 ps at every
-pin group, setup and hold, at SS and FF, in both modes (runs P8 and T8, the
-view comparison among the sign-off scripts). The view stage corrects the
-setup checks of ``rst_n`` and ``ring_rst_n``, which the writer gives the
-release flops' clock latency, by adding the clock pin's minimum tree path
-back (run record C15). ``rst_n`` then stays up to 9.1 ps (SS) and 10.3 ps
-(FF) kinder than flat timing, which is flat timing's later reference for the
-input delay, because flat timing counts the partitions' registers into the
-mean clock arrival, and not the view. No reset path is short: flat timing
-has +70.0 ps on ``rst_n`` and +574.9 ps on ``ring_rst_n`` at SS.
+pin group, setup and hold, at SS and FF, in both modes and at both grades
+(runs P9 and T9, the view comparison among the sign-off scripts). The view
+stage corrects the setup checks of ``rst_n`` and ``ring_rst_n``, which the
+writer gives the release flops' clock latency, by adding the clock pin's
+minimum tree path back (run record C15). ``rst_n`` then stays up to 5.6 ps
+(SS) and 5.5 ps (FF) kinder than flat timing, and ``ring_rst_n`` up to
+5.3 ps (FF), which is flat timing's later reference for the input delay,
+because flat timing counts the partitions' registers into the mean clock
+arrival, and not the view. No reset path is short: flat timing has +35.2 ps
+on ``rst_n`` at 1.2 GHz (+105.2 ps at 1.06 GHz) and +617.0 ps on
+``ring_rst_n`` at SS.
 
 The views are written with ``scan_en`` and ``test_mode`` held at 0, so they
 carry no timing check at either pin. Both pins are static in each
@@ -156,7 +158,7 @@ The engine has two clocks, which are asynchronous to each other. The
      - Domain
    * - ``clk``
      - M7, south edge
-     - 0.943 ns
+     - 0.943 ns, or 0.833 ns at 1.2 GHz
      - 10 ns
      - Lookups, buffers, queues, tree storage and SRAMs
    * - ``ring_clk``
@@ -170,11 +172,14 @@ root buffer at the centre of the cross, where the four partition clock pins
 meet. The partitions' insertion delays are balanced from that point, and the
 top's registers that face the partitions, or launch into them, are brought to
 within 15 ps ahead of the partition's clock latency from its timing view at SS
-(5.6 ps ahead on the mean in flat timing of run S5). The port registers of
-``req_`` and ``rsp_`` hang on an earlier branch with at most 0.25 ns of
-insertion delay at SS, because the egress budget leaves no room for a later
-clock over the 115 um M7 run to the response pins. The ``clk`` insertion delay
-at SS is 197.3 ps inside the partition and 300.5 ps at the top (run S5), both
+(8.7 to 9.9 ps ahead on the mean in flat timing of run T9). The port
+registers of ``req_`` and ``rsp_`` hang on a branch of their own, delayed
+until they stand about level with the register tree (298.1 to 304.6 ps at
+SS in flat timing of run T9, against a top mean of 303.9 ps), so that
+``rsp_ready`` meets them at 1.2 GHz, and held to at most 0.34 ns of
+insertion at SS, because the egress budget leaves no room for a later clock
+over the 115 um M7 run to the response pins. The ``clk`` insertion delay at
+SS is 200.8 ps inside the partition and 304.7 ps at the top (run S6), both
 estimates (see `Estimates`_).
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
@@ -257,60 +262,67 @@ budgets is ``constraints/tle_part.sdc`` and of the top's
 
 The partition's budgets are one set that holds in all four placements,
 because every orientation presents the same pins to the same centre. Flat
-timing with extracted parasitics across both levels (run S5, on P8 and T8)
-checks each partition pin of all four placements against them, and shows the
-top meeting them in each.
+timing with extracted parasitics across both levels (run S6, on P9 and T9)
+checks each partition pin of all four placements against them at both
+grades, and shows the top meeting them in each.
 
 The top's own sign-off places each port budget at the register nearest the
 mean clock arrival of the top's registers, and flat timing at the one
-nearest the mean over the registers of both levels, which lies about 13 ps
-(SS) to 20 ps (FF) later. The sign-off command's timer also takes the
-reference's early arrival for an output's hold and its late one for an
-output's setup, without common-path credit, where the flow's timer, which
-flat timing uses, takes the other sides with credit (run record C14). The
-top's timing ECO repairs every port check on the harsher of the two
-references, so that flat timing keeps the margins at every port group (run
-record T8). On T8 flat timing gives the lower figure at every port group, so
-it is the one integration should use, as below.
+nearest the mean over the registers of both levels, which lies about 9 ps
+later on T9. The sign-off command's timer also takes the reference's early
+arrival for an output's hold and its late one for an output's setup,
+without common-path credit, where the flow's timer, which flat timing uses,
+takes the other sides with credit (run record C14). The top's timing ECO
+repairs every port check on the harsher of the two references, so that
+flat timing keeps the margins at every port group. Flat timing gives the
+lower figure, so it is the one integration should use. It prints the worst
+check of each group, as below (run S6, on T9). Hold does not depend on the
+grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 36
+   :widths: 40 20 20 20
 
    * - Ports
-     - Check
-     - Flat timing, T8
-     - Why the top's own reading is higher
-   * - ``req_valid``, ``req_keep``, ``req_data``; ``rsp_ready``
-     - setup, SS
-     - +141.7 ps; +40.1 ps
-     - Flat timing's later reference makes the inputs arrive later.
-   * - ``req_valid``, ``req_keep``, ``req_data``; ``rsp_ready``;
-       ``scan_in[0]`` to ``[7]``
-     - hold, FF
-     - +48.4 ps; +58.8 ps; +22.7 ps
-     - The flow's timer credits the common clock path against the
-       reference register of the top's own mean.
-   * - ``rsp_valid``, ``rsp_keep``, ``rsp_data``; ``req_ready``;
-       ``scan_out[0]`` to ``[7]``
-     - hold, FF
-     - +11.5 ps; +74.5 ps; +26.9 ps
-     - The sign-off timer reads the outputs' hold about 35 ps kinder, and
-       flat timing's reference is later.
-   * - The same outputs
-     - setup, SS
-     - +262.0 ps; +278.2 ps; +255.2 ps
-     - The sign-off timer reads the outputs' setup 26 to 40 ps kinder.
-   * - ``rst_n``; ``ring_rst_n``
-     - recovery, SS
-     - +70.0 ps; +574.9 ps
-     - The views' corrected checks carry none of flat timing's later
-       reference.
-   * - ``ring_in``, ``scan_in[8]``; ``ring_out``, ``ring_ready``,
-       ``scan_out[8]``
-     - hold, FF
-     - +16.3 ps; +46.8 ps
-     - The flow's extraction at these ports is the harsher one.
+     - Setup at SS, 1.06 GHz
+     - Setup at SS, 1.2 GHz
+     - Hold at FF
+   * - ``req_valid``, ``req_keep``, ``req_data``
+     - +200.2 ps
+     - +90.2 ps
+     - +19.2 ps
+   * - ``rsp_ready``
+     - +141.1 ps
+     - +31.1 ps
+     - +29.9 ps
+   * - ``rsp_valid``, ``rsp_keep``, ``rsp_data``
+     - +204.5 ps
+     - +94.5 ps
+     - +29.0 ps
+   * - ``req_ready``
+     - +258.3 ps
+     - +148.3 ps
+     - +87.4 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - +286.7 ps
+     - +216.7 ps
+     - +17.8 ps
+   * - ``scan_out``
+     - +225.2 ps
+     - +155.2 ps
+     - +62.7 ps
+   * - ``rst_n``, recovery
+     - +105.2 ps
+     - +35.2 ps
+     - untimed
+   * - ``ring_rst_n``, recovery
+     - +617.0 ps
+     - +617.0 ps
+     - untimed
+   * - ``ring_in``; ``ring_out``, ``ring_ready``
+     - +5,666.2 ps; +5,653.3 ps
+     - the same
+     - +17.7 ps; +47.8 ps
 
 Every output of the partition is driven by a ``BUFx6f`` of its own, held at
 its pin, so the partition's timing views show that buffer as the driver of
@@ -587,7 +599,7 @@ on a cluster that has lost a cell.
    :width: 640
    :alt: the top's arm with its spare clusters highlighted and numbered
 
-   The arm of the routed top of run T8, with the spare cells highlighted
+   The arm of the routed top of run T9, with the spare cells highlighted
    and each cluster labelled with its number at the mean of its cells, as
    in the record's table of the top's spare clusters. All of the top's
    spares stand in the arm, and the partitions above and below it are shown
@@ -643,12 +655,14 @@ along rows and columns. Each pin covers the M9 straps of its net under a
 16 um pad. The top carries power on M8 and M9 and steps down through M7 onto
 the partitions' supply pins, which are their M6 straps. Over each partition a
 VSS and VDD pair of M7 straps stands astride its centre, where the drop
-analysis joins the partition's supply pins. The integrator connects power
-through the bump pins alone.
+analysis joins the partition's supply pins, and over each buffer macro two
+M7 pairs take its current to M8. The integrator connects power through the
+bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
-two levels add. The top takes 2% and the partition 1%. The partition's drop is
-0.348% and the top's 1.72% on VDD and 1.86% on VSS (run S5). Both rest on the
+two levels add. The top takes 2% and the partition 1%. At 1.06 GHz the
+partition's drop is 0.37% and the top's 1.22% on VDD and 1.40% on VSS, and at
+1.2 GHz 0.42% and 1.38% and 1.58% (run S6). All rest on the
 specification's power estimates for the macros and on the abstract SRAM views,
 so they are estimates.
 
