@@ -584,16 +584,16 @@ on a cluster that has lost a cell.
      - Spare cells
      - Share of placed cells
      - Farthest cell
-   * - ``tle_part``, P8
-     - 29
-     - 377
-     - 1.64% of 23,033
+   * - ``tle_part``, P9
+     - 30
+     - 390
+     - 1.72% of 22,711
      - 22.2 um
-   * - ``tle_top``, T8
-     - 27
-     - 351
-     - 1.48% of 23,755
-     - 24.5 um
+   * - ``tle_top``, T9
+     - 28
+     - 364
+     - 1.53% of 23,802
+     - 23.8 um
 
 .. figure:: images/tle_top_spares.png
    :width: 640

@@ -22,7 +22,7 @@ CHANNEL_LIMIT_UM := 12
 M6_FREE_SHARE := 0.3333
 PORT_INSERTION_PS := 340
 
-CHECKS_SIM_MODELS := $(sort $(wildcard $(ROOT)/models/*.sv)) $(ROOT)/models/kit/ICGx1_ASAP7_75t_L.sv
+CHECKS_SIM_MODELS := $(sort $(wildcard $(ROOT)/models/*.sv)) $(sort $(wildcard $(ROOT)/models/kit/*.sv))
 CHECKS_RTL := $(ROOT)/rtl/tle_pkg.sv $(filter-out $(ROOT)/rtl/tle_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 CHECKS_CELLS := $(CHECKS_DIR)/cells.v
 SCAN_HARNESS := $(ROOT)/tb/scan
