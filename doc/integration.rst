@@ -505,15 +505,15 @@ order.
 
 A partition's scan pins therefore face only a register of the top or the
 neighbouring partition across a 10 um channel, and the top's own scan port
-budgets never add to the partition's. The top has 5,379 scan flops, its 18
-head and gap registers and 27 spare flops among them, and its segments hold
-209 or 210 flops on chains 0 to 7 and 107 or 108 on chain 8 (run T8).
+budgets never add to the partition's. The top has 5,380 scan flops, its 18
+head and gap registers and 28 spare flops among them, with 632 of its own on
+each of chains 0 to 7 and 324 on chain 8 (run T9).
 
 Within a level the order of the flops is set by the layout. The partition
-holds 5,549 scan flops, 29 of them spare flops, with 663 or 664 on each of
-chains 0 to 7 and 243 on chain 8 (run P8). A chain through the engine
-therefore holds 3,283 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
-as the scan shift simulation of run S5 counted them.
+holds 5,550 scan flops, 30 of them spare flops, with 663 or 664 on each of
+chains 0 to 7 and 243 on chain 8 (run P9). A chain through the engine
+therefore holds 3,284 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
+as the scan shift simulation of run S6 counted them.
 
 Spare cells
 ===========

@@ -404,3 +404,14 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,754
      - ``t9_top_grade.rst``
+   * - S6
+     - de34b1c
+     - make signoff with the release bars and make views from a clean
+       checkout; all four runs SIGNOFF PASS at both grades
+     - +40.3 top, +41.0 partition at 0.833 ns
+     - 0
+     - +11.8 top, +15.9 partition
+     - as T9
+     - 0
+     - as P9, T9
+     - ``s6_release.rst``
