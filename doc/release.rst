@@ -19,7 +19,8 @@ both grades, at 1.06 GHz by ``tle_part`` and ``tle_top`` and at 1.2 GHz by
 ``tle_part_1200`` and ``tle_top_1200``, which include the grade's locked
 limits. It is taken from run S6, a clean checkout of commit de34b1c with
 ``make signoff`` and the release bars, and ``make views``, on the layouts of
-runs P9 and T9. Release 1.3 is built from its own commit, e6eac1c.
+runs P9 and T9. It is commit cbda453 (``git checkout cbda453``), which
+records run S6. Release 1.3 is built from its own commit, e6eac1c.
 
 What changed
 ------------
