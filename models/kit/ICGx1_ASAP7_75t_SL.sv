@@ -5,15 +5,12 @@ module ICGx1_ASAP7_75t_SL (
   input  logic CLK
 );
 
-  // simulation model of the kit's SLVT clock gate, for the project's own simulator runs
-  logic enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
+  // the SLVT clock gate behaves as the LVT one, whose model serves both
+  ICGx1_ASAP7_75t_L u_gate (
+    .GCLK (GCLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .CLK  (CLK)
+  );
 
 endmodule
