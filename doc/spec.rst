@@ -1323,6 +1323,295 @@ cycles lowers the uniform rate by less than 0.05, so the rate no longer shows
 a longer loop, and the crossbar's assertion holds the loop length instead (see
 `Key credits`_).
 
+Power management
+================
+
+Full-rate power
+---------------
+
+Sign-off counts a level's power at TT on the bench's workload (see `Power
+estimates`_). The table splits release 1.4's figures by the kind of
+instance, from sign-off's per-instance power of run S6 on the layouts of
+runs P9 and T9. All figures rest on the abstract SRAM models and are
+estimates. The engine is the top's own figure plus four partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Part (mW)
+     - Partition, 1.06 GHz
+     - Partition, 1.2 GHz
+     - Top's own, 1.06 GHz
+     - Top's own, 1.2 GHz
+     - Engine, 1.06 GHz
+     - Engine, 1.2 GHz
+   * - Macros, Liberty power
+     - 24.08
+     - 27.12
+     - 81.86
+     - 92.44
+     - 178.18
+     - 200.92
+   * - Macros, the specification's access estimates
+     - 18.00
+     - 20.42
+     - 28.00
+     - 31.78
+     - 100.00
+     - 113.46
+   * - Registers
+     - 3.30
+     - 3.70
+     - 6.80
+     - 7.66
+     - 19.99
+     - 22.45
+   * - Clock tree
+     - 2.18
+     - 2.45
+     - 3.66
+     - 4.12
+     - 12.38
+     - 13.93
+   * - Clock gates
+     - 0.10
+     - 0.12
+     - 0.10
+     - 0.11
+     - 0.50
+     - 0.57
+   * - Logic
+     - 1.82
+     - 2.05
+     - 2.52
+     - 2.85
+     - 9.80
+     - 11.04
+   * - Repair buffers
+     - 0.40
+     - 0.45
+     - 1.75
+     - 1.98
+     - 3.35
+     - 3.76
+   * - Hold cells
+     - 0.17
+     - 0.19
+     - 0.54
+     - 0.61
+     - 1.24
+     - 1.39
+   * - Sign-off's figure
+     - 50.05
+     - 56.49
+     - 125.23
+     - 141.55
+     - 325.43
+     - 367.52
+
+Leakage is 1.07 mW of the partition and 6.10 mW of the engine, of which the
+46 macros take 5.93 mW (0.129 mW each). Nearly all of the macros' Liberty
+power is clock-pin energy, 2.69 pJ a cycle at every ``clk``, ``wclk`` and
+``rclk`` pin, or 2.85 mW a pin at 1.06 GHz. In release 1.4 every one of the 60
+memory clock pins runs in every cycle, whether or not its port is used. In
+the workload's window the SRAMs are accessed in 94.3% of cycles in lane 0 and
+84.7% in lane 1, the egress register files are written and read in 84.8% to
+94.9%, and the ingress buffer is written in 91.1% and read in every cycle.
+
+Memory clock gates
+------------------
+
+Every memory clock pin is clocked through a ``tle_clock_gate`` of its own,
+whose enable is the port's access enable. The gates' test enable is
+``scan_en``, as for every other gate. The partition has 8 new gates and the
+top 28, 60 in the engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 20 44
+
+   * - Macro port
+     - Pins
+     - Gate
+     - Enable
+   * - SRAM ``clk``, levels 7 to 10
+     - 32
+     - ``u_memory_gate`` of each level
+     - The macro's ``ce``: a lookup read at this level (the stage's valid
+       and search bits) or a ring write to this level
+   * - Egress ``wclk``
+     - 8
+     - ``u_write_gate`` of each fifo
+     - ``wen``, the result input register's valid
+   * - Egress ``rclk``
+     - 8
+     - ``u_read_gate`` of each fifo
+     - ``ren``, a fetch or a refetch
+   * - Ingress ``wclk``
+     - 6
+     - ``u_write_gate`` of each bank
+     - ``wen``, the port register's valid
+   * - Ingress ``rclk``
+     - 6
+     - ``u_read_gate`` of each bank
+     - A row waiting or a beat held (``unread`` or ``read_valid``)
+
+The ingress read port is the exception. Its ``ren`` is selected by the
+crossbar's ``advance``, which arrives too late for a gate's enable at
+0.833 ns, so the gate opens on registers alone, and ``ren`` and the read
+address stay as in release 1.4. The read gate is open whenever ``ren`` can be
+high, and it closes once the buffer is empty and no beat is held, so the
+clock still stops at idle. Gating on ``ren`` itself would save at most 1.5 mW
+at full rate.
+
+Accesses across a closed gate
+-----------------------------
+
+A macro acts at a clock edge only when its enable (``ce_in``, ``wen_in`` or
+``ren_in``) is high, and its read data holds between reads. Each gate opens
+on that enable, or on a wider one, so every edge at which the macro acts
+still reaches it, and an edge that a gate removes is one at which the macro
+would have done nothing. The cases below follow from that.
+
+- Ring writes while the engine is paused. The write enable is part of the
+  SRAM's ``ce``, so its gate opens for the write's edge. A pause stops no
+  clock.
+- The first access after each reset. The gate's latch follows its enable in
+  every low phase of ``clk``, which runs through both resets, so a gate
+  carries no state across a reset. The core reset clears the registers that
+  form the enables (the stage valid bits, the write pulse, the buffer
+  pointers and counts, the egress read state), and the first access after the
+  release opens its gate at the edge where the macro takes it. A ring reset
+  alone leaves ``clk`` and every gate running, and a write already seen by the
+  ``clk`` side completes through the write pulse, a ``clk`` register.
+- Read data that a consumer samples later. A lookup stage samples its SRAM in
+  the cycle after the read, the egress output and held registers sample a
+  read when it is taken, and the ingress beat register samples a bank at the
+  edge that releases its row, several stalled edges later. The data holds
+  with the clock stopped, as it held with the enable low. A stalled ingress
+  read is repeated at every edge as before (``ren`` is ``read_valid``), and the
+  read gate is then open.
+- The register files' two ports. The write and read clocks have separate
+  gates, so a write and a read at the same edge both reach the macro.
+- Scan. While ``scan_en`` is 1 the test enable opens every gate, so the
+  macros are clocked in shift as in release 1.4, and ``shift`` is timed
+  through the gates. With ``scan_en`` at 0 the gates follow their enables.
+
+Enable timing
+-------------
+
+A gate needs its enable before a register would, by its setup time at the
+enable (38 to 43 ps at SS for the LVT cell), and its clock pin is clocked
+ahead of the macro by the gate's own delay. Every new enable comes from
+registers through a few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Gate
+     - Enable cone
+   * - SRAM ``clk``
+     - The previous stage's valid and search bits (one AND), or the write
+       pulse and the 4-bit write level (a decode), ORed
+   * - Egress ``wclk``
+     - The result input register's valid bit, behind the partitions'
+       ``res_valid`` by one register
+   * - Egress ``rclk``
+     - The held and pending bits and a 7-bit zero test of the unread count
+   * - Ingress ``wclk``
+     - The port register's valid bit
+   * - Ingress ``rclk``
+     - A 7-bit compare of the buffer pointers, ORed with ``read_valid``
+
+No new enable depends on ``rsp_ready``, on ``advance`` or on a partition pin,
+so none comes near the enables that bind at 0.833 ns, ``rsp_ready`` into the
+egress output register's gates. Each is expected to keep more than half the
+period at SS at 0.833 ns, and the layout stages and sign-off time them at
+every corner. For hold at FF a gate's enable is checked at the rising edge of
+its clock pin, which stands ahead of the macro. Its enable registers are on
+the same tree, so hold repair treats these paths like any other.
+
+In the partition the tree builder balances each SRAM gate with its macro, and
+the clock-tree stage still holds every SRAM clock pin within 30 ps of the
+register mean. At the top each register-file clock pin has had a driver at
+the centre for its half of the arm and a buffer beside the pin (see
+`Clocks`_). The gate takes that buffer's place beside the macro, so the macro
+stays clocked about level with the registers that drive its inputs, on the
+early branch where its earliest input register is a port register (the
+ingress write clock and the egress read clock) and on the register tree
+otherwise.
+
+The gates lower the macros' mean current, so the static drop can only fall
+at full rate, and at idle the macros draw leakage alone.
+
+Idle power
+----------
+
+The engine is idle when both clocks run, both resets are released, the tree
+is loaded and lookups are resumed, ``rsp_ready`` is high, and no request has
+been offered for at least 2,000 cycles after the last result left. Idle
+power is measured on the routed layouts at TT with extracted parasitics,
+with activity from a simulation of the final netlists over the last 1,000
+of those cycles. Each macro counts at its Liberty power plus the
+specification's access estimate scaled by the share of the window's cycles
+in which its ``ce``, ``wen`` or ``ren`` is high, which is zero at a true idle.
+Leakage is included. The engine's figure is the top's own cells and register
+files plus four times a partition's figure, measured on the partition's own
+netlist with the activity of one partition from the same simulation, because
+the partition's timing view carries no power.
+
+The idle bounds of release 1.5 are 28 mW for the engine at 1.06 GHz and 31
+mW at 1.2 GHz, and 6.0 mW for the 46 macros together at both grades. The
+macro bound leaves no memory clock an edge in the window. In release 1.4
+the 60 memory clock pins draw 171 mW at 1.06 GHz at idle, and the engine was
+estimated at about 200 mW.
+
+Expected savings
+----------------
+
+The savings of the memory gates at full rate follow from each pin's share of
+cycles with its port idle, at 2.85 mW a pin at 1.06 GHz, and scale with the
+clock at 1.2 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - Per level, 1.06 GHz
+     - Engine, 1.06 GHz
+     - Engine, 1.2 GHz
+   * - SRAM gates
+     - 2.40 mW a partition
+     - 9.60 mW
+     - 10.87 mW
+   * - Egress write and read gates
+     - 4.55 mW
+     - 4.55 mW
+     - 5.15 mW
+   * - Ingress write gates
+     - 1.52 mW
+     - 1.52 mW
+     - 1.72 mW
+   * - Ingress read gates
+     - 0 (open in the whole window)
+     - 0
+     - 0
+   * - Total
+     -
+     - 15.67 mW (4.8%)
+     - 17.74 mW (4.8%)
+
+The partition's share is 4.8% of its figure at both grades. At idle the
+gates take the macros from 177 mW to their leakage of 5.93 mW. The clock
+tree up to the existing gates (12.4 mW at full rate), the gates' own clock
+pins and the registers that no gate stops remain. These are measured at
+idle, and each that can be cut at its cause is given with its figure in
+release 1.5's notes.
+
+
 Status
 ======
 
