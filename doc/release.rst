@@ -85,6 +85,12 @@ configuration that no longer exists, are gone from ``runs/signoff.csv``.
 Run record T8 says that its 29 checks come from its own whole run, where
 the record check only writes the figures, and S5's 30 from the release run.
 
+After the release. Commit 8633802, after release 1.4's commit, makes the
+SLVT clock gate's simulation model a wrapper of the LVT gate's model, where
+it had been a copy of it, as the two cells behave alike. It changes no RTL,
+constraint, flow script or layout, and the top's scan shift and four-state
+reset simulations passed with it on T9's layout.
+
 Figures
 -------
 

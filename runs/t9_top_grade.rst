@@ -38,6 +38,12 @@ The grade was closed in five layouts, each read at the timing ECO's reading
      - +33.6 ps
      - held-register gates, +33.6 ps
 
+With the port branch at about 250 ps, ``rsp_ready`` missed its clock gates
+and registers by up to 43 ps at SS while the response outputs kept about
+150 ps. Delaying the branch moves that time from the outputs to the inputs:
+at a 290 ps mean ``rsp_ready`` met its gates by 21.4 ps and the outputs kept
+125 ps, which is why the branch now stops at 305 ps.
+
 A tree buffer more at the branch's top moved the output gates' clock 15.6 ps
 later, and repair spent it on a second rebuffer ahead of the gates. The
 gates end on 38 to 43 ps of enable setup in LVT, about 8 ps less in SLVT, and

@@ -186,13 +186,11 @@ insert_buffer -load_pins [sta_pins $partition_pins] -buffer_cell $root_cell -loc
 propagate_clocks $modes
 estimate_parasitics -placement
 
-# At 0.833 ns rsp_ready missed its clock gates and registers by up to 43 ps
-# at SS with the port branch at about 250 ps, while the response outputs
-# kept about 150 ps. The whole early branch, the register files' early
-# clocks with it, is delayed a tree buffer at a time until the port
-# registers' mean reaches 305 ps at SS on this stage's estimate, which
-# moves that time from the outputs to the inputs. At 290 ps rsp_ready met
-# its clock gates by 21.4 ps and the outputs kept 125 ps.
+# The whole early branch, the register files' early clocks with it, is
+# delayed a tree buffer at a time until the port registers' mean reaches
+# 305 ps at SS on this stage's estimate. That moves time from the response
+# outputs, which can spare it, to rsp_ready and the request inputs, which
+# need it at 0.833 ns.
 set port_pins [register_clock_pins $port_registers]
 set port_delays 0
 while {[lindex [arrival_summary $port_pins func_ss] 2] < 305.0} {
