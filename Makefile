@@ -22,6 +22,7 @@ include scripts/census.mk
 include tests/proofs/proofs.mk
 include scripts/checks.mk
 include scripts/signoff.mk
+include scripts/idle_power.mk
 
 # Every level to GDS, the partition first because the top reads its views
 # and its verdict. The layout is signed off at both grades: the

@@ -32,10 +32,10 @@ SCAN_HARNESS := $(ROOT)/tb/scan
   reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail
 
 signoff-scripts: scan-part scan-top reset-x-rtl reset-x-netlist reset-x-layout slvt-share utilization m6-reserve \
-  m6-reserve-top top-outline flat-timing view-compare
+  m6-reserve-top top-outline flat-timing view-compare idle-power power-breakdown
 
 signoff-scripts-fail: scan-fail reset-x-fail slvt-fail utilization-fail m6-fail m6-top-fail outline-fail flat-fail \
-  view-compare-fail
+  view-compare-fail idle-power-fails power-breakdown-fails
 
 $(CHECKS_LOGS):
 	mkdir -p $@
