@@ -669,3 +669,123 @@ grade's layouts, and flat timing on them was run at both periods.
      - low
      - The specification gives the grade in its clock section.
      - None needed.
+
+Power management (release 1.5)
+==============================
+
+The power plan of release 1.5 (the specification's section Power
+management) was reviewed on the Carline-TLE specification alone, without
+the RTL, the scripts or any run. The review worked each gate's enable
+through the cycles where it rises and falls, each reset alone in
+mid-traffic and at power-up, a ring load and the resume after it, scan
+shift and capture, the enables at SS at 0.833 ns, hold at FF on the new
+gated branches, and the power arithmetic. It found no lost access and no
+change cycle for cycle, and the eleven faults below. Layout runs P10 and
+T10 are the release's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A gate that opens too often, or whose enable is narrowed to one
+       that still covers every access, changes no port, so no functional
+       test fails on it and mutants on the enables can survive.
+     - medium
+     - Each gate's enable is the wire of its macro's own enable, but at the
+       ingress read port, where an assertion holds every read inside the
+       read gate's enable (``read_gate_open``). The idle check counts every
+       rising edge at the 60 memory clock pins and fails on any.
+     - The locked bench on the RTL (twelve runs); ``make idle-power`` on P10
+       and T10, 0 edges at 60 pins at both grades; the seen-to-fail dump
+       with one edge added.
+   * - M2
+     - The 6.0 mW macro bound leaves 66 uW over the macros' leakage, about
+       20 clock edges, so it does not show that no memory clock runs.
+     - medium
+     - The edges are counted apart from the power, and any edge fails.
+     - As M1.
+   * - M3
+     - The plan's own figures put the idle engine at about 29 mW, over the
+       28 mW bound, and it named no cut that closes the gap.
+     - medium
+     - The idle figure is measured by part: release 1.4 at 184.06 mW, and
+       the 60 gates remove all but the macros' leakage from the 177 mW of
+       the macros. The estimate of about 200 mW is gone from the plan.
+     - ``make idle-power`` on P10 and T10: 12.01 mW at 1.06 GHz and 12.76
+       mW at 1.2 GHz (macros 5.93 mW, clock tree 4.01 mW, registers 1.72
+       mW).
+   * - M4
+     - Full-rate power adds the whole access estimate whatever the share,
+       idle power scales it by the share, and the two-port files' share was
+       not defined.
+     - low
+     - The specification states both rules and why they differ, and a
+       register file counts the cycles in which either port is enabled.
+     - The specification, section Idle power.
+   * - M5
+     - The idle state left the request data, the ring input and the
+       counted partition open.
+     - low
+     - The idle bench holds ``req_keep``, ``req_data`` and ``ring_in`` at
+       0 and ``rsp_ready`` at 1, loads the whole tree, sends 16 lookups in
+       two beats and counts ``u_part0``.
+     - ``make idle-power``.
+   * - M6
+     - Gating on ``ren`` would save nothing, as the ingress buffer is read in
+       every cycle; the 1.5 mW is the saving of gating on the advancing
+       reads.
+     - low
+     - The text says so.
+     - None needed.
+   * - M7
+     - The egress saving could not be rebuilt from a range of shares.
+     - low
+     - The shares of each lane's fifos are given.
+     - Run S6's activity; the saving measured on T10 at full rate.
+   * - M8
+     - The 60 test enables are driven by ``scan_en``, a partition input, and
+       the enable table left them out.
+     - none
+     - ``func`` holds ``scan_en`` at 0 by case analysis, as for every other
+       gate, so the test enables are timed in ``shift`` alone, at 10 ns.
+       The specification says so.
+     - Sign-off's timing in both modes.
+   * - M9
+     - The SRAM gates' enable takes the write level from a ``ring_clk``
+       register, and the ingress read gate's enable starts on a branch
+       other than the gate's.
+     - low
+     - The level is steady while the write pulse is high and masked
+       otherwise, and the crossing's maximum delay bounds it as it bounds
+       the macro pins. Hold repair covers the enable pins.
+     - Flat timing on T10 at both grades: the worst enable, the ingress
+       read gate, +84.5 ps setup at SS at 0.833 ns (+194.5 ps at 0.943
+       ns), hold +83.7 ps at FF; the ring level into the gates +386.8 ps
+       against its maximum delay at 0.833 ns.
+   * - M10
+     - The gate was to take the top's pin buffer's place, with no figure for
+       either delay, and the clock section did not describe the register
+       files' drivers.
+     - medium
+     - The gate alone drove the 25 fF pin up to 90 ps later than a buffer
+       at SS, which took 909 more hold cells in a trial, so each gate now
+       drives a buffer beside its macro. All 28 gates are fed from the
+       root, which clocks the macros about 60 ps ahead of their input
+       registers at FF. The clock section describes the drivers.
+     - T10: 1,656 hold cells (T9 2,881), the register files' clocks at
+       207.9 ps mean at SS and 131.5 ps at FF.
+   * - M11
+     - Every SRAM clock passes a gate whose drive and delay could cost the
+       SRAM-level paths their margins at 0.833 ns.
+     - medium
+     - The partition's SRAM gates are the kit's x4 gate, which drives the
+       macro pin alone, and the clock-tree stage holds every SRAM pin
+       within 30 ps of the register mean.
+     - P10's clock-tree stage: SRAM pins +6.7 to +11.0 ps from the mean at
+       SS; tle_part_1200 sign-off on P10; flat timing at 0.833 ns.

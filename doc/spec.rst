@@ -744,6 +744,11 @@ SLVT cells, whose setup at the enable is about 8 ps shorter than the LVT
 gate's 38 to 43 ps. In run T8 (release 1.3, 0.943 ns only) the port
 registers reached 224.6 to 241.6 ps at SS after routing.
 
+The register files' 28 clock pins are fed from the root, ahead of the
+register tree, by a driver at the centre for each half of the arm. Each pin
+is clocked through its own clock gate beside the macro and a tree buffer
+after the gate (see `Memory clock gates`_).
+
 Inside the partition the ``clk`` tree is built with a skew bound of 30 ps, and
 the SRAM macros are clocked from the same tree as the registers.
 
@@ -751,7 +756,8 @@ Clock gates are the kit's integrated clock gate behind the ``tle_clock_gate``
 wrapper, with their test enable tied to ``scan_en``. They gate register groups
 whose enable is idle most of the time: tree storage written by the ring, queue
 entries, root nodes, stage data qualified by valid, and buffer stage data held
-on a stall.
+on a stall. Every memory clock pin also has a gate of its own (see `Memory
+clock gates`_).
 
 Scan
 ----
@@ -1332,7 +1338,7 @@ Full-rate power
 Sign-off counts a level's power at TT on the bench's workload (see `Power
 estimates`_). The table splits release 1.4's figures by the kind of
 instance, from sign-off's per-instance power of run S6 on the layouts of
-runs P9 and T9. All figures rest on the abstract SRAM models and are
+runs P9 and T9, as ``make power-breakdown`` prints it. All figures rest on the abstract SRAM models and are
 estimates. The engine is the top's own figure plus four partitions.
 
 .. list-table::
@@ -1366,7 +1372,7 @@ estimates. The engine is the top's own figure plus four partitions.
      - 6.80
      - 7.66
      - 19.99
-     - 22.45
+     - 22.46
    * - Clock tree
      - 2.18
      - 2.45
@@ -1400,7 +1406,7 @@ estimates. The engine is the top's own figure plus four partitions.
      - 0.19
      - 0.54
      - 0.61
-     - 1.24
+     - 1.23
      - 1.39
    * - Sign-off's figure
      - 50.05
@@ -1416,8 +1422,11 @@ power is clock-pin energy, 2.69 pJ a cycle at every ``clk``, ``wclk`` and
 ``rclk`` pin, or 2.85 mW a pin at 1.06 GHz. In release 1.4 every one of the 60
 memory clock pins runs in every cycle, whether or not its port is used. In
 the workload's window the SRAMs are accessed in 94.3% of cycles in lane 0 and
-84.7% in lane 1, the egress register files are written and read in 84.8% to
-94.9%, and the ingress buffer is written in 91.1% and read in every cycle.
+84.7% in lane 1 (the same share at each level of a lane), the egress
+register files of partition lane 0 (fifos 0, 2, 4 and 6) are written and read
+in 94.3% to 94.9% of cycles and those of lane 1 (fifos 1, 3, 5 and 7) in
+84.8% to 86.0%, and the ingress buffer is written in 91.1% and read in every
+cycle (run S6's activity).
 
 Memory clock gates
 ------------------
@@ -1462,8 +1471,9 @@ crossbar's ``advance``, which arrives too late for a gate's enable at
 0.833 ns, so the gate opens on registers alone, and ``ren`` and the read
 address stay as in release 1.4. The read gate is open whenever ``ren`` can be
 high, and it closes once the buffer is empty and no beat is held, so the
-clock still stops at idle. Gating on ``ren`` itself would save at most 1.5 mW
-at full rate.
+clock still stops at idle. As ``ren`` is high in every cycle of the workload,
+gating on ``ren`` itself would save nothing there, and gating on the advancing
+reads alone at most 1.5 mW.
 
 Accesses across a closed gate
 -----------------------------
@@ -1529,19 +1539,32 @@ No new enable depends on ``rsp_ready``, on ``advance`` or on a partition pin,
 so none comes near the enables that bind at 0.833 ns, ``rsp_ready`` into the
 egress output register's gates. Each is expected to keep more than half the
 period at SS at 0.833 ns, and the layout stages and sign-off time them at
-every corner. For hold at FF a gate's enable is checked at the rising edge of
-its clock pin, which stands ahead of the macro. Its enable registers are on
-the same tree, so hold repair treats these paths like any other.
+every corner. The test enables are ``scan_en``, which ``func`` holds at 0 by
+case analysis as it does for every other gate, so they are timed in
+``shift`` alone, at 10 ns. The SRAM gate's enable also takes the write
+level from the write holding register on ``ring_clk``. That level is steady
+while the write pulse is high and the pulse masks it otherwise, as for the
+macros' address and data (see `Writes`_), and the crossing's constraint
+bounds the path as it bounds the macro pins. For hold at FF a gate's enable
+is checked at the rising edge of its clock pin, which stands ahead of the
+macro. The enable registers are clocked from the same ``clk`` tree, some of
+them earlier than the gate, and hold repair treats these paths like any
+other.
 
 In the partition the tree builder balances each SRAM gate with its macro, and
 the clock-tree stage still holds every SRAM clock pin within 30 ps of the
-register mean. At the top each register-file clock pin has had a driver at
-the centre for its half of the arm and a buffer beside the pin (see
-`Clocks`_). The gate takes that buffer's place beside the macro, so the macro
-stays clocked about level with the registers that drive its inputs, on the
-early branch where its earliest input register is a port register (the
-ingress write clock and the egress read clock) and on the register tree
-otherwise.
+register mean, so the SRAM-level paths keep their margins. At the top each
+register-file gate stands beside its macro and drives it through a tree
+buffer, as the gate alone drove the 25 fF pin up to 90 ps later than a
+buffer at SS. All 28 gates are fed from the root, by a driver at the centre
+for each half of the arm (see `Clocks`_), so that the macros are clocked
+about 60 ps ahead of the registers that drive their inputs at FF. The
+macros' 50 ps of hold then needs no delay cells on their 64-bit buses. In
+release 1.4 these pins hung on the register tree, level with those
+registers, and took 1,381 of the top's 2,881 hold cells (run record T10).
+The gate's enable then has the earlier clock to meet, and the ingress read
+gates, whose pointer compare starts on the register tree, are the tightest
+of the new enables.
 
 The gates lower the macros' mean current, so the static drop can only fall
 at full rate, and at idle the macros draw leakage alone.
@@ -1557,14 +1580,21 @@ with activity from a simulation of the final netlists over the last 1,000
 of those cycles. Each macro counts at its Liberty power plus the
 specification's access estimate scaled by the share of the window's cycles
 in which its ``ce``, ``wen`` or ``ren`` is high, which is zero at a true idle.
-Leakage is included. The engine's figure is the top's own cells and register
+A register file counts the cycles in which either port's enable is high.
+This differs from sign-off's full-rate figure, which adds the whole estimate
+whatever the share, because the estimates are full-rate figures. Leakage is
+included, and the window must hold no edge at any of the 60 memory clock
+pins, counted separately, since the power bound alone would let about 20
+edges pass. The engine's figure is the top's own cells and register
 files plus four times a partition's figure, measured on the partition's own
 netlist with the activity of one partition from the same simulation, because
 the partition's timing view carries no power.
 
 The idle bounds of release 1.5 are 28 mW for the engine at 1.06 GHz and 31
-mW at 1.2 GHz, and 6.0 mW for the 46 macros together at both grades. The
-macro bound leaves no memory clock an edge in the window. In release 1.4
+mW at 1.2 GHz, and 6.0 mW for the 46 macros together at both grades, whose
+leakage is 5.93 mW. They are worked out from the breakdown: macro leakage,
+the clock tree up to the existing gates (12.4 mW at full rate) and a few mW
+for the gates' own clock pins and the registers that no gate stops. In release 1.4
 the 60 memory clock pins draw 171 mW at 1.06 GHz at idle, and the engine was
 estimated at about 200 mW.
 
