@@ -27,13 +27,24 @@ module tle_part_last_level (
   logic        equal;
   logic        greater;
   logic        result_clk;
+  logic        access;
+  logic        memory_clk;
 
   assign write_enable = write_pulse && write_level == 4'd10;
   assign address = write_pulse ? write_row : read_row;
+  assign access = write_enable || read_enable;
+
+  // the macro is clocked only on its own accesses
+  tle_clock_gate u_memory_gate (
+    .clk     (clk),
+    .en      (access),
+    .test_en (scan_en),
+    .gclk    (memory_clk)
+  );
 
   tle_sram_256x64 u_sram (
-    .clk   (clk),
-    .ce    (write_enable || read_enable),
+    .clk   (memory_clk),
+    .ce    (access),
     .we    (write_enable),
     .addr  (address),
     .wdata (write_data),

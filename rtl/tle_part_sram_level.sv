@@ -29,14 +29,25 @@ module tle_part_sram_level #(
   logic        equal;
   logic        greater;
   logic        stage_clk;
+  logic        access;
+  logic        memory_clk;
 
   // writes come only while the engine is drained and take the port over from lookups
   assign write_enable = write_pulse && write_level == 4'(LEVEL);
   assign address = write_pulse ? write_row : 7'(read_row);
+  assign access = write_enable || read_enable;
+
+  // the macro is clocked only on its own accesses
+  tle_clock_gate u_memory_gate (
+    .clk     (clk),
+    .en      (access),
+    .test_en (scan_en),
+    .gclk    (memory_clk)
+  );
 
   tle_sram_128x64 u_sram (
-    .clk   (clk),
-    .ce    (write_enable || read_enable),
+    .clk   (memory_clk),
+    .ce    (access),
     .we    (write_enable),
     .addr  (address),
     .wdata (write_data),

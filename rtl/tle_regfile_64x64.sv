@@ -1,8 +1,9 @@
 module tle_regfile_64x64 (
-  input  logic        clk,
+  input  logic        wclk,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
+  input  logic        rclk,
   input  logic        ren,
   input  logic [5:0]  raddr,
   output logic [63:0] rdata
@@ -10,12 +11,12 @@ module tle_regfile_64x64 (
 
   // whole-row writes only, so the bit mask is tied high
   fakeregfile_64x64 u_macro (
-    .wclk      (clk),
+    .wclk      (wclk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (clk),
+    .rclk      (rclk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (rdata)

@@ -83,6 +83,9 @@ module tle_top_egress
     logic                      fetch;
     logic                      load_held;
     logic                      held_clk;
+    logic                      read;
+    logic                      write_clk;
+    logic                      read_clk;
     logic [63:0]               read_data;
     logic [63-RSP_SLOT_BITS:0] unused_bits;
 
@@ -116,12 +119,30 @@ module tle_top_egress
     assign held_valid_if_stall = rst_n && ((held_valid && rsp_valid) || load_held_if_stall);
     assign load_held = rsp_ready ? load_held_if_ready : load_held_if_stall;
 
+    assign read = refetch || fetch;
+
+    // each port of the macro is clocked only on its own accesses
+    tle_clock_gate u_write_gate (
+      .clk     (clk),
+      .en      (result_valid[fifo]),
+      .test_en (scan_en),
+      .gclk    (write_clk)
+    );
+
+    tle_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      (read),
+      .test_en (scan_en),
+      .gclk    (read_clk)
+    );
+
     tle_regfile_64x64 u_fifo (
-      .clk   (clk),
+      .wclk  (write_clk),
       .wen   (result_valid[fifo]),
       .waddr (write_pointer),
       .wdata ({{(64-RSP_SLOT_BITS){1'b0}}, result_data[fifo]}),
-      .ren   (refetch || fetch),
+      .rclk  (read_clk),
+      .ren   (read),
       .raddr (refetch ? pending_address : read_pointer),
       .rdata (read_data)
     );

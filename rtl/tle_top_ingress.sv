@@ -51,6 +51,7 @@ module tle_top_ingress
   logic [SLOTS-1:0]       read_keep;
 
   logic                   beat_clk;
+  logic                   read_open;
 
   // port register
   assign accept = req_valid && req_ready;
@@ -91,12 +92,35 @@ module tle_top_ingress
     end
   end
 
+  // each port of a bank is clocked only when it can be accessed. The read clock opens
+  // on registers alone (a row waiting or a beat held), because the stall that steers
+  // read_enable arrives too late for a clock gate's enable.
+  assign read_open = unread || read_valid;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic write_clk;
+    logic read_clk;
+
+    tle_clock_gate u_write_gate (
+      .clk     (clk),
+      .en      (port_valid),
+      .test_en (scan_en),
+      .gclk    (write_clk)
+    );
+
+    tle_clock_gate u_read_gate (
+      .clk     (clk),
+      .en      (read_open),
+      .test_en (scan_en),
+      .gclk    (read_clk)
+    );
+
     tle_regfile_64x64 u_buffer (
-      .clk   (clk),
+      .wclk  (write_clk),
       .wen   (port_valid),
       .waddr (write_pointer[ROW_BITS-1:0]),
       .wdata (write_data[64*bank +: 64]),
+      .rclk  (read_clk),
       .ren   (read_enable),
       .raddr (read_address),
       .rdata (read_data[64*bank +: 64])
@@ -196,6 +220,13 @@ module tle_top_ingress
   always_ff @(posedge clk) begin
     if (rst_n && check_enable && port_valid) begin
       assert (occupancy < (ROW_BITS+1)'(INGRESS_DEPTH));
+    end
+  end
+
+  // every read reaches the banks through their read gates
+  always_ff @(posedge clk) begin
+    if (check_enable) begin
+      read_gate_open: assert (!read_enable || read_open);
     end
   end
 
