@@ -26,6 +26,15 @@ foreach sdc $env(SDC_FILE) {
 set_kit_rc
 set_dont_use $dont_use
 
+# The SRAM clock gates drive their 25 fF pins as the kit's x4 gate. As the
+# x1 gate the builder put a buffer behind each, hung all eight on one early
+# leaf and took about 40 buffers more to balance the tree around them.
+foreach inst [$block getInsts] {
+  if {[string match *u_memory_gate.u_icg [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  }
+}
+
 # clock trees
 # Clock gates are not cloned, so each stays the one instance that the RTL
 # names.

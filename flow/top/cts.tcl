@@ -86,10 +86,30 @@ proc root_net {} {
   return [[$root findITerm Y] getNet]
 }
 
-# The partitions and the register files stay off the tree while it is
-# built: the builder puts blocks and SRAMs on a macro tree of their own.
+# The register file pin behind a clock gate, or nothing.
+proc gated_macro_pin {iterm} {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach load [$net getITerms] {
+    if {[$load getIoType] eq "INPUT" && [[[$load getInst] getMaster] isBlock]} {
+      return $load
+    }
+  }
+  return ""
+}
+
+# The partitions and the register files' clock gates stay off the tree
+# while it is built: the builder puts blocks and SRAMs on a macro tree of
+# their own.
 set partition_pins {}
 set regfile_pins {}
+set regfile_gates {}
 set sinks(port) {}
 set sinks(fed) {}
 foreach iterm [[root_net] getITerms] {
@@ -98,15 +118,21 @@ foreach iterm [[root_net] getITerms] {
   if {[$master getName] eq "tle_part"} {
     lappend partition_pins $iterm
   } elseif {[$master isBlock]} {
-    lappend regfile_pins $iterm
+    error "register file pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not behind a clock gate"
+  } elseif {[set macro_pin [gated_macro_pin $iterm]] ne ""} {
+    lappend regfile_gates $iterm
+    lappend regfile_pins $macro_pin
   } elseif {[set branch [branch_of $iterm]] ne "main"} {
     lappend sinks($branch) $iterm
   }
 }
-foreach iterm [concat $partition_pins $regfile_pins $sinks(port) $sinks(fed)] {
+if {[llength $regfile_gates] != 28} {
+  error "[llength $regfile_gates] register file clock gates found, where the 14 macros have 28 clock pins"
+}
+foreach iterm [concat $partition_pins $regfile_gates $sinks(port) $sinks(fed)] {
   $iterm disconnect
 }
-puts "clock sinks off the tree: [llength $partition_pins] partition pins, [llength $regfile_pins] register file pins,\
+puts "clock sinks off the tree: [llength $partition_pins] partition pins, [llength $regfile_gates] register file clock gates,\
   [llength $sinks(port)] port register sinks, [llength $sinks(fed)] sinks fed by them"
 
 # The branches are built one at a time, each earlier one cut off behind a
@@ -289,52 +315,31 @@ estimate_parasitics -placement
 puts [format "slot-valid flops on %s, %.1f ps below it, port registers at %.1f ps" [$best getName] $fed_depth $port_mean]
 
 # The register file clocks get drivers of their own, as their 25 fF pins
-# would slow any leaf. A pin whose earliest driving register is on the
-# early branch (the ingress buffer's write clock, the egress buffer's read
-# clock) is fed from the root, and the others from the top of the register
-# tree. Each half of the arm has a driver at the centre, which keeps the
-# long wires off the root, and each pin a buffer beside it. The macro is
-# then clocked about level with the registers that drive its inputs, so
-# that its 50 ps of hold costs a few ps of hold repair on its 64-bit buses
-# instead of a stage of skew.
-proc earliest_driver {iterm} {
-  set name [[$iterm getInst] getName]
-  set inputs [expr {[[$iterm getMTerm] getName] eq "wclk" ? "w*_in*" : "r*_in*"}]
-  set earliest ""
-  set time 1e18
-  foreach pin [get_fanin -to [get_pins "$name/$inputs"] -startpoints_only] {
-    if {![get_property $pin is_register_clock]} continue
-    set arrival [clock_arrival $pin func_ff]
-    if {$arrival < $time} {
-      set time $arrival
-      set earliest [[sta::sta_to_db_inst [get_property $pin instance]] getName]
-    }
-  }
-  if {$earliest eq ""} {
-    error "no registers drive the inputs of $name/[[$iterm getMTerm] getName]"
-  }
-  return $earliest
+# would slow any leaf. Every pin's clock gate is fed from the root, by a
+# driver at the centre for each half of the arm, which keeps the long wires
+# off the root, and each gate drives a buffer beside its macro, as a gate
+# drove the pin up to 90 ps later than a tree buffer at SS. The macros are
+# then clocked about 60 ps ahead of the registers that drive their inputs,
+# which their 50 ps of hold needs on the 64-bit buses. Fed from the register
+# tree, level with those registers, the 14 macros took 1,381 hold cells.
+foreach side {west east} {
+  set gates($side) {}
 }
-
-set regfile_groups {}
-foreach iterm $regfile_pins {
-  set branch [expr {[earliest_driver $iterm] in [concat $port_registers $port_fed] ? "early" : "main"}]
+foreach gate $regfile_gates iterm $regfile_pins {
   set side [expr {[lindex [centre_of [list $iterm]] 0] < [lindex $centre 0] ? "west" : "east"}]
-  dict lappend regfile_groups "$branch $side" $iterm
+  lappend gates($side) $gate
 }
-dict for {group pins} $regfile_groups {
-  lassign $group branch side
-  set source [expr {$branch eq "early" ? [root_net] : [[$main_tap findITerm Y] getNet]}]
-  foreach iterm $pins {
-    $iterm connect $source
+foreach side {west east} {
+  foreach iterm $gates($side) {
+    $iterm connect [root_net]
   }
-  insert_buffer -load_pins [sta_pins $pins] -buffer_cell $root_cell -location $centre \
-    -buffer_name clk_regfile_${branch}_$side -net_name clk_regfile_${branch}_$side
-  foreach iterm $pins {
-    insert_buffer -load_pins [sta_pins $iterm] -buffer_cell $tree_cell -location [centre_of [list $iterm]] \
-      -buffer_name clk_regfile -net_name clk_regfile
-  }
-  puts "register file clocks, $branch branch, $side: [llength $pins] pins"
+  insert_buffer -load_pins [sta_pins $gates($side)] -buffer_cell $root_cell -location $centre \
+    -buffer_name clk_regfile_early_$side -net_name clk_regfile_early_$side
+  puts "register file clocks, $side: [llength $gates($side)] gated pins"
+}
+foreach iterm $regfile_pins {
+  insert_buffer -load_pins [sta_pins $iterm] -buffer_cell $tree_cell -location [centre_of [list $iterm]] \
+    -buffer_name clk_regfile -net_name clk_regfile
 }
 estimate_parasitics -placement
 
@@ -446,7 +451,7 @@ check_placement -verbose
 # The root and the taps at the centre stay where they are from here on.
 set centre_cells [list $main_tap $fed_tap]
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(partitions|regfile_early|regfile_main|delay)} [$inst getName]]} {
+  if {[regexp {^clk_(partitions|regfile_early|delay)} [$inst getName]]} {
     lappend centre_cells $inst
   }
 }

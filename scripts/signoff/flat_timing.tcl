@@ -161,6 +161,30 @@ foreach check $checks {
   }
 }
 
+# the worst check at the enables of the 60 memory clock gates, both levels
+set memory_gates [concat \
+  [get_pins -quiet {u_egress.g_fifo*.u_write_gate.u_icg/ENA u_egress.g_fifo*.u_read_gate.u_icg/ENA}] \
+  [get_pins -quiet {u_ingress.g_bank*.u_write_gate.u_icg/ENA u_ingress.g_bank*.u_read_gate.u_icg/ENA}] \
+  [get_pins -quiet u_part*/*u_memory_gate.u_icg/ENA]]
+if {[llength $memory_gates] != 60} {
+  error "[llength $memory_gates] memory clock gate enables found, where the engine has 60"
+}
+foreach check $checks {
+  set kind [expr {$check eq "max" ? "setup" : "hold"}]
+  set worst ""
+  foreach path_end [find_timing_paths -to $memory_gates -path_delay $check -group_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $kind check at the memory clock gate enables"
+  }
+  say [format "worst %s slack at the 60 memory clock gate enables: %.1f ps  %s -> %s" $kind {*}$worst]
+}
+
 mark "port groups timed"
 
 # clock arrival at register clock pins, midway between early and late
