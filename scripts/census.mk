@@ -49,3 +49,28 @@ loadless-nets:
 	  $(CHECK_PNR) $(ROOT)/scripts/loadless_nets.tcl > $(BUILD)/loadless_nets.log 2>&1 \
 	  || { tail -n 5 $(BUILD)/loadless_nets.log; echo "loadless net survey failed, see $(BUILD)/loadless_nets.log"; exit 1; }
 	@tail -n 1 $(BUILD)/loadless_nets.log
+
+# Hold cells by the pin that each pads and the start of its worst hold path
+# at FF, with the stage that added them. The stage databases are read as
+# they stand.
+HOLD_BUILD ?= $(BUILD)/top
+HOLD_PART ?= $(BUILD)/part
+HOLD_OUT ?= $(HOLD_BUILD)/hold_cells.tsv
+HOLD_CHAINS ?= $(HOLD_BUILD)/hold_chains.tsv
+
+hold_run = $(LAYOUT_GRADE) HOLD_DB=$(1) HOLD_SPEF=$(HOLD_BUILD)/tle_top.spef HOLD_SDC=$(TOP_SDC) \
+  PART_LIB_FF=$(HOLD_PART)/tle_part_ff.lib HOLD_OUT=$(2) HOLD_CHAINS=$(3) \
+  HOLD_STAGES="cts=$(HOLD_BUILD)/cts.def route=$(HOLD_BUILD)/routed.def eco=$(HOLD_BUILD)/eco.def" \
+  $(CHECK_PNR) $(ROOT)/scripts/hold_cells.tcl
+
+.PHONY: hold-cells hold-cells-fail
+
+hold-cells:
+	$(call hold_run,$(HOLD_BUILD)/final.odb,$(HOLD_OUT),$(HOLD_CHAINS)) > $(BUILD)/hold_cells.log 2>&1 \
+	  || { tail -n 5 $(BUILD)/hold_cells.log; echo "hold cell survey failed, see $(BUILD)/hold_cells.log"; exit 1; }
+	@tail -n 1 $(BUILD)/hold_cells.log
+
+# seen to fail: the placed database, which holds no hold cells yet
+hold-cells-fail:
+	mkdir -p $(BUILD)/hold_faults
+	$(EXPECT_FAILURE) 'no hold cells in $(HOLD_BUILD)/placed.odb' env $(call hold_run,$(HOLD_BUILD)/placed.odb,$(BUILD)/hold_faults/groups.tsv,$(BUILD)/hold_faults/chains.tsv)
