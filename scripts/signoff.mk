@@ -257,14 +257,11 @@ VIEW_COMPARE_SESSIONS := func_ss func_ff shift_ss shift_ff
 # tolerance fails the target unless its group is listed below.
 VIEW_COMPARE_TOLERANCE_PS := 5
 # Each entry gives a group, the most by which its view may be kinder (ps) and
-# the traced reason. With the view stage's correction of the reset checks,
-# rst_n and ring_rst_n stay kinder by at most flat timing's later
-# reference, because flat timing counts the partitions' registers into the
-# mean clock arrival. The key_data and res_credit hold entries of release
-# 1.3 (input buffers up to 83 um inside the pin in run P8) are kinder
-# nowhere on P9, so they are gone.
-VIEW_COMPARE_KNOWN := rst_n 13 {flat timing's later reference for the input delay, 12.9 ps at SS and 11.7 ps at FF (run C15)} \
-  ring_rst_n 7 {flat timing's later ring_clk reference for the input delay, the partitions' ring registers clocked 4.1 to 5.3 ps after the top's at FF (run T9)}
+# the traced reason. The rst_n and ring_rst_n entries of release 1.4 are
+# kinder nowhere on P10 and T10 at either grade, as flat timing's reference
+# for those inputs no longer comes later than the views', so the list is
+# empty.
+VIEW_COMPARE_KNOWN :=
 view_compare_env = SDC_CLK_PERIOD=$(1) COMPARE_TOP_NETLIST=$(FLAT_TOP_NETLIST) COMPARE_TOP_SPEF=$(FLAT_TOP_SPEF) COMPARE_TOP_SDC=$(TOP_SDC) \
   COMPARE_PART_NETLIST=$(FLAT_PART_NETLIST) COMPARE_PART_SPEF=$(FLAT_PART_SPEF)
 view_compare_time = COMPARE_STEP=time COMPARE_SIDE=$(1) COMPARE_MODE=$(2) COMPARE_CORNER=$(3) \
@@ -297,8 +294,8 @@ $(VIEW_COMPARE_GRADES): view-compare-%:
 	  || { echo "view comparison failed at $* ps, see $(call view_compare_dir,$*)/table.txt"; exit 1; }
 
 # seen to fail: a missing SPEF, a pin group that matches nothing, a session
-# file with a line that the table step cannot read, and one where a listed
-# group is kinder than its allowance, all at 943 ps
+# file with a line that the table step cannot read, and one where the reset
+# input is 20 ps kinder in the view, all at 943 ps
 VIEW_COMPARE_FAULTS = $(CHECKS_DIR)/faults/view_compare
 VIEW_COMPARE_DIR = $(call view_compare_dir,943)
 
@@ -321,7 +318,7 @@ view-compare-fail: view-compare-943 view-correction-fail
 	  $(VIEW_COMPARE_DIR)/view_func_ss.slacks > $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks
 	! cmp -s $(VIEW_COMPARE_DIR)/view_func_ss.slacks $(VIEW_COMPARE_FAULTS)/allowance/view_func_ss.slacks \
 	  || { echo "the session file was not damaged"; exit 1; }
-	$(EXPECT_FAILURE) 'kinder (beyond the listed 13 ps): view func_ss setup u_part0/rst_n' env $(call view_compare_env,943) \
+	$(EXPECT_FAILURE) 'kinder (new): view func_ss setup u_part0/rst_n' env $(call view_compare_env,943) \
 	  $(call view_compare_table,$(VIEW_COMPARE_FAULTS)/allowance) $(VIEW_COMPARE_RUN)
 
 # The view stage's correction of the reset checks, on the built view with
