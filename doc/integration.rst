@@ -15,7 +15,7 @@ specification. The positions and sizes of both layouts are measured in
    :width: 480
    :alt: routed top level with the four partitions and the arm
 
-   The routed top of run T9, drawn without its supply grid and wiring. The
+   The routed top of run T10, drawn without its supply grid and wiring. The
    partitions are shown as their abstract, in which the gaps of the M6
    blockage are the free bands. The arm across the middle holds the 14
    buffer macros and the top's cells, and the channel between the west and
@@ -67,16 +67,15 @@ parasitics together with the partition's for each of ``u_part0`` to
 
 The partition's Liberty views agree with flat timing within 5 ps at every
 pin group, setup and hold, at SS and FF, in both modes and at both grades
-(runs P9 and T9, the view comparison among the sign-off scripts). The view
+(runs P10 and T10, the view comparison among the sign-off scripts). The view
 stage corrects the setup checks of ``rst_n`` and ``ring_rst_n``, which the
 writer gives the release flops' clock latency, by adding the clock pin's
-minimum tree path back (run record C15). ``rst_n`` then stays up to 5.6 ps
-(SS) and 5.5 ps (FF) kinder than flat timing, and ``ring_rst_n`` up to
-5.3 ps (FF), which is flat timing's later reference for the input delay,
-because flat timing counts the partitions' registers into the mean clock
-arrival, and not the view. No reset path is short: flat timing has +35.2 ps
-on ``rst_n`` at 1.2 GHz (+105.2 ps at 1.06 GHz) and +617.0 ps on
-``ring_rst_n`` at SS.
+minimum tree path back (run record C15). On P9 and T9 ``rst_n`` stayed up to
+5.6 ps and ``ring_rst_n`` up to 5.3 ps kinder than flat timing, flat
+timing's later reference for the input delay, and both were listed. On P10
+and T10 neither is kinder by more than 5 ps, and none is listed. No reset
+path is short: flat timing has +56.9 ps on ``rst_n`` at 1.2 GHz (+126.9 ps
+at 1.06 GHz) and +602.8 ps on ``ring_rst_n`` at SS.
 
 The views are written with ``scan_en`` and ``test_mode`` held at 0, so they
 carry no timing check at either pin. Both pins are static in each
@@ -172,15 +171,30 @@ root buffer at the centre of the cross, where the four partition clock pins
 meet. The partitions' insertion delays are balanced from that point, and the
 top's registers that face the partitions, or launch into them, are brought to
 within 15 ps ahead of the partition's clock latency from its timing view at SS
-(8.7 to 9.9 ps ahead on the mean in flat timing of run T9). The port
+(3.2 to 3.9 ps ahead on the mean in flat timing of run T10). The port
 registers of ``req_`` and ``rsp_`` hang on a branch of their own, delayed
-until they stand about level with the register tree (298.1 to 304.6 ps at
-SS in flat timing of run T9, against a top mean of 303.9 ps), so that
+until they stand about level with the register tree (291.9 to 298.3 ps at
+SS in flat timing of run T10, against a top mean of 312.8 ps), so that
 ``rsp_ready`` meets them at 1.2 GHz, and held to at most 0.34 ns of
 insertion at SS, because the egress budget leaves no room for a later clock
 over the 115 um M7 run to the response pins. The ``clk`` insertion delay at
-SS is 200.8 ps inside the partition and 304.7 ps at the top (run S6), both
+SS is 197.0 ps inside the partition and 314.2 ps at the top (runs P10 and
+T10), both
 estimates (see `Estimates`_).
+
+Every memory clock pin is clocked through a clock gate of its own, whose
+enable is the port's access enable, so the memories' clocks stop whenever
+their ports are idle (the specification, section Power management). The
+gates are inside both levels and change no port, pin or view: the
+partition's timing views time its SRAM gates as internal paths, and the top's
+28 register-file gates hang on the root, ahead of the register tree, with a
+buffer beside each macro (run T10). In ``shift`` the test enable,
+``scan_en``, opens every gate, so the macros are clocked during shift as
+before, and no scan flop stands behind a memory gate, so the chains are
+unchanged. An integrator who holds ``clk`` running at idle sees the
+engine's idle power, 12.0 mW at 1.06 GHz and 12.8 mW at 1.2 GHz on P10 and
+T10 (estimates, ``make idle-power``), against 184.1 and 207.5 mW in release
+1.4.
 
 ``ring_clk`` enters at the north end of the channel and drives a small tree
 of its own. Inside the partition both clocks enter on M4 at the east edge of
@@ -262,21 +276,21 @@ budgets is ``constraints/tle_part.sdc`` and of the top's
 
 The partition's budgets are one set that holds in all four placements,
 because every orientation presents the same pins to the same centre. Flat
-timing with extracted parasitics across both levels (run S6, on P9 and T9)
+timing with extracted parasitics across both levels (runs P10 and T10)
 checks each partition pin of all four placements against them at both
 grades, and shows the top meeting them in each.
 
 The top's own sign-off places each port budget at the register nearest the
 mean clock arrival of the top's registers, and flat timing at the one
 nearest the mean over the registers of both levels, which lies about 9 ps
-later on T9. The sign-off command's timer also takes the reference's early
+later on T9 and level with it on T10. The sign-off command's timer also takes the reference's early
 arrival for an output's hold and its late one for an output's setup,
 without common-path credit, where the flow's timer, which flat timing uses,
 takes the other sides with credit (run record C14). The top's timing ECO
 repairs every port check on the harsher of the two references, so that
 flat timing keeps the margins at every port group. Flat timing gives the
 lower figure, so it is the one integration should use. It prints the worst
-check of each group, as below (run S6, on T9). Hold does not depend on the
+check of each group, as below (run T10). Hold does not depend on the
 grade.
 
 .. list-table::
@@ -288,41 +302,41 @@ grade.
      - Setup at SS, 1.2 GHz
      - Hold at FF
    * - ``req_valid``, ``req_keep``, ``req_data``
-     - +200.2 ps
-     - +90.2 ps
-     - +19.2 ps
+     - +199.1 ps
+     - +89.1 ps
+     - +14.0 ps
    * - ``rsp_ready``
-     - +141.1 ps
-     - +31.1 ps
-     - +29.9 ps
+     - +147.5 ps
+     - +37.5 ps
+     - +40.4 ps
    * - ``rsp_valid``, ``rsp_keep``, ``rsp_data``
-     - +204.5 ps
-     - +94.5 ps
-     - +29.0 ps
+     - +194.6 ps
+     - +84.6 ps
+     - +34.8 ps
    * - ``req_ready``
-     - +258.3 ps
-     - +148.3 ps
-     - +87.4 ps
+     - +232.8 ps
+     - +122.8 ps
+     - +95.0 ps
    * - ``scan_en``, ``test_mode``, ``scan_in``
-     - +286.7 ps
-     - +216.7 ps
-     - +17.8 ps
+     - +243.0 ps
+     - +173.0 ps
+     - +13.9 ps
    * - ``scan_out``
-     - +225.2 ps
-     - +155.2 ps
-     - +62.7 ps
+     - +226.1 ps
+     - +156.1 ps
+     - +53.4 ps
    * - ``rst_n``, recovery
-     - +105.2 ps
-     - +35.2 ps
+     - +126.9 ps
+     - +56.9 ps
      - untimed
    * - ``ring_rst_n``, recovery
-     - +617.0 ps
-     - +617.0 ps
+     - +602.8 ps
+     - +602.8 ps
      - untimed
    * - ``ring_in``; ``ring_out``, ``ring_ready``
-     - +5,666.2 ps; +5,653.3 ps
+     - +5,639.8 ps; +5,625.2 ps
      - the same
-     - +17.7 ps; +47.8 ps
+     - +12.4 ps; +49.7 ps
 
 Every output of the partition is driven by a ``BUFx6f`` of its own, held at
 its pin, so the partition's timing views show that buffer as the driver of
@@ -505,15 +519,15 @@ order.
 
 A partition's scan pins therefore face only a register of the top or the
 neighbouring partition across a 10 um channel, and the top's own scan port
-budgets never add to the partition's. The top has 5,380 scan flops, its 18
-head and gap registers and 28 spare flops among them, with 632 of its own on
-each of chains 0 to 7 and 324 on chain 8 (run T9).
+budgets never add to the partition's. The top has 5,379 scan flops, its 18
+head and gap registers and 27 spare flops among them, with 631 or 632 of its
+own on each of chains 0 to 7 and 324 on chain 8 (run T10).
 
 Within a level the order of the flops is set by the layout. The partition
-holds 5,550 scan flops, 30 of them spare flops, with 663 or 664 on each of
-chains 0 to 7 and 243 on chain 8 (run P9). A chain through the engine
-therefore holds 3,284 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
-as the scan shift simulation of run S6 counted them.
+holds 5,549 scan flops, 29 of them spare flops, with 663 or 664 on each of
+chains 0 to 7 and 243 on chain 8 (run P10). A chain through the engine
+therefore holds 3,283 to 3,288 flops on ``clk`` and 1,296 on ``ring_clk``,
+as the scan shift simulation on P10 and T10 counted them.
 
 Spare cells
 ===========
@@ -584,22 +598,22 @@ on a cluster that has lost a cell.
      - Spare cells
      - Share of placed cells
      - Farthest cell
-   * - ``tle_part``, P9
-     - 30
-     - 390
-     - 1.72% of 22,711
-     - 22.2 um
-   * - ``tle_top``, T9
-     - 28
-     - 364
-     - 1.53% of 23,802
-     - 23.8 um
+   * - ``tle_part``, P10
+     - 29
+     - 377
+     - 1.64% of 22,918
+     - 22.5 um
+   * - ``tle_top``, T10
+     - 27
+     - 351
+     - 1.53% of 22,869
+     - 25.1 um
 
 .. figure:: images/tle_top_spares.png
    :width: 640
    :alt: the top's arm with its spare clusters highlighted and numbered
 
-   The arm of the routed top of run T9, with the spare cells highlighted
+   The arm of the routed top of run T10, with the spare cells highlighted
    and each cluster labelled with its number at the mean of its cells, as
    in the record's table of the top's spare clusters. All of the top's
    spares stand in the arm, and the partitions above and below it are shown
@@ -661,8 +675,8 @@ bump pins alone.
 
 The static IR-drop limit of 3% per rail is shared, because the drops of the
 two levels add. The top takes 2% and the partition 1%. At 1.06 GHz the
-partition's drop is 0.37% and the top's 1.22% on VDD and 1.40% on VSS, and at
-1.2 GHz 0.42% and 1.38% and 1.58% (run S6). All rest on the
+partition's drop is 0.35% and the top's 1.12% on VDD and 1.31% on VSS, and at
+1.2 GHz 0.39% and 1.26% and 1.48% (runs P10 and T10). All rest on the
 specification's power estimates for the macros and on the abstract SRAM views,
 so they are estimates.
 

@@ -8,6 +8,187 @@ both layouts with their views and the budgets that the partition signed off
 with, and is taken from a run of ``make signoff`` with the sign-off
 command's release bars and ``make views`` from a clean checkout.
 
+Release 1.5
+===========
+
+Release 1.5 recovers power on the same engine, cycle for cycle, with both
+grades kept signed off on one layout: lower power at full rate and far
+lower power at idle. Every memory clock now stops whenever its port is
+idle. Both levels are laid out once, at 0.833 ns, in release 1.4's outlines,
+and signed off by the four configurations of release 1.4. It is taken from
+run S7, a clean checkout of commit e2eda9d with ``make signoff`` and the
+release bars, and ``make views``, on the layouts of runs P10 and T10. It is
+commit S7COMMIT (``git checkout S7COMMIT``), which records run S7. Release
+1.4 is built from its own commit, cbda453.
+
+What changed
+------------
+
+Each change names its reason. The testbench is release 1.3's, locked.
+
+Memory clock gates (commit 1cbe988). In release 1.4 each of the 60 memory
+clock pins ran in every cycle, and the macros' clock-pin energy was 178 mW
+of the engine's 325 mW at 1.06 GHz, most of it still drawn at idle. Each
+SRAM ``clk`` and each register file's ``wclk`` and ``rclk``, now separate
+ports of the wrapper, is clocked through a clock gate whose enable is the
+port's own access enable. The ingress buffer's read gates open on registers
+alone (a row waiting or a beat held), as the crossbar's stall that selects
+``ren`` arrives too late for a gate's enable at 0.833 ns, and an assertion
+holds every read inside its gate's enable. No register changes. The
+equivalence tool proves the RTL equal to release 1.4's at both levels, in
+both directions and register by register, with the memories' models
+(``make rtl-equiv``, commit 73991eb), and ends not equivalent on a copy
+whose egress read gate loses its fetches.
+
+Clock trees of the gates (commit 1b1edfd). The partition's SRAM gates are
+the kit's x4 gate, which drives the macro pin alone, because as x1 gates
+the tree builder took about 40 buffers more to balance them (0.35 mW). At
+the top each register-file gate drives a tree buffer beside its macro, and
+all 28 gates are fed from the root, which clocks the macros about 60 ps
+ahead of their input registers at FF. In release 1.4 these clocks hung on
+the register tree, level with those registers, and the macros' hold took
+1,381 of the top's 2,881 hold cells. The top now has 1,656.
+
+The top's hold cells (release 1.4's finding R1.4-a). ``make hold-cells``
+traces each hold cell by net to the pin it pads and the start of its worst
+hold path. Release 1.4's 754 added cells were 551 at the register files'
+ports (above) and 270 from the later port registers of release 1.4's early
+branch, which the ``rsp_ready`` fix needs and which stay, against 67 fewer
+elsewhere (run record T10).
+
+Idle power and the breakdown (commit 1d5ceab). ``make idle-power`` measures
+idle power at both levels and both grades on the final netlists, as the
+specification defines it, and fails on any rising edge at a memory clock
+pin. ``make power-breakdown`` splits sign-off's full-rate power by kind of
+cell. Both run in ``make signoff``. Flat timing prints the worst setup and
+hold at the 60 gates' enables, and ``make gated-share`` counts the gates and
+the clock pins behind them.
+
+Review of the plan. One round on the specification alone found eleven
+faults (``doc/design_review.rst``, table Power management), none of them a
+lost access, each with the run that covers its fix.
+
+Release 1.4's other findings. The release notes say what commit 8633802
+changed after release 1.4, and the comment on the top's port branch gives
+the action and its reason, with the trial history in run record T9
+(commit 2ec0413). The view comparison's two listed reset groups are kinder
+nowhere on P10 and T10, so the list is empty.
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.5 come from run S7 on P10 and T10 (the
+sign-off command's whole runs and the project's sign-off scripts), and
+those of release 1.4 from run S6 on P9 and T9, with its idle figures from
+``make idle-power`` on P9 and T9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure, 1.06 GHz / 1.2 GHz
+     - 1.4 (P9, T9)
+     - 1.5 (P10, T10)
+   * - Sign-off, partition and top, both grades
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, S7CHECKS
+   * - Engine power at TT, workload
+     - 325.4 / 367.5 mW
+     - 311.1 / 350.0 mW (-4.4% / -4.8%)
+   * - Partition power at TT, workload
+     - 50.05 / 56.49 mW
+     - 47.92 / 53.87 mW (-4.3% / -4.6%)
+   * - Engine idle power (``make idle-power``)
+     - 184.06 / 207.53 mW
+     - 12.01 / 12.76 mW
+   * - The 46 macros at idle, and memory clock edges in the window
+     - 177.09 / 199.69 mW, 60,000
+     - 5.93 / 5.93 mW, 0
+   * - Partition and top at idle
+     - 24.96 and 84.23 / 28.11 and 95.10 mW
+     - 2.03 and 3.88 / 2.16 and 4.14 mW
+   * - Partition setup at SS and hold at FF
+     - +151.0 / +41.0 ps, +15.9 ps
+     - +150.8 / +40.8 ps, +14.7 ps
+   * - Top setup at SS and hold at FF
+     - +110.4 / +40.3 ps, +11.8 ps
+     - +120.2 / +39.2 ps, +13.0 ps
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +105.2 / +30.8 ps, +12.5 ps
+     - +126.9 / +32.9 ps, +12.4 ps
+   * - Memory gates' enables in flat timing, setup at SS and hold at FF
+     -
+     - +194.5 / +84.5 ps, +83.7 ps
+   * - ``rsp_ready`` in flat timing, setup
+     - +141.1 / +31.1 ps
+     - +147.5 / +37.5 ps
+   * - Static IR drop, partition and top (worse rail)
+     - 0.37% and 1.40% / 0.42% and 1.58%
+     - 0.35% and 1.31% / 0.39% and 1.48%
+   * - Clock gates, partition and top
+     - 92 and 100
+     - 100 and 128
+   * - Clock pins behind a gate, partition and top
+     - 93.5% and 87.0% (no macro pin)
+     - 93.7% and 87.5% (all 8 and 28 macro pins)
+   * - Hold and repair cells, top
+     - 2,881 and 2,278
+     - 1,656 and 2,472
+   * - Hold and repair cells, partition
+     - 2,459 and 1,566
+     - 2,583 and 1,665
+   * - SLVT cells, partition and top
+     - 0 and 17
+     - 0 and 13
+   * - Synthesized cells, partition and top (sign-off)
+     - 17,893 and 17,886
+     - 17,852 and 17,916
+   * - Placed cells, partition and top, spares among them
+     - 22,711 (390) and 23,802 (364)
+     - 22,918 (377) and 22,869 (351)
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.20 / 7.25 and 2.00
+     - 7.20 / 7.25 and 2.00
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     - 20 cycles
+
+The full-rate saving comes from the macros (15.6 mW at 1.06 GHz: 2.37 mW a
+partition and 6.11 mW at the top), less what the gates, the buffers behind
+the top's gates and the new placement add to the clock tree and repair
+(1.25 mW). At idle the engine's remaining 12.0 mW is the macros'
+leakage (5.93 mW), the clock tree up to the gates (4.01 mW), the registers
+that no gate stops (1.72 mW) and the gates' own clock pins (0.26 mW).
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views and is an estimate.
+- The partition meets its full-rate target by 0.08 mW at 1.06 GHz (47.92
+  against 48.0 mW) and 0.33 mW at 1.2 GHz.
+- The top's global route leaves 0.8% of the die above 100% of what
+  detailed routing can fill (0.6% in release 1.4), the tightest area beside
+  the ingress register files, where the gates and buffers of their clocks
+  now stand (run record C11, measured again on T10). Detailed routing ends
+  clean.
+- The root's slot registers took 276 hold cells more than in T9; that group
+  was not traced further.
+- At the partition, the equivalence proof's damaged copies (an SRAM gate
+  open on writes alone) end undecided, not as a difference, in every job;
+  the seen-to-fail case that ends not equivalent is at the top.
+- Flat timing at 0.833 ns meets the project's 30 ps setup margin by 2.9 ps,
+  inside the partitions.
+- The DRC deck samples windows at each level, and the two surviving mutants
+  are settled by the project's proofs, which the sign-off command does not
+  read.
+- The view comparison has no TT session, and the top's own Liberty views
+  are not compared with flat timing.
+- The bench does not control whether a reset asserts at the second or third
+  edge, and checks the actions of frames lost in a ring reset only at the
+  first and second edges after the fall.
+
 Release 1.4
 ===========
 

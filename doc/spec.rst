@@ -1559,7 +1559,7 @@ buffer, as the gate alone drove the 25 fF pin up to 90 ps later than a
 buffer at SS. All 28 gates are fed from the root, by a driver at the centre
 for each half of the arm (see `Clocks`_), so that the macros are clocked
 about 60 ps ahead of the registers that drive their inputs at FF. The
-macros' 50 ps of hold then needs no delay cells on their 64-bit buses. In
+macros' 50 ps of hold then needs 4 delay cells on their 64-bit buses. In
 release 1.4 these pins hung on the register tree, level with those
 registers, and took 1,381 of the top's 2,881 hold cells (run record T10).
 The gate's enable then has the earlier clock to meet, and the ingress read
@@ -1594,9 +1594,10 @@ The idle bounds of release 1.5 are 28 mW for the engine at 1.06 GHz and 31
 mW at 1.2 GHz, and 6.0 mW for the 46 macros together at both grades, whose
 leakage is 5.93 mW. They are worked out from the breakdown: macro leakage,
 the clock tree up to the existing gates (12.4 mW at full rate) and a few mW
-for the gates' own clock pins and the registers that no gate stops. In release 1.4
-the 60 memory clock pins draw 171 mW at 1.06 GHz at idle, and the engine was
-estimated at about 200 mW.
+for the gates' own clock pins and the registers that no gate stops. On
+release 1.4's layouts (runs P9 and T9) ``make idle-power`` measured the
+engine at 184.06 mW at 1.06 GHz and 207.53 mW at 1.2 GHz, 177.09 mW of it
+in the macros, whose 60 clock pins each rose 1,000 times in the window.
 
 Expected savings
 ----------------

@@ -415,3 +415,26 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P9, T9
      - ``s6_release.rst``
+   * - P10
+     - e2eda9d
+     - partition GDS at 0.833 ns with its SRAM clocks gated; SIGNOFF PASS in
+       whole runs at 0.943 and 0.833 ns
+     - +40.8 at 0.833 ns, +150.8 at 0.943 ns
+     - 0
+     - +14.7
+     - none
+     - 0
+     - 3,914
+     - ``p10_partition_power.rst``
+   * - T10
+     - e2eda9d
+     - top GDS at 0.833 ns on P10 with its register-file clocks gated;
+       SIGNOFF PASS in whole runs at 0.943 and 0.833 ns; flat timing passes
+       at both
+     - +39.2 at 0.833 ns, +120.2 at 0.943 ns
+     - 0
+     - +13.0
+     - 0.8% of the die above 100% (C11)
+     - 0
+     - 3,664
+     - ``t10_top_power.rst``

@@ -74,3 +74,18 @@ hold-cells:
 hold-cells-fail:
 	mkdir -p $(BUILD)/hold_faults
 	$(EXPECT_FAILURE) 'no hold cells in $(HOLD_BUILD)/placed.odb' env $(call hold_run,$(HOLD_BUILD)/placed.odb,$(BUILD)/hold_faults/groups.tsv,$(BUILD)/hold_faults/chains.tsv)
+
+# Clock gates of each level's final netlist, and the share of register and
+# memory clock pins behind one.
+.PHONY: gated-share gated-share-fail
+
+gated-share:
+	python3 $(ROOT)/scripts/gated_share.py --level partition $(BUILD)/part/final.v
+	python3 $(ROOT)/scripts/gated_share.py --level top $(BUILD)/top/final.v
+
+# seen to fail: the partition's netlist without its clock gates
+gated-share-fail:
+	mkdir -p $(BUILD)/gated_faults
+	sed '/^ *ICG/,/;/d' $(BUILD)/part/final.v > $(BUILD)/gated_faults/no_gates.v
+	$(EXPECT_FAILURE) 'no clock gate or no clock pin' python3 $(ROOT)/scripts/gated_share.py --level partition \
+	  $(BUILD)/gated_faults/no_gates.v
