@@ -17,9 +17,8 @@ lower power at idle. Every memory clock now stops whenever its port is
 idle. Both levels are laid out once, at 0.833 ns, in release 1.4's outlines,
 and signed off by the four configurations of release 1.4. It is taken from
 run S7, a clean checkout of commit e2eda9d with ``make signoff`` and the
-release bars, and ``make views``, on the layouts of runs P10 and T10. It is
-commit S7COMMIT (``git checkout S7COMMIT``), which records run S7. Release
-1.4 is built from its own commit, cbda453.
+release bars, and ``make views``, on the layouts of runs P10 and T10.
+Release 1.4 is built from its own commit, cbda453.
 
 What changed
 ------------
@@ -64,6 +63,20 @@ cell. Both run in ``make signoff``. Flat timing prints the worst setup and
 hold at the 60 gates' enables, and ``make gated-share`` counts the gates and
 the clock pins behind them.
 
+Looked at and left. After the memory gates, the breakdown at idle shows the
+clock tree up to the gates (4.01 mW), the registers that no gate stops
+(1.72 mW: 351 of the partition's 5,553 register clock pins and 676 of the
+top's 5,383, the valid bits, pointers, counts, synchronizers and spare
+flops) and the gates' own clock pins (0.26 mW). Stopping them would need a
+gate at each partition's clock pin, or enables on every valid bit, for at
+most 6 mW at idle, which the idle bound does not call for, so they stay. The
+partition's tree was tried with a looser leaf slew (``-load_ratio`` 0.7 and
+0.8, up to 67 fewer leaf buffers), which cost 14 to 25 ps of setup, and
+with the SRAM gates hung on it by hand, which moved the macros or the
+register mean by over 20 ps; neither was kept (run record P10). Hold and
+repair cells draw 0.9 and 3.9 mW at full rate; the top's hold cells fell
+with the register files' clocks, and the rest were left.
+
 Review of the plan. One round on the specification alone found eleven
 faults (``doc/design_review.rst``, table Power management), none of them a
 lost access, each with the run that covers its fix.
@@ -92,7 +105,7 @@ those of release 1.4 from run S6 on P9 and T9, with its idle figures from
      - 1.5 (P10, T10)
    * - Sign-off, partition and top, both grades
      - SIGNOFF PASS, 29 and 30 checks
-     - SIGNOFF PASS, S7CHECKS
+     - SIGNOFF PASS, 29 and 30 checks
    * - Engine power at TT, workload
      - 325.4 / 367.5 mW
      - 311.1 / 350.0 mW (-4.4% / -4.8%)

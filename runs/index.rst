@@ -438,3 +438,14 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - 3,664
      - ``t10_top_power.rst``
+   * - S7
+     - e2eda9d
+     - make signoff with the release bars and make views from a clean
+       checkout; all four runs SIGNOFF PASS at both grades
+     - +39.2 top, +40.8 partition at 0.833 ns
+     - 0
+     - +13.0 top, +14.7 partition
+     - as T10
+     - 0
+     - as P10, T10
+     - ``s7_release.rst``
