@@ -17,8 +17,9 @@ lower power at idle. Every memory clock now stops whenever its port is
 idle. Both levels are laid out once, at 0.833 ns, in release 1.4's outlines,
 and signed off by the four configurations of release 1.4. It is taken from
 run S7, a clean checkout of commit e2eda9d with ``make signoff`` and the
-release bars, and ``make views``, on the layouts of runs P10 and T10.
-Release 1.4 is built from its own commit, cbda453.
+release bars, and ``make views``, on the layouts of runs P10 and T10. It is
+commit 7e263b3 (``git checkout 7e263b3``), which records run S7. Release
+1.4 is built from its own commit, cbda453.
 
 What changed
 ------------
