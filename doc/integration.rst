@@ -231,13 +231,16 @@ The internal reset asserts at the second or third edge of its clock after
 the pin falls and releases at the fourth edge after the pin rises. A reset
 pulse must last at least four cycles of its clock, with that clock running.
 
-No order is required between the two resets. Each is defined alone, and a
-load needs both domains out of reset, because it waits for ``ring_ready``
-and for a pause to return done. At power-up both are asserted, because the
-synchronizers' plain flops and the engine's state start at random values.
-The tree has no reset and must be loaded before the first lookup, and
-``req_ready`` stays low after a core reset until a resume frame has crossed
-into ``clk``.
+After power-up no order is required between the two resets. Each is defined
+alone, and a load needs both domains out of reset, because it waits for
+``ring_ready`` and for a pause to return done. At power-up both are asserted,
+because the synchronizers' plain flops and the engine's state start at random
+values, and ``ring_rst_n`` must have been low for at least four ``ring_clk``
+cycles, with ``ring_clk`` running, before ``rst_n`` rises (the Carline-TLE
+interface, section Resets). The tree has no reset and must be loaded before
+the first lookup, and ``req_ready`` stays low after a core reset until a
+resume request has crossed into ``clk`` after it, so the host sends a resume
+after every core reset.
 
 In scan test, ``test_mode`` holds every synchronous reset released, and the
 chains alone set the registers. The reset pins are timed as bounds rather
@@ -258,8 +261,9 @@ A load runs in three phases. The host sends pause frames until one returns
 with done, which means that ``req_ready`` is low and every beat accepted
 earlier has been looked up on the old tree. It then sends the write frames
 and sends again any that return without done. When every write has returned
-done it sends a resume frame, and ``req_ready`` rises a few ``clk`` cycles
-after the resume has crossed into ``clk``. A resume must not be sent while a
+done it sends a resume frame, and ``req_ready`` rises once the resume has
+crossed into ``clk``, at the edges given in the Carline-TLE interface, section
+Lookups. A resume must not be sent while a
 write is still in the ring. The frame fields, the operation codes and the
 returned status are given in the Carline-TLE interface, section Tree loading.
 

@@ -284,10 +284,23 @@ result. The engine places no rule on ``req_valid`` or the data while
 otherwise:
 
 * the core is in reset,
-* the engine is paused, which it is from a core reset until a resume frame has
-  crossed into ``clk``, and from the cycle a pause takes effect until the next
-  resume,
+* the engine is paused, which it is from a core reset until a resume request
+  crosses into ``clk`` after it (see `Resets`_), and from the cycle a pause
+  takes effect until the next resume,
 * the ingress buffer lacks room for the beat in the port register and one more.
+
+``req_ready`` falls at the fourth or fifth ``clk`` edge after the ring edge at
+which the entry stage takes a pause, and a beat can still be accepted at that
+edge. It rises at the fourth or fifth ``clk`` edge after the ring edge that
+takes a resume, if the buffer has room. For a resume taken while ``rst_n`` is
+low, or before the fifth ``clk`` edge after it rises, it rises at the later of
+that edge and the sixth ``clk`` edge after ``rst_n`` rises. A resume that the
+entry stage takes at ring edge E while an earlier resume is still crossing
+into ``clk`` or its handshake is still closing waits for that handshake to
+close and then crosses itself. ``req_ready`` is then high by the fifth ``clk``
+edge after ring edge E+16 at the latest, or, for a resume taken while
+``rst_n`` is low, after ring edge F+16, where F is the first ring edge after
+the sixth ``clk`` edge after ``rst_n`` rises.
 
 ``rsp_valid`` is a register and is low during a core reset. When it is high,
 ``rsp_keep`` has at least one bit set, and slot i holds a result of partition
@@ -405,7 +418,8 @@ gives it.
    * - write
      - 1
      - 1
-     - Taken by the stage that owns the node, and written
+     - Taken by the stage that owns the node, and written before a later
+       resume takes effect
    * - write
      - 1
      - 0
@@ -447,13 +461,20 @@ A tree load runs as follows:
 1. Wait for ``ring_ready``.
 2. Send pause frames until one returns with done. ``req_ready`` is then low
    and every beat accepted earlier has been looked up on the old tree, though
-   its results may still wait in the egress buffer.
+   its results may still wait in the egress buffer. The first pause after a
+   resume or a ring reset never returns done, because it only raises the
+   pause request, which a core reset leaves as it was. A later
+   pause returns done if the entry stage takes it at least one ``clk`` cycle
+   and four ring cycles after the engine is drained (the Carline-TLE
+   specification, section Pause control) with that request crossed into
+   ``clk``.
 3. Send each write frame. Send again any write that returns without done,
    except a write to node 2047, which names no node, is never taken and must
-   not be sent again.
+   not be sent again. A stage is free again at most 10 ``clk`` cycles and 8
+   ring cycles after it takes a write.
 4. When every write has returned done, send a resume frame. It returns with
-   done, and ``req_ready`` rises a few ``clk`` cycles after the resume crosses
-   into ``clk``.
+   done, and ``req_ready`` rises once the resume has crossed into ``clk``, at
+   the edges given in `Lookups`_.
 
 A write that returns with done has been applied before any lookup that the
 following resume releases. The host must not send resume while any write is
@@ -476,12 +497,17 @@ accepted into a domain in reset. A transfer accepted at that edge or earlier
 is lost with the rest of the domain's state.
 
 A core reset alone ends all lookups in flight without a result. ``req_ready``
-and ``rsp_valid`` are low during the reset. Afterwards the engine is paused,
-so ``req_ready`` stays low until a resume frame has crossed, and the tree,
-root nodes included, keeps its contents. Once the reset has reached the ring
-side, writes are refused (allowed and done low) and no pause is granted until
-the reset ends and the engine reports drained again. A write that a stage had
-already taken is applied after the reset.
+and ``rsp_valid`` are low during the reset. ``rsp_valid`` falls at the edge
+after the internal reset asserts, the third or fourth ``clk`` edge after
+``rst_n`` falls. Afterwards the engine is paused, so ``req_ready`` stays low
+until a resume request crosses into ``clk`` after the reset. Every resume that
+the entry stage takes after ``rst_n`` falls raises one. A resume taken shortly
+before the fall can also release lookups after the reset, so the host sends
+a resume after every core reset and counts on no earlier one. The tree, root
+nodes included, keeps its contents. Once the reset has reached the ring side,
+writes are refused (allowed and done low) and no pause is granted until the
+reset ends and the engine reports drained again. A write that a stage had
+already taken is applied, during the reset or after it.
 
 A ring reset alone discards all slots in the ring. From the edge after the
 top's internal ring reset asserts, ``ring_out`` shows slots with every bit
@@ -494,17 +520,24 @@ given above.
 A frame still in the ring when the reset clears it does not return, but its
 action can still take place, because a request that it raised can cross into
 ``clk`` before the reset clears the request. A pause can leave lookups paused, a resume can
-release them, and a write that a stage had taken can be applied. Otherwise
-lookups go on or stay paused as they were. After any ring reset the host
-therefore restarts the load at step 1 and ends it with a resume, even if no
-load was running.
+release them, and a write that a stage had taken can be applied. A write
+that has returned done is applied, whatever the order and overlap of the two
+resets. Otherwise lookups go on or stay paused as they were. After any ring
+reset the host therefore restarts the load at step 1, sends again every write
+that has not returned done, and ends it with a resume, even if no load was
+running.
 
 The host drives every bit of ``ring_in`` to 0 or 1 at every edge from the ring
 reset on. A slot's op, node, key and value bits return exactly as sent, so a
 bit that the host leaves unknown returns unknown. The status bits are defined
 once both resets have been applied after power-up, because the pause grant
 reads acknowledges from the ``clk`` side. Before the first ring reset after
-power-up, ``ring_out`` is undefined.
+power-up, ``ring_out`` is undefined. At power-up ``ring_rst_n`` must be low,
+with ``ring_clk`` running, for at least four ``ring_clk`` cycles before
+``rst_n`` rises, so that the ring's requests are low before the core leaves
+its reset. Otherwise a request that starts high can release lookups, or leave
+the pause state unknown, with no frame sent. After power-up the two resets
+may come in any order.
 
 Where requests meet
 ===================
@@ -535,13 +568,28 @@ Where requests meet
        on the old tree, and the pause returns done only after that. A receiver
        that holds ``rsp_ready`` low delays it.
    * - A pause while the engine is already paused and drained
-     - Returns done.
-   * - A pause while a resume is still crossing into ``clk``
+     - Returns done, once an earlier pause's request has crossed into ``clk``
+       (see `Host protocol`_). The first pause after a resume or a ring reset
+       returns without done.
+   * - A pause while a resume is still crossing into ``clk`` or waiting to
+       cross
      - Not taken, returns without done. Send it again.
    * - A write right behind a resume
      - Refused (allowed and done low) and not written.
    * - A resume while the engine runs
      - Returns done and has no effect on lookups.
+   * - A resume while an earlier resume is still crossing into ``clk`` or its
+       handshake is closing
+     - Returns done, waits until that handshake has closed and then crosses
+       itself, so it releases lookups even if a core reset has paused the
+       engine again. ``req_ready`` rises by the bound given in `Lookups`_.
+   * - A resume during a core reset
+     - Returns done and releases lookups after the reset, at the edges given
+       in `Lookups`_.
+   * - A write that returns done while ``rst_n`` is low, followed by a ring
+       reset
+     - Applied. The host restarts the load and sends again only the writes
+       that have not returned done.
    * - A frame in the first ring cycle after a ring reset
      - Not accepted while ``ring_ready`` is low. A slot taken in the first
        four edges after ``ring_rst_n`` rises is cleared by the reset and does
@@ -549,14 +597,16 @@ Where requests meet
    * - A beat in the first cycle after a core reset
      - Not accepted, because ``req_ready`` stays low until a resume.
    * - A write frame whose owning stage is busy
-     - Returns allowed without done and is not written. Send it again.
+     - Returns allowed without done and is not written. Send it again. The
+       stage is free again within the time given in `Host protocol`_.
    * - Two writes to one node
      - They are applied in the order in which they return done, so the later
        one holds.
    * - Repeated tags
      - Allowed. Results carry their tags unchanged.
    * - A beat with ``req_keep`` = 0
-     - Accepted, gives no result.
+     - Accepted and dropped at the port register. It gives no result and takes
+       no buffer row or crossbar cycle.
    * - A key equal to node 0, 1 or 2
      - A hit through ``u_part0`` (nodes 0 and 1) or ``u_part2`` (node 2), in
        that partition's queue like any other key.

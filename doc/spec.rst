@@ -197,8 +197,9 @@ released, so without the enable an assertion could judge registers that the
 reset has not yet reached.
 
 Data registers qualified by a valid bit, tree storage, the write holding
-registers and the synchronizers' flops have no reset. After power-up the tree
-is undefined until it has been loaded.
+registers, the ``clk`` side of each write handshake and the synchronizers'
+flops have no reset. After power-up the tree is undefined until it has been
+loaded.
 
 Core reset alone
 ----------------
@@ -206,16 +207,22 @@ Core reset alone
 A core reset clears all lookup state: the port register, both buffers, the
 root and crossbar stages, queues, lanes, key and egress credits and the
 outstanding counts. Every lookup in flight is lost and returns no result. The
-reset sets the engine paused and clears the ``clk`` side of the ring
-handshakes. It keeps all tree storage, including the root nodes 0 to 2, so that
-a load that had already written the roots does not need them again. The ring
-goes on running.
+reset sets the engine paused and clears the ``clk`` side of the pause and
+resume handshakes. It keeps all tree storage, including the root nodes 0 to
+2, so that a load that had already written the roots does not need them
+again. The ring goes on running.
 
 In the first cycle after the core reset ends, ``req_ready`` and ``rsp_valid``
-are low. ``req_ready`` stays low until a resume frame has crossed into
-``clk``. A pause that was in progress is acknowledged again as soon as the
-engine reports drained, and a ring write whose handshake request is still high
-is applied again.
+are low. ``req_ready`` stays low until a resume request crosses into ``clk``
+after the reset. Every resume that the entry stage takes after ``rst_n`` falls
+raises one, because a request that meets the reset stays high until the
+``clk`` side acknowledges it after the release. A resume taken shortly before
+``rst_n`` falls can release lookups too, if its request is still open or its
+waiting resume has not yet crossed, so the host sends a resume after every
+core reset and does not count on the earlier one either way. A pause that was
+in progress is acknowledged again as soon as the engine reports drained. A
+ring write goes on through the reset, because the ``clk`` side of the write
+handshakes has no reset (see `Writes`_).
 
 Ring reset alone
 ----------------
@@ -225,8 +232,8 @@ of each handshake, and all ring requests fall. It leaves the ``clk``-side pause
 state as it was. A load cut short by a ring reset therefore never releases
 lookups on a half-written tree, and a running engine goes on with its lookups.
 A request raised by a frame just before the reset is high for at least one
-ring cycle, long enough to cross into ``clk``, so that frame's pause, resume
-or write can still take effect although the frame never returns.
+ring cycle and may cross into ``clk``, so that frame's pause, resume or write
+can still take effect although the frame never returns.
 A write holding register keeps its data through the reset, so that a write
 already seen by the ``clk`` side completes with stable data.
 
@@ -426,9 +433,11 @@ Egress credits
 
 Each lane has 64 egress credits at a core reset, one for each row of its
 egress FIFO. Dispatch into a lane spends one. The top returns it on
-``res_credit`` from a register after the entry has left the lane's FIFO for the
-output register, and the partition registers ``res_credit`` at its pin before
-the counter takes it. A lane therefore cannot hold more results between dispatch
+``res_credit`` when the entry leaves the lane's FIFO for the output register.
+The ``res_credit`` register loads at the edge where the entry leaves the FIFO,
+the partition's pin register at the next edge and the counter at the edge
+after, so dispatch can spend the credit from the third edge after the entry
+left. A lane therefore cannot hold more results between dispatch
 and the FIFO than the FIFO has rows. In an idle engine the credit is back in
 under 20 cycles, well inside the 64, so egress credit holds a lane back only
 when ``rsp_ready`` holds the output register.
@@ -479,7 +488,8 @@ Entry stage
 -----------
 
 The entry stage holds two requests into ``clk``, ``pause_req`` and
-``resume_req``, each a four-phase handshake, and sees the synchronized
+``resume_req``, each a four-phase handshake, and a waiting resume,
+``resume_pending``. It sees the synchronized
 acknowledges ``ack_s`` (drained) and ``resume_ack_s``. The grant is
 ``pause_req`` and ``ack_s`` together. The stage overwrites both status bits of
 each frame it accepts.
@@ -500,7 +510,7 @@ each frame it accepts.
      - 0
      - grant
      - ``pause_req`` is set if ``pause_req``, ``resume_req``,
-       ``resume_ack_s`` and ``ack_s`` are all low
+       ``resume_pending``, ``resume_ack_s`` and ``ack_s`` are all low
    * - write
      - grant
      - 0
@@ -508,15 +518,22 @@ each frame it accepts.
    * - resume
      - 0
      - 1
-     - ``pause_req`` is cleared, and ``resume_req`` is set if
-       ``resume_req`` and ``resume_ack_s`` are low
+     - ``pause_req`` is cleared. ``resume_req`` is set if ``resume_req``
+       and ``resume_ack_s`` are low, and ``resume_pending`` is set
+       otherwise
 
-``resume_req`` falls when ``resume_ack_s`` is seen high. A resume clears
+``resume_req`` falls when ``resume_ack_s`` is seen high. While
+``resume_pending`` is high, ``resume_req`` is set at the first edge where
+``resume_req`` and ``resume_ack_s`` are both low, and ``resume_pending``
+clears there. A resume that meets an open or closing handshake therefore
+raises a request of its own once that handshake has closed. The earlier
+handshake cannot stand for it, because a core reset can set the engine paused
+again after that handshake's acknowledge has crossed. A resume clears
 ``pause_req`` at once, so the grant falls with it and a drained acknowledge
 that is still high on the ring side cannot allow a write behind the resume. A
-pause is not taken while a resume handshake is open or an earlier acknowledge
-is still high, so that a grant always rests on an acknowledge raised for the
-current pause. Such a pause returns without done and is sent again.
+pause is not taken while a resume handshake is open or waiting or an earlier
+acknowledge is still high, so that a grant always rests on an acknowledge
+raised for the current pause. Such a pause returns without done and is sent again.
 
 Pause control
 -------------
@@ -576,10 +593,43 @@ The ``clk`` side acts once on each rising synchronized request and then raises
 its acknowledge. In a partition, levels 2 to 6 go to the flop storage, which is
 clock-gated by the write, and levels 7 to 10 go to both lanes' SRAM copies
 with ``ce`` and ``we`` high. The top writes nodes 0 to 2 into the root flops.
-Because the holding register has no reset, its data stays stable through a
-ring reset while the request falls. Because the core reset clears the ``clk``
-side, a request still high after a core reset is seen as rising and written
-again. Writing the same data twice is harmless.
+The ``clk`` side of a partition's write handshake is below. The top's is the
+same without the pulse register: the root flops are written while
+``write_req_s`` is high and ``write_ack`` low. A write lands by the fifth
+``clk`` edge after the ring edge that took it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Register
+     - Reset
+     - Next value
+   * - ``write_req_s``
+     - none
+     - The stage's request, through a two-flop synchronizer
+   * - ``request_seen``
+     - none
+     - ``write_req_s``
+   * - ``write_pulse``
+     - none
+     - ``write_req_s`` and not ``request_seen``
+   * - ``write_ack``
+     - none
+     - ``request_seen`` (in the top, ``write_req_s``)
+
+None of these registers has a reset, so a core reset neither holds nor
+repeats a write, and a write taken during a core reset is applied during it.
+A ring reset lowers a stage's request at the third ring edge after
+``ring_rst_n`` falls at the earliest, and the top's exit stage takes no write
+at or after the edge where the internal ring reset asserts. The request of a
+write that has returned done has therefore been high for at least two ring
+cycles, which hold a ``clk`` edge clear of both of its transitions, so the
+``clk`` side has seen it. A write that has returned done is applied whatever
+the order and overlap of the two resets. Because the holding register has no
+reset, its data stays stable through a ring reset while the request falls.
+After power-up these registers follow the request, which the first ring reset
+clears, and are low within five ``clk`` cycles of it.
 
 The host must not send resume until every write has returned done. A write
 marked allowed but still in the ring when lookups restart would otherwise meet
@@ -948,11 +998,16 @@ the period less the setup uncertainty and the external delay.
      - 4
      - 5.97
 
-For an ``rsp_`` output, the 0.445 ns must cover the port register's clock
-insertion, its clock-to-output and the 115 um M7 run. With the insertion held
-to 0.25 ns, 0.195 ns is left for the register and the wire. A port register
-balanced to the partitions at 0.28 to 0.35 ns would leave only 0.095 to
-0.165 ns, which is why those registers hang on the earlier branch.
+Each inside budget counts from the mean clock arrival at the level's
+registers, not from the ideal edge (the Carline-TLE integration notes,
+section Port budgets). For an ``rsp_`` output it must cover the port
+register's clock insertion beyond that mean, its clock-to-output and the
+115 um M7 run. The port registers' insertion is bounded at 0.34 ns at SS (see
+`Clocks`_) and the mean lies at about 0.32 ns, so at most 0.02 ns of the
+budget goes to the insertion. That leaves about 0.42 ns for the register and
+the wire at 1.06 GHz, and 0.31 ns at 1.2 GHz. In flat timing at SS the mean
+lies at 321.0 ps and the port registers at 303.6 to 319.1 ps (run T11), ahead of
+it, so the measured margins are wider than that count.
 
 At the 1.2 GHz grade the external delays are the same. The other ``clk``
 ports in ``func`` (``rst_n``, ``scan_en``, ``test_mode``, scan chains 0 to 7)
@@ -984,15 +1039,7 @@ carry 40% of the period, rounded up to 10 ps, which is 0.34 ns against
      - 4
      - 5.97
 
-Counted from the ideal clock edge as above, the 0.335 ns less the 0.25 ns
-bound would leave only 0.085 ns for an ``rsp_`` output's register and wire.
-The budgets are taken from the mean clock arrival, however (the Carline-TLE
-integration notes, section Port budgets). In flat timing that reference lies
-at 321.8 ps at SS, between the top registers' mean of 299.3 ps and the
-partitions' 327.0 ps, and the port registers at 224.6 to 241.6 ps stand at
-least 80 ps ahead of it (run S5), so the measured margins are wider than
-that count. The external delays of ``req_`` and ``rsp_`` do not change with
-the grade, so each margin that release 1.3 measured there falls by the 110
+The external delays of ``req_`` and ``rsp_`` do not change with the grade, so each margin that release 1.3 measured there falls by the 110
 ps of the period. At ``rst_n`` the bound of one period falls by 110 ps and
 the input delay by 40 ps.
 
@@ -1490,11 +1537,13 @@ would have done nothing. The cases below follow from that.
 - The first access after each reset. The gate's latch follows its enable in
   every low phase of ``clk``, which runs through both resets, so a gate
   carries no state across a reset. The core reset clears the registers that
-  form the enables (the stage valid bits, the write pulse, the buffer
-  pointers and counts, the egress read state), and the first access after the
-  release opens its gate at the edge where the macro takes it. A ring reset
-  alone leaves ``clk`` and every gate running, and a write already seen by the
-  ``clk`` side completes through the write pulse, a ``clk`` register.
+  form the lookup enables (the stage valid bits, the buffer pointers and
+  counts, the egress read state), and the first access after the release
+  opens its gate at the edge where the macro takes it. The write pulse has no
+  reset and follows the write handshake through both resets (see `Writes`_),
+  and its gate opens on it at every write. A ring reset alone leaves ``clk``
+  and every gate running, and a write already seen by the ``clk`` side
+  completes through the write pulse, a ``clk`` register.
 - Read data that a consumer samples later. A lookup stage samples its SRAM in
   the cycle after the read, the egress output and held registers sample a
   read when it is taken, and the ingress beat register samples a bank at the
