@@ -137,7 +137,6 @@ module tle_part (
 
   tle_part_ring u_ring (
     .clk         (clk),
-    .rst_n       (core_rst_n),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_sync_rst_n),
     .scan_en     (scan_en),

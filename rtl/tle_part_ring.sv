@@ -2,7 +2,6 @@ module tle_part_ring
   import tle_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        scan_en,
@@ -115,17 +114,13 @@ module tle_part_ring
     .q   (clk_write_request)
   );
 
-  // a core reset while the request is high writes the same node again
+  // This side has no reset, so a core reset neither holds nor repeats a write. A write taken during a
+  // core reset is applied at once, before a ring reset can lower its request, and the registers
+  // follow the request back to low within five cycles of a ring reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_seen <= 1'b0;
-      write_pulse <= 1'b0;
-      write_ack <= 1'b0;
-    end else begin
-      request_seen <= clk_write_request;
-      write_pulse <= clk_write_request && !request_seen;
-      write_ack <= request_seen;
-    end
+    request_seen <= clk_write_request;
+    write_pulse <= clk_write_request && !request_seen;
+    write_ack <= request_seen;
   end
 
   tle_sync u_ack_sync (

@@ -30,6 +30,9 @@ module tle_top_ring
 
   logic                          drained_sync;
   logic                          resume_sync;
+  logic                          resume_taken;
+  logic                          resume_free;
+  logic                          resume_pending;
   logic                          write_sync;
   logic [DELAY_BITS-1:0]         ready_delay;
 
@@ -92,21 +95,37 @@ module tle_top_ring
   end
 
   // pause and resume requests
-  // a pause is refused while a resume handshake is still open, and a resume drops the grant at once
+  // a pause is refused while a resume handshake is still open or waiting, and a resume drops the grant at once
+  assign resume_taken = frame_valid && frame_op == OP_RESUME;
+  assign resume_free = !resume_request && !resume_sync;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       pause_request <= 1'b0;
+    end else if (frame_valid && frame_op == OP_PAUSE && !pause_request && resume_free && !resume_pending && !drained_sync) begin
+      pause_request <= 1'b1;
+    end else if (resume_taken) begin
+      pause_request <= 1'b0;
+    end
+  end
+
+  // A resume that meets an open or closing handshake waits and raises a request of its own once
+  // that handshake has closed. The earlier handshake cannot stand for it, because a core reset
+  // can set the engine paused again after that handshake's acknowledge has crossed.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       resume_request <= 1'b0;
+      resume_pending <= 1'b0;
     end else begin
-      if (frame_valid && frame_op == OP_PAUSE && !pause_request && !resume_request && !resume_sync && !drained_sync) begin
-        pause_request <= 1'b1;
-      end else if (frame_valid && frame_op == OP_RESUME) begin
-        pause_request <= 1'b0;
-      end
-      if (frame_valid && frame_op == OP_RESUME && !resume_request && !resume_sync) begin
+      if (resume_free && (resume_taken || resume_pending)) begin
         resume_request <= 1'b1;
       end else if (resume_sync) begin
         resume_request <= 1'b0;
+      end
+      if (resume_free) begin
+        resume_pending <= 1'b0;
+      end else if (resume_taken) begin
+        resume_pending <= 1'b1;
       end
     end
   end
@@ -121,8 +140,10 @@ module tle_top_ring
   end
 
   assign exit_op = exit_frame[FRAME_OP_HI:FRAME_OP_LO];
+  // No write is taken at the edge where the ring reset asserts. Its frame could still leave with done
+  // while the reset clears the request one ring cycle later, too soon for clk to be sure to see it.
   assign take = exit_frame[FRAME_VALID] && exit_op == OP_WRITE && exit_frame[FRAME_ALLOWED]
-             && exit_frame[FRAME_NODE_HI:FRAME_NODE_LO] < 11'd3 && !write_request && !write_sync;
+             && exit_frame[FRAME_NODE_HI:FRAME_NODE_LO] < 11'd3 && !write_request && !write_sync && ready_rst_n;
   assign exit_done = exit_frame[FRAME_DONE] || take;
 
   always_ff @(posedge ring_clk) begin

@@ -79,12 +79,9 @@ module tle_top_root
 
   assign node_write = write_request_sync && !write_acknowledge;
 
+  // no reset, so that a core reset neither holds nor repeats a write
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_acknowledge <= 1'b0;
-    end else begin
-      write_acknowledge <= write_request_sync;
-    end
+    write_acknowledge <= write_request_sync;
   end
 
   // root nodes have no reset, so a core reset keeps the loaded tree
