@@ -266,6 +266,16 @@ module tle_top_tb;
   // set while a pause that the ring lost must keep lookups stopped, cleared by the next resume taken
   bit hold_paused = 1'b0;
 
+  // a resume taken while rst_n is low releases lookups once the reset has ended
+  bit resume_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && resume_in_reset) begin
+      core_paused = 1'b0;
+      resume_in_reset = 1'b0;
+    end
+  end
+
   // scoreboard
   typedef struct {
     logic [31:0] key;
@@ -918,6 +928,9 @@ module tle_top_tb;
         if (!done) begin
           fail("resume returned without done");
         end
+        if (allowed) begin
+          fail("resume returned with allowed set");
+        end
         resumes_returned++;
       end
     endcase
@@ -1086,6 +1099,8 @@ module tle_top_tb;
           hold_paused = 1'b0;
           if (rst_n) begin
             core_paused = 1'b0;
+          end else begin
+            resume_in_reset = 1'b1;
           end
         end
         if (ring_in[78:77] == OP_WRITE && ring_in[74:64] == NODES && writes_active) begin
@@ -1481,6 +1496,224 @@ module tle_top_tb;
     host_resume();
     wait_ready();
   endtask
+
+  // edge times as the clock generators above make them
+  function automatic realtime clk_edge_after(realtime moment, int count);
+    longint period = longint'(int'(clk_period_ns * 1000.0));
+    longint first = period / 2;
+    longint index;
+    index = (longint'(moment * 1000.0) - first) / period + 1;
+    if (longint'(moment * 1000.0) < first) begin
+      index = 0;
+    end
+    return real'(first + (index + count - 1) * period) / 1000.0;
+  endfunction
+
+  function automatic realtime ring_cycle();
+    return real'(2 * int'(ring_period_ns * 500.0)) / 1000.0;
+  endfunction
+
+  function automatic realtime ring_edge_after(realtime moment, int count);
+    longint period = longint'(2 * int'(ring_period_ns * 500.0));
+    longint first = 370 + period / 2;
+    longint index;
+    index = (longint'(moment * 1000.0) - first) / period + 1;
+    if (longint'(moment * 1000.0) < first) begin
+      index = 0;
+    end
+    return real'(first + (index + count - 1) * period) / 1000.0;
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  // an rst_n edge within 50 ps of a clk edge is moved past it, so that the bench and the synchronizer
+  // count the same edges
+  function automatic realtime clear_of_clk(realtime moment);
+    realtime next;
+    next = clk_edge_after(moment - 0.05, 1);
+    return (next < moment + 0.05) ? next + 0.1 : moment;
+  endfunction
+
+  // A resume taken at ring edge R raises req_ready at the fourth or fifth clk edge after R. rst_n falls
+  // fall_after ns after R, and a second resume is taken at the edge_number-th ring edge E after the
+  // fall. req_ready then rises not before the sixth clk edge after rst_n rises, and by the fifth clk
+  // edge after ring edge F+16, F being the later of E and the first ring edge after that sixth edge.
+  int resume_timings = 0;
+  int resume_misses = 0;
+
+  task automatic resume_around_core_reset(real fall_after, int low_cycles, int edge_number);
+    realtime first;
+    realtime fall;
+    realtime rise;
+    realtime second;
+    realtime sixth_edge;
+    realtime last;
+    realtime deadline;
+    int returned_before;
+    bit reported = 1'b0;
+    bit risen = 1'b0;
+
+    host_pause();
+    wait_ring_ready();
+    returned_before = resumes_returned;
+    send_frame(control_frame(OP_RESUME));
+    ring_step();
+    first = latest_resume;
+    if (send_queue.size() != 0 || first < $realtime - 1.0) begin
+      abort("resume before the core reset was not taken");
+    end
+    resume_timings++;
+    fall = clear_of_clk(first + fall_after);
+    rise = fall + low_cycles * real'(int'(clk_period_ns * 1000.0)) / 1000.0;
+    second = ring_edge_after(fall, edge_number);
+
+    fork
+      begin
+        wait_until(fall);
+        rst_n = 1'b0;
+        core_resets++;
+        core_fall = $realtime;
+        wait_until(rise);
+        rst_n = 1'b1;
+        core_rise = $realtime;
+        for (int count = 1; count <= 5; count++) begin
+          wait_until(clk_edge_after(rise, count) + 0.05);
+          if (req_ready !== 1'b0 && !reported) begin
+            reported = 1'b1;
+            fail($sformatf("req_ready %b after the clk edge %0d after rst_n rose at %0.3f ns", req_ready, count, rise));
+          end
+        end
+      end
+      begin
+        wait_until(second - ring_cycle() + 0.05);
+        send_frame(control_frame(OP_RESUME));
+        wait_until(second + 0.05);
+        if (send_queue.size() != 0 || latest_resume < second - 0.01) begin
+          abort($sformatf("resume after the core reset was not taken at %0.3f ns", second));
+        end
+      end
+      begin
+        if (clk_edge_after(first, 5) < fall) begin
+          wait_until(clk_edge_after(first, 3) + 0.05);
+          if (req_ready !== 1'b0) begin
+            fail($sformatf("req_ready high after the third clk edge after a resume taken at %0.3f ns", first));
+          end
+          wait_until(clk_edge_after(first, 5) + 0.05);
+          if (req_ready !== 1'b1) begin
+            fail($sformatf("req_ready low at the fifth clk edge after a resume taken at %0.3f ns", first));
+          end
+        end
+      end
+    join
+
+    sixth_edge = clk_edge_after(rise, 6);
+    last = (second > ring_edge_after(sixth_edge, 1)) ? second : ring_edge_after(sixth_edge, 1);
+    deadline = clk_edge_after(last + 16 * ring_cycle(), 5);
+    while ($realtime < deadline) begin
+      clk_step();
+      if (req_ready === 1'b1) begin
+        risen = 1'b1;
+      end else if (risen && !reported) begin
+        reported = 1'b1;
+        fail("req_ready fell again after the resume that followed a core reset");
+      end
+    end
+    if (resumes_returned != returned_before + 2) begin
+      fail($sformatf("%0d of the two resumes around a core reset returned", resumes_returned - returned_before));
+    end
+    if (req_ready !== 1'b1) begin
+      resume_misses++;
+      fail($sformatf("req_ready %b at %0.3f ns: resume at %0.3f ns, rst_n low from %0.3f to %0.3f ns, resume at %0.3f ns",
+                     req_ready, deadline, first, fall, rise, second));
+      host_pause();
+      host_resume();
+      wait_ready();
+    end
+
+    // lookups run again
+    repeat (8) begin
+      clk_step();
+      if (req_ready !== 1'b1 && !reported) begin
+        reported = 1'b1;
+        fail("req_ready fell again after the resume that followed a core reset");
+      end
+    end
+    for (int part = 0; part < 4; part++) begin
+      key_queue.push_back(key_in_partition(part));
+    end
+    key_queue.push_back(model_key[random_below(3)]);
+    wait_idle(4);
+  endtask
+
+  // A write of node with a new value is taken during a core reset and returns done. A ring reset then
+  // falls, and the core reset ends after it or, with core_first, before ring_rst_n rises. The host
+  // reloads with nothing left to write, and a lookup of the node returns the new value.
+  task automatic write_across_resets(int node, bit core_first);
+    logic [31:0] value;
+    realtime taken;
+    note($sformatf("write of node %0d in a core reset, then a ring reset, core reset ending %s", node,
+                   core_first ? "first" : "later"));
+    host_pause();
+    wait_ring_ready();
+    value = ~model_value[node];
+    send_frame(make_frame(OP_WRITE, node, model_key[node], value));
+    ring_step();
+    taken = $realtime - 0.05;
+    if (send_queue.size() != 0) begin
+      abort($sformatf("write of node %0d was not taken", node));
+    end
+    wait_until(clear_of_clk(taken + 0.4));
+    fork
+      begin
+        rst_n = 1'b0;
+        core_resets++;
+        core_fall = $realtime;
+        if (core_first) begin
+          wait_until(clear_of_clk(taken + 15.5 * ring_cycle()));
+        end else begin
+          clk_step(250);
+          #(clk_period_ns * 0.4);
+        end
+        rst_n = 1'b1;
+        core_rise = $realtime;
+      end
+      begin
+        ring_step(RING_STAGES + 1);
+        if (model_value[node] !== value) begin
+          fail($sformatf("write of node %0d taken before the core reset did not return done", node));
+        end
+        pulse_ring_reset(5, 1'b0);
+        if (rst_n !== core_first) begin
+          fail($sformatf("rst_n %b when ring_rst_n rose", rst_n));
+        end
+      end
+    join
+    wait (rst_n);
+    wait_ring_ready();
+    host_pause();
+    host_resume();
+    wait_ready();
+    key_queue.push_back(model_key[node]);
+    wait_idle(4);
+  endtask
+
+  localparam real RESUME_FALLS [6] = '{6.1, 7.1, 8.1, 9.1, 10.1, 11.0};
+  localparam int RESUME_LOWS [4] = '{5, 10, 20, 30};
+  localparam int WRITE_LEVELS [4] = '{10, 6, 8, 2};
+
+  // a node of a given level and partition, levels 0 and 1 in the top
+  function automatic int node_at(int level, int part);
+    int share;
+    if (level < 2) begin
+      return (1 << level) - 1 + random_below(1 << level);
+    end
+    share = 1 << (level - 2);
+    return (1 << level) - 1 + part * share + random_below(share);
+  endfunction
 
   // runs
   // idle ring slots stay zero here, because this run gives the activity for power
@@ -2359,6 +2592,15 @@ module tle_top_tb;
     pause_lost_in_ring_reset(2);
     resume_lost_in_ring_reset(2);
     if (core_resets != 5) fail("core reset pulses missing");
+
+    // second resume one to four ring edges after a short core reset
+    note("resume, core reset and a second resume, fast ring clock");
+    for (int step = 0; step <= 10; step++) begin
+      for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+        resume_around_core_reset(1.0 + 0.5 * step, 5, edge_number);
+      end
+    end
+    $display("resumes around a core reset: %0d of %0d timings left req_ready low", resume_misses, resume_timings);
   endtask
 
   task automatic run_ring_reset();
@@ -2418,6 +2660,24 @@ module tle_top_tb;
     stream_mode = STREAM_OFF;
     wait_idle();
     if (ring_resets != 7) fail("ring reset pulses missing");
+
+    // second resume one to four ring edges after rst_n falls
+    note("resume, core reset and a second resume");
+    for (int fall = 0; fall < 6; fall++) begin
+      for (int low = 0; low < 4; low++) begin
+        for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+          resume_around_core_reset(RESUME_FALLS[fall], RESUME_LOWS[low], edge_number);
+        end
+      end
+    end
+    $display("resumes around a core reset: %0d of %0d timings left req_ready low", resume_misses, resume_timings);
+
+    // a done write kept across both resets, at every stage that takes writes
+    for (int part = 0; part < 4; part++) begin
+      write_across_resets(node_at(WRITE_LEVELS[part], part), 1'b0);
+    end
+    write_across_resets(node_at(random_below(2), 0), 1'b0);
+    write_across_resets(node_at(2 + random_below(9), random_below(4)), 1'b1);
   endtask
 
   // watchdog
