@@ -250,9 +250,11 @@ puts "threshold swaps: $slvt_gates clock gates made SLVT, $slvt SLVT cells in al
 # The partition's view holds a pin to the partition's own hold, and flat
 # timing holds it to the partition's budget of 0 after its mean register
 # clock, which is stricter where the pin's register is clocked early. A pin
-# that comes within 3 ps of its hold budget gets a delay cell beside it, on
-# its side of the net, and is judged again, for at most three rounds.
-set budget_floor 3.0
+# that comes within 5 ps of its hold budget gets a delay cell beside it, on
+# its side of the net, and is judged again, for at most three rounds. The
+# routed layout's extraction can take up to 3.2 ps more off a pin than this
+# stage's judgement, so 3 ps was not enough (run T11).
+set budget_floor 5.0
 set delay_cell HB1xp67_ASAP7_75t_L
 set budget_cells 0
 for {set round 1} {1} {incr round} {
