@@ -789,3 +789,108 @@ T10 are the release's layouts.
        within 30 ps of the register mean.
      - P10's clock-tree stage: SRAM pins +6.7 to +11.0 ps from the mean at
        SS; tle_part_1200 sign-off on P10; flat timing at 0.833 ns.
+
+Ring handshakes across resets (release 1.6)
+===========================================
+
+Two faults of the ring's crossings into ``clk`` were shown with failing
+inputs: a resume that returned done after a core reset could leave lookups
+paused, because the entry stage took a resume that met an open or closing
+handshake as served by it, and a write that returned done was lost when a
+ring reset fell during a core reset, because the core reset held the ``clk``
+side of the write handshake while the ring reset lowered the request. The
+repaired rules (the specification's sections Entry stage, Writes, Core reset
+alone and Ring reset alone, and the interface's sections Lookups, Host
+protocol and Resets) were then reviewed on the specification and the
+interface alone, without the RTL, the testbench or any run. The review
+worked every order and overlap of the two resets against pause, write and
+resume frames, handshakes caught mid-way by either reset, back-to-back
+resumes and pauses, power-up from random state, and every bound that the
+interface states, recomputed from the synchronizer and reset rules. The
+repaired handshakes held in every case, including the E+16 bound (worst
+case E+14). It found the faults below. Layout runs P11 and T11 are the
+release's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 29 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A resume taken just before ``rst_n`` falls, whose request is still
+       open or whose waiting resume has not crossed, releases lookups after
+       the reset, though the documents said only a resume taken after the
+       fall would.
+     - medium
+     - The documents say that any resume request crossing after the reset
+       releases lookups, that every resume taken after the fall raises one,
+       and that the host sends a resume after every core reset and counts
+       on no earlier one.
+     - ``test=ring_reset`` and ``test=core_reset``: 140 timings with a
+       resume 1 to 11 ns before the fall, none of which requires lookups to
+       stay paused until the second resume.
+   * - H2
+     - The section Accesses across a closed gate said that the core reset
+       clears the write pulse. Built that way, a write taken just before a
+       core reset would lose its pulse and return done unwritten.
+     - high
+     - The section says that the write pulse has no reset, and Writes lists
+       every ``clk`` register of the write handshake with its next value.
+     - ``test=ring_reset``: a write of a node of each partition and of a
+       root node taken during a core reset and followed by a ring reset
+       returns its new value.
+   * - H3
+     - At power-up with both resets at their minimum length, the core can
+       leave its reset while the ring's requests are still unknown, so
+       ``paused`` and ``req_ready`` are unknown, or lookups are released
+       with no resume sent. The rule was missing from release 1.5 as well.
+     - medium
+     - The interface and the integration notes require ``ring_rst_n`` low,
+       with ``ring_clk`` running, for at least four ring cycles before
+       ``rst_n`` rises at power-up.
+     - The four-state reset run (``make reset-x-rtl``), which applies that
+       order, and the same run on both netlists in ``make signoff``.
+   * - H4
+     - The first pause after a resume or a ring reset only raises the pause
+       request and never returns done, though the interface said that a
+       pause to a paused and drained engine returns done.
+     - low
+     - The interface says so in Host protocol step 2 and in the table of
+       Where requests meet.
+     - Every bench run that loads the tree sends pauses until one returns
+       done.
+   * - H5
+     - A resume taken just after ``rst_n`` rises makes ``req_ready`` rise at
+       the sixth ``clk`` edge after the rise, later than the fourth or fifth
+       edge after the resume that the interface gave.
+     - low
+     - For a resume taken while ``rst_n`` is low or before the fifth ``clk``
+       edge after it rises, ``req_ready`` rises at the later of the two
+       edges.
+     - ``test=ring_reset`` and ``test=core_reset``: ``req_ready`` low up to
+       the sixth edge after ``rst_n`` rises and high by the F+16 bound.
+   * - H6
+     - With the ring clock as fast as ``clk``, a write that the exit stage
+       takes at the edge where the internal ring reset asserts leaves with
+       done while its request is cleared one ring cycle later, which a
+       synchronizer can miss.
+     - medium
+     - The exit stage takes no write at that edge (its take needs the ring
+       side's ready reset released), so a done write's request is high for
+       at least two ring cycles.
+     - Not shown in simulation, which has no metastability. The bench's
+       ring-reset cases check that every write that returns done is
+       applied.
+   * - H7
+     - The ``clk`` registers of the write handshake were not listed, so the
+       bounds on a write landing and on a stage being free again could not
+       be recomputed, and the text said the registers settle in three
+       cycles where the last settles at the fifth edge.
+     - low
+     - Writes gives the table and the five-cycle figure, and the interface
+       gives a stage free again within 10 ``clk`` and 8 ring cycles.
+     - Specification, section Writes.
