@@ -1709,7 +1709,11 @@ inputs (run T5e). Release 1.3 froze its RTL again with three changes, each
 with its reason: release 1.2's signed keys, idle ring slots carried as sent
 (release 1.2's failing ``test=idle_keys``), and the review's two fixes of
 that change, the ring's encoded zero slot and the ready resets
-(``doc/design_review.rst``, table Idle ring slots).
+(the Carline-TLE design review, table Idle ring slots). Release 1.4
+changed the egress enables for the 1.2 GHz grade, release 1.5 added the
+memory clock gates, and release 1.6 repaired the ring's handshakes across a
+core reset (see `Entry stage`_ and `Writes`_), each for the reason that its
+release notes give.
 
 The frozen netlist gives the partition a starting utilization of 51.8% in the
 outline of `Partition outline`_ (51.9% with release 1.3's RTL), so that
@@ -1721,53 +1725,8 @@ arm of 48.024 um (run T4).
 Sign-off
 --------
 
-Release 1.3 is signed off on the layouts of runs P8 and T8, and flat timing
-across both levels meets every partition budget in every session. ``make
-signoff`` from a clean checkout (run S5) rebuilt every level and ran the
-sign-off command with its release bars, the project's scripts and flat
-timing. Release 1.2 was signed off on runs P7 and E1 (run S4), release 1.1
-on runs P7 and T7c (run S3) and release 1.0 on runs P6 and T5 (run S2). The
-figures below come from run S5, rest on the abstract SRAM views and are
-estimates. Runs are named as in the Runs table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Partition, run P8
-     - Top, run T8
-     - Limit
-   * - Setup slack at SS, ``func``
-     - +103.4 ps
-     - +47.7 ps
-     - at least 0
-   * - Hold slack at FF
-     - +10.9 ps
-     - +12.1 ps
-     - at least 0
-   * - ``clk`` insertion delay at SS
-     - 197.3 ps
-     - 300.5 ps
-     -
-   * - Static IR drop
-     - 0.348%
-     - 1.86%
-     - 1% (partition), 2% (top)
-   * - Power at TT on the workload
-     - 50.2 mW
-     - 325.7 mW
-     -
-   * - Placed cells, without fill, decaps and taps
-     - 23,033
-     - 23,755
-     -
-
-The engine places 115,887 cells (four partitions of 23,033 and the top's
-23,755), fewer than the specification's about 121,000.
-
-Flat timing across both levels (run S5) meets setup at SS by 34.9 ps and hold
-at FF by 11.5 ps in ``func``, and setup by 507.0 ps and hold by 11.5 ps in
-``shift``. The worst hold is at the ``rsp_data`` outputs. Every partition pin
-of all four placements meets the partition's budgets, the nearest by 2.9 ps
-(the minimum output delay at ``u_part3/res_data[1]``, at TT).
+Each release is signed off on one layout of each level at both grades, by
+the sign-off command's whole runs with the release bars and the project's
+own scripts, flat timing among them, from a clean checkout. The README's
+table of targets gives the current release's figures, and the Carline-TLE
+releases give each release's runs, figures and known limits.
