@@ -8,6 +8,194 @@ both layouts with their views and the budgets that the partition signed off
 with, and is taken from a run of ``make signoff`` with the sign-off
 command's release bars and ``make views`` from a clean checkout.
 
+Release 1.6
+===========
+
+Release 1.6 repairs the tree-load ring's handshakes across a core reset, on
+release 1.5's engine, with both grades kept signed off on one layout. A
+resume that returns done now always releases lookups, and a write that
+returns done is always applied, whatever the order and overlap of the two
+resets. Lookups, their latency and rates, the ports and every other figure
+of the interface are as in release 1.5. Both levels are laid out anew at
+0.833 ns in the same outlines and signed off by the same four
+configurations. It is taken from run S8, a clean checkout of commit
+e05a3b2 with ``make signoff`` and the release bars, and ``make views``, on
+the layouts of runs P11 and T11. Release 1.5 is built from its own commit,
+7e263b3.
+
+What changed
+------------
+
+Each change names its reason.
+
+Resumes across a core reset (commit e506a7c). The entry stage took a resume
+that met an open or closing resume handshake as served by it, and set no
+request of its own. Where a core reset set the engine paused again after
+that handshake's acknowledge had crossed, the resume returned done and
+lookups stayed paused until the host happened to send another: the bench's
+new sweep of 96 timings (a resume, a core reset of 5 to 30 cycles falling 6
+to 11 ns after it, and a second resume one to four ring edges after the
+fall) left ``req_ready`` low in 17 of them at 1.06 GHz and 9 at 1.2 GHz
+with the 10 ns ring clock, and in 36 and 38 of 44 with the 1.2 ns one. Such
+a resume now waits (``resume_pending``) and raises its own request once the
+earlier handshake has closed, and a pause is refused while one waits. The
+interface gives the edges at which ``req_ready`` then rises.
+
+Writes across both resets (commit e506a7c). The core reset held the
+``clk`` side of each stage's write handshake, and a ring reset that fell
+during the core reset lowered the request before the ``clk`` side could act
+on it, so a write that had returned done was never applied: five of the
+bench's six new cases returned the node's old value. The ``clk`` side's
+write registers now have no reset, so a write taken during a core reset is
+applied at once, and the registers follow the request back to low after a
+ring reset. The review of the repair found one more case of the same kind:
+with the ring clock as fast as ``clk``, a write that the exit stage takes at
+the edge where the internal ring reset asserts could return done with its
+request high for one ring cycle, which a synchronizer can miss. The exit
+stage now takes no write at that edge.
+
+Testbench (commit e73018a). The locked bench was opened for this change
+alone. ``test=ring_reset`` takes the 96 resume timings and a write of a node
+of each partition and of a root node across both resets, and
+``test=core_reset`` 44 resume timings with its 1.2 ns ring clock. Every
+existing check stays. All twelve runs take 14.4 s together in Verilator.
+
+Review (the Carline-TLE design review, table Ring handshakes across resets).
+One round on the specification and the interface alone held the repaired
+rules in every case worked and found seven faults in the documents and at
+the exit stage (H1 to H7), each with its fix.
+
+Documents. The interface now gives the edges at which ``req_ready`` falls
+and rises around a pause, a resume and a core reset, when a pause returns
+done and a stage is free again, when ``rsp_valid`` falls in a core reset,
+the power-up order of the two resets, which writes the host sends again
+after a ring reset and what a beat with ``req_keep`` = 0 takes. The
+specification gives the egress credit's edges and derives the ``rsp_``
+budget once, from the 0.34 ns insertion bound.
+
+Layout. The top's ECO stage pads a partition pin that comes within 5 ps of
+its hold budget, in place of 3 ps (commit 181f7b3), because on the first
+top layout of this RTL flat timing found two pins over budget by up to
+0.1 ps, 3.2 ps below the stage's own judgement (run record T11).
+
+Figures
+-------
+
+All timing and power figures rest on the abstract SRAM views and are
+estimates. The figures of release 1.6 come from run S8 on P11 and T11 (the
+sign-off command's whole runs and the project's sign-off scripts), and
+those of release 1.5 from run S7 on P10 and T10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure, 1.06 GHz / 1.2 GHz
+     - 1.5 (P10, T10)
+     - 1.6 (P11, T11)
+   * - Sign-off, partition and top, both grades
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, 29 and 30 checks
+   * - Resume sweeps, timings that leave ``req_ready`` low
+     - 17 of 96 and 36 of 44 / 9 of 96 and 38 of 44
+     - 0 of 96 and 0 of 44 at both
+   * - Writes across both resets that are lost
+     - 5 of 6
+     - 0 of 6
+   * - Engine power at TT, workload
+     - 311.1 / 350.0 mW
+     - 310.9 / 349.8 mW
+   * - Partition power at TT, workload
+     - 47.92 / 53.87 mW
+     - 48.00 / 53.96 mW (47.996 at 1.06 GHz)
+   * - Engine idle power (``make idle-power``), the macros at idle
+     - 12.01 / 12.76 mW, 5.93 mW
+     - 12.10 / 12.86 mW, 5.93 mW, no memory clock edge
+   * - Partition setup at SS and hold at FF
+     - +150.8 / +40.8 ps, +14.7 ps
+     - +125.6 / +15.5 ps, +13.2 ps
+   * - Top setup at SS and hold at FF
+     - +120.2 / +39.2 ps, +13.0 ps
+     - +111.0 / +39.4 ps, +10.9 ps
+   * - Flat timing, ``func``, setup at SS and hold at FF
+     - +126.9 / +32.9 ps, +12.4 ps
+     - +113.4 / +33.2 ps, +12.1 ps
+   * - ``rsp_ready`` in flat timing, setup
+     - +147.5 / +37.5 ps
+     - +145.4 / +35.4 ps
+   * - Memory gates' enables in flat timing, setup at SS and hold at FF
+     - +194.5 / +84.5 ps, +83.7 ps
+     - +218.5 / +108.5 ps, +88.7 ps
+   * - Static IR drop, partition and top (worse rail)
+     - 0.35% and 1.31% / 0.39% and 1.48%
+     - 0.35% and 1.31% / 0.39% and 1.48%
+   * - Hold and repair cells, partition
+     - 2,583 and 1,665
+     - 2,397 and 1,637
+   * - Hold and repair cells, top (budget cells among the hold cells)
+     - 1,656 and 2,472
+     - 1,321 (385) and 2,411
+   * - Placed cells, partition and top, spares among them
+     - 22,918 (377) and 22,869 (351)
+     - 22,700 (377) and 22,398 (351)
+   * - Synthesized cells, partition and top (sign-off)
+     - 17,852 and 17,916
+     - 17,847 and 17,928
+   * - Top global route, area above 100%
+     - 0.8%, tightest 120%
+     - 0.6%, tightest 116%
+   * - Lookups a cycle, uniform keys and one repeated key
+     - 7.20 / 7.25 and 2.00
+     - 7.20 / 7.25 and 2.00
+   * - Latency, ingress buffer read to egress buffer write
+     - 20 cycles
+     - 20 cycles
+
+The engine is the same cycle for cycle at both grades, so its lookup rate
+per cycle does not depend on the clock. The two uniform-key figures are the
+bench's measurements over windows that start at different cycles (cycle
+6,883 at 1.06 GHz and 8,365 at 1.2 GHz), because the tree load before the
+window runs on the 1 ns ring clock at both grades, and the bench's random
+keys in the two windows differ.
+
+Known limits
+------------
+
+- Every timing and power figure rests on the abstract SRAM and register
+  file views and is an estimate.
+- The partition meets its 1.06 GHz full-rate target of 48.0 mW by
+  0.004 mW (47.996 mW), and by 0.24 mW at 1.2 GHz.
+- The partition's own setup at 0.833 ns is +15.5 ps, on its ``scan_in[5]``
+  input, whose first flop the new placement put far from the pin. Every
+  other partition path keeps +41.6 ps or more.
+- The top's hold at FF is +10.9 ps in its own sign-off, 0.9 ps above the
+  project's 10 ps margin.
+- The top's global route leaves 0.6% of the die above 100% of what detailed
+  routing can fill, tightest 116% beside the ingress register files (run
+  record C11). Detailed routing ends clean.
+- The exit stage's new term (H6) guards against a synchronizer missing a
+  one-cycle request, which simulation without metastability cannot show, so
+  no bench run fails without it.
+- ``make rtl-equiv`` proves release 1.5's RTL equal to release 1.4's and
+  runs at commit 7e263b3. Release 1.6 changes behaviour on purpose, so no
+  equivalence proof against release 1.5 is made; the bench's new cases
+  stand for it.
+- Flat timing at 0.833 ns meets the project's 30 ps setup margin by 3.2 ps,
+  inside the partitions.
+- The bench checks the resume bounds only where they bind after a core
+  reset: the earliest edge after ``rst_n`` rises, which the design meets
+  exactly, and the F+16 bound, which it meets with 25 to 170 cycles to
+  spare. It does not check the E+16 bound apart, nor that a pause sent while
+  a resume waits returns without done.
+- The bench does not control whether a reset asserts at the second or third
+  edge, and checks the actions of frames lost in a ring reset only at the
+  first and second edges after the fall.
+- The DRC deck samples windows at each level, and the two surviving mutants
+  (partition 29, top 99) are settled by the project's proofs, which the
+  sign-off command does not read.
+- The view comparison has no TT session, and the top's own Liberty views
+  are not compared with flat timing.
+
 Release 1.5
 ===========
 

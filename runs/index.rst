@@ -449,3 +449,37 @@ power rest on the abstract SRAM views, so they are estimates.
      - 0
      - as P10, T10
      - ``s7_release.rst``
+   * - P11
+     - 181f7b3
+     - partition GDS at 0.833 ns from release 1.6's RTL; SIGNOFF PASS in
+       whole runs at 0.943 and 0.833 ns
+     - +15.5 at 0.833 ns, +125.6 at 0.943 ns
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,905
+     - ``t11_ring_repair.rst``
+   * - T11
+     - 181f7b3
+     - top GDS at 0.833 ns on P11; SIGNOFF PASS in whole runs at 0.943 and
+       0.833 ns; flat timing passes at both (the first layout, with the ECO
+       stage's 3 ps budget floor, failed flat timing on two pins)
+     - +39.4 at 0.833 ns, +111.0 at 0.943 ns
+     - 0
+     - +10.9
+     - 0.6% of the die above 100% (C11)
+     - 0
+     - 3,636
+     - ``t11_ring_repair.rst``
+   * - S8
+     - e05a3b2
+     - make signoff with the release bars and make views from a clean
+       checkout; all four runs SIGNOFF PASS at both grades
+     - +39.4 top, +15.5 partition at 0.833 ns
+     - 0
+     - +10.9 top, +13.2 partition
+     - as T11
+     - 0
+     - as P11, T11
+     - ``s8_release.rst``
