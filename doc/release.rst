@@ -20,7 +20,8 @@ of the interface are as in release 1.5. Both levels are laid out anew at
 0.833 ns in the same outlines and signed off by the same four
 configurations. It is taken from run S8, a clean checkout of commit
 e05a3b2 with ``make signoff`` and the release bars, and ``make views``, on
-the layouts of runs P11 and T11. Release 1.5 is built from its own commit,
+the layouts of runs P11 and T11. It is commit 3410d65 (``git checkout
+3410d65``), which records run S8. Release 1.5 is built from its own commit,
 7e263b3.
 
 What changed
