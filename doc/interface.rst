@@ -423,7 +423,9 @@ gives it.
    * - write
      - 1
      - 0
-     - The owning stage was busy, or the node field is 2047. Not written
+     - The owning stage was busy, the node field is 2047, or the node is 0, 1
+       or 2 and the frame reached ``ring_out`` at the edge where the top's
+       internal ring reset asserts. Not written
    * - write
      - 0
      - 0
